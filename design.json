@@ -1,0 +1,44 @@
+{
+  "top": "castro_cce",
+  "files": [
+    "rtl/cce_clock_gate.sv",
+    "rtl/cce_sync.sv",
+    "rtl/cce_reset_sync.sv",
+    "rtl/cce_pbuf_ram.sv",
+    "rtl/cce_map_rf.sv",
+    "rtl/cce_plan_rf.sv",
+    "rtl/cce_obuf_ram.sv",
+    "rtl/cce_ingest.sv",
+    "rtl/cce_footprint.sv",
+    "rtl/cce_planner.sv",
+    "rtl/cce_scheduler.sv",
+    "rtl/cce_lane.sv",
+    "rtl/cce_packer.sv",
+    "rtl/cce_output.sv",
+    "rtl/cce_regs.sv",
+    "rtl/castro_cce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "castro_cce_tb",
+    "files": ["tb/castro_cce_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cce_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "throughput_of_lane_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
