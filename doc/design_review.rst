@@ -1,0 +1,132 @@
+Castro-CCE design review
+========================
+
+The plan was reviewed twice before design work, each time by reviewers who had
+only the requirements and the plan. The first review gave DR-1 to DR-13, the
+second R2-1 and R2-2. The plan, and with it the specification, was corrected
+for every finding. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 24 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1 new block takes two slots
+     - Spans X0 and X1 of a new block arrive back to back. X1 is looked up in
+       I1 before X0's tag is in the table, so it takes a second slot. Neither
+       slot completes, and ingest stops once the slots run out.
+     - serious
+     - I1 also compares with the address in I2, and a match takes that span's
+       slot.
+     - ``raster``, with an assertion that no block address holds two slots
+   * - DR-2 deadlock with 64 open blocks
+     - 64 blocks are opened with one span each, which the interface allows.
+       ``frag_ready`` fell for lack of a slot, so the completing spans were
+       never taken.
+     - serious
+     - ``frag_ready`` falls for lack of a slot only while a busy slot holds a
+       complete block.
+     - ``open64``
+   * - DR-3 output-buffer collision
+     - Two blocks finish less than six cycles apart, or ``out_ready`` is
+       released once the buffer is full. A packer write and a beat read meet
+       in one single-port macro, and a beat or half a block is lost.
+     - serious
+     - Writes have priority, reads take both macros at once into a four-beat
+       register, and the free count includes the block being written.
+     - ``workload``, ``backpressure``
+   * - DR-4 beats not back to back
+     - A single block with ``out_ready`` high left at cycles 24, 25, 27 and 28.
+     - minor
+     - The four-beat output register of DR-3.
+     - ``latency``, asserting four consecutive beats
+   * - DR-5 conflict repeats forever
+     - In raster order, spans (1,1) and (2,0) both use bank 0. The read meets
+       the write of (1,1), and in the stalled cycle the held write of (2,0)
+       meets the reissued read again, in every cycle.
+     - serious
+     - Ingest writes nothing in a stalled cycle, and the lost read is issued
+       then. Each conflict costs one cycle.
+     - ``conflicts``, with a watchdog and an assertion against two conflict
+       stalls in a row
+   * - DR-6 surface changed under waiting blocks
+     - Enable is cleared, ``SURF_BASE`` is written while a complete block waits
+       behind a low ``out_ready``, and enable is set again. The waiting block
+       goes to the new surface.
+     - serious
+     - ``STATUS.idle`` is added, software writes ``SURF_*`` only with enable low
+       and idle set, and the core takes them at its enable rise.
+     - ``registers``, two surfaces in turn, every beat address checked
+   * - DR-7 transfers during reset
+     - ``rst_n`` falls during a span transfer. The synchronizer delays the
+       reset, so up to three spans are taken and lost. ``out_valid`` and
+       ``reg_ack`` behave alike.
+     - serious
+     - ``frag_ready``, ``out_valid`` and ``reg_ack`` are ANDed with their reset
+       pin.
+     - ``core_reset``, ``reg_reset``, ``both_resets``, asserting no handshake
+       while a reset pin is low
+   * - DR-8 false status after a one-domain reset
+     - A core reset clears two bits of a Gray counter on one edge, and a reset
+       of either side flips a toggle and raises a false sticky flag.
+     - serious
+     - Each synchronized reset crosses to the other domain. The register side
+       reloads its references during either reset and for two cycles after,
+       and counters read 0 during a core reset.
+     - ``core_reset``, ``reg_reset``, reading every counter and flag after the
+       reset
+   * - DR-9 stage budget too large
+     - 870 ps of logic per stage left out the flop's 69 ps clock-to-output,
+       25 ps setup and the clock-path derate.
+     - serious
+     - Budgets of 755 ps flop to flop, 595 ps from a macro and 635 ps into a
+       clock-gate enable, and the RTL is pipelined to them.
+     - placed timing at the slow corner in the CI flow run, then sign-off
+       timing
+   * - DR-10 outline sized on synthesis area
+     - Placement, hold buffers and repair add 8 to 24%, so an outline sized
+       from synthesis measured 47.6% to 50.9%.
+     - serious
+     - Utilization is measured after global placement and repair, and the
+       outline is set so that this figure is 46%.
+     - CI floorplan check on the placed database
+   * - DR-11 buffer row too wide
+     - Four 16.72 um macros and two 12 um channels are 91 um wide, more than
+       the 78 um west third.
+     - minor
+     - The row runs from about x = 20 um to 111 um, and the centre is about
+       77 um wide.
+     - CI floorplan check (macro positions), first placed layout picture
+   * - DR-12 output-buffer view typical only
+     - ``fakeram7_64x256`` also has only a typical view but was not derated.
+     - minor
+     - All three macro types are derated by 10%.
+     - sdc check of the first early sign-off run
+   * - DR-13 output flops far from pins
+     - Output macros flush with the east edge, pins west, cover 94 um of the
+       edge and block M1 to M4, leaving the output flops 33 um from their pins.
+     - minor
+     - The macros stand about 20 um in from the east edge with their pins
+       facing east, and the strip holds the output register and flops.
+     - placed timing of the ``out_*`` ports, CI pin-side check
+   * - R2-1 miss with no free slot
+     - 64 slots are busy and a span of a new block reaches I2. The plan gave it
+       no slot and no rule, and with every slot open it could wait forever.
+     - serious
+     - Ingest holds until a slot is released. If every busy slot holds an open
+       block (a 65th open block), the span is dropped and
+       ``STATUS.slot_overflow`` is set.
+     - ``open64`` (64 open blocks, then a 65th), ``stress16``
+   * - R2-2 mixed coarse codes
+     - Quad 1 has code 5 and quad 5 code 4. Quad 5 takes its base from quad 1's
+       top-left pixel, which quad 1 stores only as a residual against quad 0,
+       so no decoder can rebuild quad 5.
+     - serious
+     - An inconsistent coarse quad is coded as 2x2, the header carries that
+       effective map, the block uses plan entry 3, and ``STATUS.map_breach`` is
+       set.
+     - ``map_rules``, and the model's self-check

@@ -1,0 +1,254 @@
+Castro-CCE interface
+====================
+
+Castro-CCE sits beside the tile buffer of a render output unit. It takes
+4x2-pixel spans on the fragment input (west edge), writes every completed 8x8
+block as four 256-bit beats on the output stream to the L2 write port (east
+edge), and is configured through a register port on its own clock (south
+edge). The block format and the encoder's behaviour are in the specification
+(Castro-CCE specification), and the reference model fixes every output bit.
+
+Ports
+-----
+
+===============  =====  =========  =========  ===========================================
+name             width  direction  clock      meaning
+===============  =====  =========  =========  ===========================================
+``clk``          1      in         \-         core clock, 943 ps
+``rst_n``        1      in         async      core reset, active low
+``reg_clk``      1      in         \-         register clock, 5 ns, asynchronous to clk
+``reg_rst_n``    1      in         async      register-port reset, active low
+``frag_valid``   1      in         clk        a span is offered
+``frag_ready``   1      out        clk        the block takes the span at this edge
+``frag_data``    256    in         clk        eight RGBA8 pixels, pixel i in bits 32i+31:32i
+``frag_addr``    24     in         clk        {block_row[11:0], block_column[11:0]}
+``frag_span``    3      in         clk        {sr[1:0], sc}, span row and column in the block
+``frag_rate``    6      in         clk        left quad's code in 2:0, right quad's in 5:3
+``out_valid``    1      out        clk        a beat is offered
+``out_ready``    1      in         clk        the L2 takes the beat at this edge
+``out_data``     256    out        clk        block bits 256k+255:256k of beat k
+``out_addr``     32     out        clk        byte address of the beat
+``reg_req``      1      in         reg_clk    transfer request (four-phase)
+``reg_write``    1      in         reg_clk    1 write, 0 read
+``reg_addr``     8      in         reg_clk    register word address
+``reg_wdata``    32     in         reg_clk    write data
+``reg_ack``      1      out        reg_clk    transfer acknowledge
+``reg_rdata``    32     out        reg_clk    read data while ``reg_ack`` is high, else 0
+``scan_en``      1      in         \-         scan shift enable, low in functional mode
+``scan_in``      17     in         clk, reg   chain inputs, chains 0 to 15 in clk, 16 in reg_clk
+``scan_out``     17     out        clk, reg   chain outputs
+===============  =====  =========  =========  ===========================================
+
+A span is pixels (x, y) of its block with y = 2sr + i/4 and x = 4sc + i%4, each
+pixel R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24. Rate codes 0 to 6
+are 1x1, 1x2, 2x1, 2x2, 2x4, 4x2 and 4x4, and code 7 is reserved.
+
+Fragment input
+--------------
+
+A span is transferred at a rising edge of ``clk`` where ``frag_valid`` and
+``frag_ready`` are both high. The render output unit must keep these rules:
+
+* ``frag_valid`` never depends on ``frag_ready``;
+* once ``frag_valid`` is high, it and every ``frag_*`` input stay unchanged
+  until the transfer;
+* every pixel of a block is sent exactly once, so each block gets each of its
+  eight spans once, in any order and interleaved with other blocks;
+* at most 64 blocks are open (some but not all of their spans sent);
+* every quad of a coarse footprint carries the same code, and code 7 is not
+  used.
+
+``frag_ready`` comes from a register and never depends on ``frag_valid``. It is
+low in a cycle when:
+
+* ``rst_n`` is low, through an AND with the pin;
+* the stall is set for that cycle (a bank conflict or a full output buffer in
+  the cycle before);
+* the synchronized ``CTRL.enable`` is low;
+* ingest holds for a miss without a free slot;
+* the free slots do not cover the spans in ingest plus one, and some busy slot
+  holds a complete block that will free it.
+
+With ``CTRL.enable`` high, no output backpressure and no conflicts, a span is
+taken in every cycle.
+
+Output stream
+-------------
+
+A beat is transferred at a rising edge of ``clk`` where ``out_valid`` and
+``out_ready`` are both high. ``out_valid``, ``out_data`` and ``out_addr`` come
+from flops, and ``out_valid`` never depends on ``out_ready``. While
+``out_valid`` is high and ``out_ready`` low, the beat is held unchanged, except
+that a core reset drops ``out_valid`` at once.
+
+Each block leaves as beats 0, 1, 2 and 3. Beat k of the block at
+(block_row, block_column) has
+
+``out_addr = SURF_BASE + block_row * SURF_PITCH + block_column * 128 + 32k``
+
+modulo 2^32, with ``SURF_BASE`` and ``SURF_PITCH`` as the core took them at its
+last enable rise. After the transfer of beat 0, 1 or 2, the next beat of the
+same block is offered in the next cycle, so the four beats leave in four
+consecutive cycles while ``out_ready`` stays high. Between blocks there may be
+idle cycles.
+
+Blocks leave in the order in which they finish encoding. That can differ from
+the order in which they were completed, because the scheduler reads two
+complete blocks at once, so the testbench matches output blocks by address.
+Two blocks with the same address can only be in flight when the render output
+unit sends a pixel twice, and their order is then free.
+
+Register port
+-------------
+
+The port is synchronous to ``reg_clk``, with a four-phase handshake:
+
+=====  ==========================================================================
+edge   event
+=====  ==========================================================================
+n      the block samples ``reg_req`` high, with ``reg_write``, ``reg_addr`` and
+       ``reg_wdata`` stable since ``reg_req`` rose
+n+1    ``reg_ack`` rises. A write takes effect at this edge. For a read,
+       ``reg_rdata`` takes the register's value and holds it while ``reg_ack``
+       is high
+\-     the host drops ``reg_req`` at any time after it sees ``reg_ack``
+m      the first edge that samples ``reg_req`` low drops ``reg_ack``, and
+       ``reg_rdata`` returns to 0
+\-     the host raises ``reg_req`` again only after it has seen ``reg_ack`` low
+=====  ==========================================================================
+
+The inputs must stay stable from the rise of ``reg_req`` to the rise of
+``reg_ack``. Every address is one 32-bit register.
+
+=======  ===========  =======  =====  ===============================================
+address  name         access   reset  content
+=======  ===========  =======  =====  ===============================================
+0x00     CTRL         RW       0      bit 0 enable, other bits read 0
+0x01     STATUS       RO, W1C  0      bit 0 idle (RO), bit 1 repeat, bit 2
+                                      reserved_rate, bit 3 map_breach, bit 4
+                                      slot_overflow, other bits read 0
+0x02     SURF_BASE    RW       0      byte address of the surface
+0x03     SURF_PITCH   RW       0      bytes between block rows
+0x04     SPAN_COUNT   RO       0      spans transferred, modulo 2^32
+0x05     BLOCK_COUNT  RO       0      blocks whose beat 3 was transferred, mod 2^32
+0x06     STALL_COUNT  RO       0      core cycles with the stall set, modulo 2^32
+others   \-           \-       \-     read 0, writes ignored
+=======  ===========  =======  =====  ===============================================
+
+Writes to read-only registers and bits are ignored. STATUS bits 1 to 4 are
+sticky and cleared by writing 1 to them.
+
+``STATUS.idle`` is 1 when no slot is busy, the pipeline and the output buffer
+are empty, and the core has seen the enable low. It reads 0 until a cleared
+enable has crossed to the core and back, so a read right after clearing the
+enable never sees an old idle.
+
+The counters live in the core and cross to ``reg_clk`` as Gray codes. During
+traffic a read returns a value that the counter held within the four
+``reg_clk`` cycles before ``reg_ack`` rises. Once the core has been quiet for
+four ``reg_clk`` cycles the read is exact. ``SPAN_COUNT`` counts every
+transfer, including dropped spans.
+
+Surfaces
+--------
+
+Software runs a surface as follows:
+
+#. write ``SURF_BASE`` and ``SURF_PITCH`` with ``CTRL.enable`` low and
+   ``STATUS.idle`` set;
+#. set ``CTRL.enable``; the core takes ``SURF_BASE`` and ``SURF_PITCH`` when its
+   synchronized enable rises;
+#. once the render output unit has sent every pixel of the surface, clear
+   ``CTRL.enable`` and wait for ``STATUS.idle``.
+
+With the enable low, ``frag_ready`` is low, spans already inside ingest are
+processed, complete blocks drain and open blocks wait.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - repeated span (its bit already set in its open block)
+     - dropped at any distance, back to back included. The first data stays and ``STATUS.repeat`` is set
+   * - span after its block's eighth span
+     - misses and opens a new block, even back to back with the eighth
+   * - second span of a new block back to back with the first
+     - takes the slot of the span ahead (one slot per block address)
+   * - rate code 7
+     - coded as 1x1 (code 0) and counted as 0 by the planner, ``STATUS.reserved_rate`` set
+   * - inconsistent coarse codes in a completed block
+     - the inconsistent quads become 2x2 (code 3), the block is coded at plan entry 3, and ``STATUS.map_breach`` is set
+   * - dropped span with code 7 or a mixed footprint
+     - sets only its own drop flag, and its codes and data are not used
+   * - ingest write and scheduler read in one partial-buffer bank
+     - conflict: the write proceeds, the read is lost and issued again in the next cycle, which is stalled (``frag_ready`` low, ``STALL_COUNT`` +1). Two conflict stalls never follow each other
+   * - miss with no free slot, some busy slot holding a complete block
+     - ingest holds with ``frag_ready`` low until a slot is released, and nothing is lost
+   * - miss with no free slot, every busy slot open
+     - the render output unit opened a 65th block. The span is dropped at once and ``STATUS.slot_overflow`` is set
+   * - 64 open blocks
+     - ``frag_ready`` stays high, because the next span must be a hit, and the blocks complete in any order
+   * - packer write and beat read in one output-buffer macro
+     - the write goes first, and the beats of a block still leave back to back
+   * - output buffer full
+     - stall (``frag_ready`` low, ``STALL_COUNT`` counts), and the output side drains
+   * - ``SURF_*`` written while enabled
+     - stored, and the core takes the value at the next enable rise
+   * - ``CTRL`` write
+     - takes effect at once. A falling enable stops ``frag_ready`` within 4 ``clk`` cycles of the rise of ``reg_ack``, and spans taken before that are processed
+   * - STATUS W1C in the cycle that sets the same flag
+     - the flag stays set
+   * - two blocks of one address in flight
+     - order free
+
+Resets
+------
+
+Both resets are asynchronous at their pins and are synchronized inside. The
+handshake outputs fall as soon as their reset pin is low: ``frag_ready`` and
+``out_valid`` with ``rst_n``, ``reg_ack`` with ``reg_rst_n``. No transfer
+completes on a port while its reset pin is low.
+
+=======================  ======================================================
+reset                    outcome
+=======================  ======================================================
+``rst_n`` alone          every span and block inside the core is lost, and a
+                         block on the output stream stops after the beats
+                         already transferred. Registers keep their values.
+                         Counters read 0 during the reset and restart from 0.
+                         If ``CTRL.enable`` is set, the core takes ``SURF_*``
+                         again and raises ``frag_ready`` within 8 ``clk``
+                         cycles of the rise of ``rst_n``
+``reg_rst_n`` alone      a transfer in progress is abandoned (the host starts it
+                         again). Registers and sticky flags return to 0, so the
+                         enable falls: ``frag_ready`` falls, complete blocks
+                         drain to the addresses taken at the last enable rise,
+                         open blocks wait. Core state and counters are kept. A
+                         request held high from the first ``reg_clk`` cycle
+                         after the rise of ``reg_rst_n`` is acknowledged within
+                         5 ``reg_clk`` cycles of that rise
+both                     everything returns to its reset state, and
+                         ``frag_ready`` stays low until software sets
+                         ``CTRL.enable``
+=======================  ======================================================
+
+Each reset, alone or both together, must be at least 20 ns long with both
+clocks running, which is at least 4 ``reg_clk`` and 16 ``clk`` cycles. While
+either domain is in reset and for two receiving cycles after, no sticky flag is
+raised by the crossing.
+
+A span offered in the first cycle after a reset ends waits, with
+``frag_valid`` held, until ``frag_ready`` rises, and is then processed
+normally.
+
+Test
+----
+
+``scan_en`` is low in functional mode. While it is high, every clock gate is
+open and every macro enable is held low, so shifting does not change memory
+contents. Functional behaviour after a shift starts from a reset.

@@ -1,0 +1,584 @@
+Castro-CCE specification
+========================
+
+Castro-CCE compresses every 8x8 block of RGBA8 pixels from the render output
+unit into exactly 1,024 bits and writes it to the L2 port as four 256-bit
+beats. Spans of 4x2 pixels arrive in any order, carrying a 3-bit shading-rate
+code per 2x2 quad. The encoder reads the footprint map that these codes form,
+plans one residual width per class, and stores one base color per footprint
+or full-rate quad with quantized residuals for every other pixel. The output
+depends only on the block's final pixels and map, never on the order of
+arrival.
+
+The design is one flat ASAP7 hard macro, ``castro_cce``, closed at 943 ps on
+the core clock. Its one sizing parameter is the number of encoder lanes,
+``LANES`` (4 to 8, planned 8). The block encodes one 8x8 block every
+64/``LANES`` cycles.
+
+The reference model (``model/cce_model.py``) fixes every bit of the format
+described below, and the RTL must match it bit for bit. Its self-checks run
+with ``python3 model/cce_model.py selftest``. The ports, registers and the
+outcome of every collision of requests are specified in the interface
+document (Castro-CCE interface).
+
+Numbering
+---------
+
+We number pixels, quads and spans as follows.
+
+===========  ============================================================
+item         numbering
+===========  ============================================================
+pixel        (x, y), x = column 0..7, y = row 0..7, index y*8 + x
+quad         2x2 pixels, qrow = y/2, qcol = x/2, q = 4*qrow + qcol
+quad pixel   p = 2*(y%2) + (x%2) (0 top-left, 1 top-right, 2, 3 bottom)
+span         4x2 pixels, sr = y/2, sc = x/4, ``frag_span`` = {sr, sc}
+span pixel   i = 4*(y%2) + (x%4), in ``frag_data[32i+31:32i]``
+pixel word   R in bits 7:0, G in 15:8, B in 23:16, A in 31:24
+===========  ============================================================
+
+A span holds the quads (sr, 2sc) on the left and (sr, 2sc+1) on the right.
+``frag_rate[2:0]`` carries the left quad's code and ``frag_rate[5:3]`` the
+right one.
+
+Rate codes and footprints
+-------------------------
+
+====  ======  ======  =====================================
+code  rate    class   footprint
+====  ======  ======  =====================================
+0     1x1     C11     the quad
+1     1x2     HALF    the quad
+2     2x1     HALF    the quad
+3     2x2     C22     the quad
+4     2x4     COARSE  1 quad wide, 2 quads tall
+5     4x2     COARSE  2 quads wide, 1 quad tall
+6     4x4     COARSE  2x2 quads
+7     \-      C11     reserved, coded as code 0
+====  ======  ======  =====================================
+
+Footprints are aligned to their size. A code-4 quad covers the quads in rows
+qrow&~1 and qrow|1 of its own column, a code-5 quad the columns qcol&~1 and
+qcol|1 of its own row, and a code-6 quad both. The anchor of a footprint is its
+top-left quad. Quads of codes 0 to 3 are their own anchor.
+
+Effective map
+-------------
+
+The render output unit must give every quad of a coarse footprint the same
+code. We do not rely on it, because a block with mixed coarse codes would
+otherwise have no decodable layout. When a block completes, its map is
+rewritten as follows:
+
+#. A code 7 becomes 0, and ``STATUS.reserved_rate`` is set (at ingest).
+#. A quad with coarse code c is consistent when every quad of its footprint
+   carries c after step 1. All quads of a footprint are then consistent, or
+   none of them is.
+#. An inconsistent coarse quad gets code 3 (it stores its own base), and the
+   block sets ``STATUS.map_breach``.
+#. A block with any inconsistent quad is coded at plan entry 3.
+
+The header carries this effective map, so a decoder always sees consistent
+footprints. The planner adds costs from the reported codes (7 read as 0) while
+spans arrive. For a consistent map these equal the costs of the effective map,
+and for an inconsistent one entry 3 is forced, so the planner never needs the
+whole map.
+
+Widths, costs and the plan
+--------------------------
+
+Each class has a four-entry table of residual widths in bits per channel,
+entry 0 the widest. The plan selects one entry for all classes.
+
+=======  =======  =======  =======  =======
+class    entry 0  entry 1  entry 2  entry 3
+=======  =======  =======  =======  =======
+C11      6        4        3        2
+HALF     5        4        3        2
+C22      4        3        2        2
+COARSE   3        2        2        2
+=======  =======  =======  =======  =======
+
+A quad is one of two kinds, which gives its cost at width w:
+
+====================================  =============================  =========
+quad                                  fields                         bits
+====================================  =============================  =========
+codes 0 to 3, or a coarse anchor      base, 3 pixels x 4 channels    32 + 12w
+coarse quad that is not its anchor    4 pixels x 4 channels          16w
+====================================  =============================  =========
+
+The cost of a quad depends only on its own code and position, so each span
+adds two quad costs per entry into four 12-bit running totals (the largest
+total, 16 full-rate quads at entry 0, is 1,664). The budget is the 960 bits
+that follow the 64-bit header. The plan is the lowest entry whose total is at
+most 960, or entry 3 when the map had an inconsistent quad.
+
+Entry 3 always fits. At entry 3 every class has w = 2, so a quad costs 56 bits
+if it stores a base and 32 bits if not. Because each quad's cost depends on its
+own code and position alone, the largest block total is the sum of the
+per-quad maxima, 16 x 56 = 896 bits, which is at most 960. This holds for every
+map, consistent or not. The model's self-check ``worst case at entry 3`` takes
+that maximum over all eight codes at each of the 16 positions.
+
+Residuals
+---------
+
+A quad of effective code 0 to 3, or a coarse anchor, uses its own top-left
+pixel (p = 0) as its base and stores it raw. Every other pixel of it stores
+residuals. A coarse quad that is not its anchor uses the anchor's top-left
+pixel as its base and stores residuals for all four pixels.
+
+For each channel of a residual pixel, with the class width w and s = 8 - w:
+
+* d = pixel - base, an integer in -255..255;
+* q = floor((d + 2^(s-1)) / 2^s), which rounds a tie upward (an arithmetic
+  shift right of d + 2^(s-1));
+* q is saturated to -2^(w-1) .. 2^(w-1) - 1 and stored as w-bit two's
+  complement.
+
+A decoder reconstructs clamp(base + q * 2^s, 0, 255). Note that a tie rounds
+toward plus infinity on both sides of zero, so at w = 3 a difference of +16
+stores +1 and one of -16 stores 0.
+
+Block layout
+------------
+
+Fields are packed back to back from bit 0, least significant bit first.
+
+=============  =======================================================
+bits           content
+=============  =======================================================
+47:0           effective map, quad q's code in bits 3q+2:3q
+63:48          plan, entry in bits 49:48, bits 63:50 zero
+64 upward      quads 0 to 15 in order
+after the      zero
+last field
+=============  =======================================================
+
+Within a quad, the 32-bit base comes first if the quad stores one. Then follow
+its residual pixels in order of p (from p = 1 if a base was stored, else from
+p = 0), and for each pixel the channels R, G, B and A, each w bits wide. The
+layout ends at bit 64 + total, at most bit 960. Output beat k (0 to 3) carries
+block bits 256k+255:256k.
+
+Worked examples
+---------------
+
+The model checks these blocks field by field. Pixels not listed are
+0x80808080.
+
+A block of all 4x4 (code 6) costs 848, 608, 608 and 608 bits at entries 0 to 3,
+so the plan is entry 0 and the map field is 0xDB6DB6DB6DB6. Quad 0 is an
+anchor at w = 3, s = 5, with its base at bits 95:64. Quad 1 is not an anchor
+and starts at bit 132.
+
+============  ====================  ========  =====  ========  ================
+pixel (x,y)   channel, value        d         q      bits      field
+============  ====================  ========  =====  ========  ================
+(1,0)         R 0x90                +16       +1     98:96     001 (tie up)
+(0,1)         G 0x70                -16       0      113:111   000 (tie up)
+(1,1)         G 0x6F                -17       -1     125:123   111
+(2,0)         A 0xFF                +127      +3     143:141   011 (saturated)
+(3,0)         R 0x00                -128      -4     146:144   100
+============  ====================  ========  =====  ========  ================
+
+Bits 1023:912 are zero.
+
+A block of all 1x1 (code 0) costs 1,664, 1,280, 1,088 and 896 bits, so the plan
+is entry 3 (w = 2, s = 6). Pixel (0,0) is 0xFF808080 (A = 0xFF), and quad 1's
+base (pixel (2,0)) lands at bit 120.
+
+============  ====================  ========  =====  ========  ================
+pixel (x,y)   channel, value        d         q      bits      field
+============  ====================  ========  =====  ========  ================
+(1,0)         R 0xE4                +100      +1     97:96     01 (saturated)
+(1,0)         G 0xA0                +32       +1     99:98     01 (tie up)
+(1,0)         B 0x60                -32       0      101:100   00 (tie up)
+(1,0)         A 0x00                -255      -2     103:102   10 (saturated)
+(0,1)         R 0x9F                +31       0      105:104   00
+============  ====================  ========  =====  ========  ================
+
+Bits 1023:960 are zero.
+
+The half-rate and 2x2 classes add up to 1,472, 1,280, 1,088 and 896 bits for a
+block of all code 1 or all code 2, and 1,280, 1,088, 896 and 896 for all code 3.
+A block of all code 6 except a 4x2 footprint in quads 0 and 1 and quads 4 and 5
+at codes 1 and 2 costs 936 bits at entry 0, which fits. Quad 4 (w = 5, s = 3)
+then stores its base, pixel (0,2), at bits 327:296. Pixel (1,2) with R = 0xB0
+(d = +48) gives 00110 in bits 332:328, and G = 0x84 (d = +4, a tie) gives 00001
+in bits 337:333. Quad 5 stores its base, pixel (2,2), from bit 388.
+
+A block of all code 6 except quad 5 at code 3 has an inconsistent footprint in
+quads 0, 1, 4 and 5. The effective map gives quads 0, 1, 4 and 5 code 3 and
+leaves the other three footprints at code 6. The planner's total at entry 0 is
+880, which fits, but the breach forces entry 3. In a second case, quad 0 at
+code 5 with quads 1 and 5 at code 4 (the rest 0), only quad 0 becomes code 3,
+because the footprint of quads 1 and 5 is consistent.
+
+Pipeline
+--------
+
+=================  =========  ============================================
+unit               stages     function
+=================  =========  ============================================
+``cce_ingest``     I0 to I2   input register, 64-entry tag lookup, slot
+                              allocation, span mask, partial-buffer write
+``cce_footprint``  I2, C0     map writes, completion detection, completion
+                              queue
+``cce_planner``    P0 to P2   two quad costs per span into four totals,
+                              budget compares, first fit
+``cce_scheduler``  S0 to S3   window of two complete blocks, span reads
+                              with bank steering, offsets, base registers
+``cce_lane``       L0 to L2   base select, subtract, round-half-up and
+                              saturation, one pixel per lane per cycle
+``cce_packer``     K0 to K2   field placement into a 1,024-bit assembly
+                              register per window block, buffer write
+``cce_output``     O0 to O2   buffer read, four-beat output register,
+                              address, valid/ready
+``cce_regs``       reg_clk    registers, handshake, crossings
+=================  =========  ============================================
+
+Ingest registers every input in I0. In I1 the block address is compared with
+the 64 tags and with the address in I2, whose slot is not yet in the table. In
+I2 a hit takes its slot, a match with the span ahead takes that span's slot,
+and a miss takes the lowest free slot. A span whose bit is already set in its
+open block is dropped. A block is complete at its eighth distinct span, when
+its tag leaves the lookup. Its slot stays busy until the scheduler has read
+every span.
+
+The planner reads the slot's running totals in P0 and adds the two quad costs
+in P1. Back-to-back spans of one block take the P1 result through a bypass, so
+a block is re-planned in every cycle. The first span of a slot starts from zero
+rather than from the register file. The plan is fixed when the eighth span is
+added.
+
+Spans are split over two banks by bank = sr[0] ^ sc, so each bank holds four
+spans of every block at entry {slot, sr}. The scheduler reads from a window of
+the two oldest complete blocks. Its choice in each cycle is:
+
+* the older window block before the younger one, and within a block the lowest
+  span number that may be read;
+* a bottom span (odd sr) only after the top span of its column pair, because a
+  2x4 or 4x4 footprint takes its base from the top span;
+* a span in the bank that ingest does not write in that cycle, which is known
+  a cycle ahead from I1;
+* when only spans in the written bank can be read, one of them, which costs a
+  conflict and one stall cycle. We take the conflict rather than leave the
+  lanes idle, because the scheduler is then the slower side and loses the
+  cycle either way.
+
+The lanes carry a one-bit window tag. The packer places fields at offsets that
+are prefix sums over the map and the plan, so the result does not depend on
+the order of reads.
+
+Latency
+-------
+
+Counting from the handshake of a block's last span as cycle 0, at 8 lanes and
+without contention:
+
+=========================================  ======
+step                                       cycle
+=========================================  ======
+tag and slot (I2)                          3
+completion and plan                        5
+map read and offsets                       7
+span reads                                 8 to 15
+lanes                                      to 18
+packer                                     to 20
+output-buffer write                        to 22
+beats                                      24 to 27
+=========================================  ======
+
+The last beat leaves at cycle 27 to 29, against the limit of 24 + 64/``LANES``
+= 32 cycles. At 4 lanes the reads take 16 cycles and the last beat leaves at
+35 to 37 against 40. These are the counts of the architecture (Castro-CCE
+architecture, section Pipeline). The measured figure
+comes from the testbench's latency run and is kept in the run records.
+
+Throughput
+----------
+
+Every span needs one write and one read of the partial buffer, and the lanes
+take a span every 8/``LANES`` cycles. Throughput is lost to bank conflicts,
+to reads that the window cannot supply, and to a lack of slots when the lanes
+fall behind.
+
+The throughput model (``model/cce_throughput.py``) is a cycle model of ingest,
+the window and the bank steering above. It drives two loads: the sustained
+workload of 32x32-pixel tiles streamed as four open blocks at a time, spans in
+random order within each group of four, and a stress load of 16 open blocks in
+random order. Neither has output backpressure. With its defaults (256 tiles,
+seed 1) it gives:
+
+=========  =====  ======  =========  ============  ===============
+load       lanes  spans   stalls     spans/kcycle  of lanes' rate
+=========  =====  ======  =========  ============  ===============
+workload   8      32,768  1,744      949.5         0.949
+stress16   8      32,768  2,276      935.1         0.935
+workload   4      32,768  718        501.6         1.003
+stress16   4      32,768  961        498.8         0.998
+=========  =====  ======  =========  ============  ===============
+
+The lanes' rate is 125 x ``LANES`` spans per 1,000 cycles, and the limit for the
+workload is 0.875 of it. The figure counts spans from the first accepted to the
+last accepted. At 4 lanes the 64 slots absorb about 512 spans ahead of the
+lanes, so a whole-run figure can exceed 1.0. The model also prints the rate
+over the last three quarters of the run, which is 0.989 and 0.985 at 4 lanes.
+
+The model leaves out the output buffer (without backpressure it drains a
+block in four cycles and fills one in eight at 8 lanes), the shading rates
+(every block costs eight reads whatever its map), the map register file's read
+port, the enable and the registers. It takes a block into the window five
+cycles after its eighth write, as if the map read and offsets of the next block
+were always ready, and it applies the ingest hold of an exhausted slot table
+in the same cycle rather than a cycle later. The testbench's workload run is
+the measurement, and the model is the figure that it is compared against.
+
+Stall
+-----
+
+The stall is a register:
+
+* stall(t+1) = conflict(t) | obuf_full(t);
+* conflict(t) is set when ingest writes bank b in cycle t and the scheduler
+  reads bank b in cycle t, and it is never set in a stalled cycle;
+* obuf_full(t) is set when the output buffer has no free entry for the next
+  block, counting the block being written.
+
+In the conflict cycle the write proceeds and the read is lost. In the stalled
+cycle every stage from I0 to the packer holds, ingest writes nothing and the
+lost read is issued again, so every conflict costs exactly one cycle and no two
+consecutive cycles are stalled by a conflict. The stall holds neither the
+output buffer's read side nor ``cce_output`` nor ``cce_regs``, so a full buffer
+drains. Macro clocks are never gated and their outputs are not held, so any
+read whose data would land in a stalled cycle is issued again.
+
+The stall register is replicated in every unit and lane, one copy per about 64
+clock-gate enables. Every copy is computed from the same registered
+conditions (``ing_wr_valid``, ``ing_wr_bank``, ``sch_rd_valid``,
+``sch_rd_bank``, ``obuf_full``), and the copies are kept through synthesis.
+
+Memories
+--------
+
+All macros are single-ported, give read data one cycle after the edge that
+samples the read, and sit behind a wrapper of their own.
+
+====================  =====================  =====  ==============  ==========
+memory                macro                  count  size (um)       wrapper
+====================  =====================  =====  ==============  ==========
+partial-block buffer  ``fakeram_256x128``    4      16.72 x 84.0    cce_pbuf_ram
+footprint map         ``fakeregfile_64x64``  1      8.36 x 28.0     cce_map_rf
+plan state            ``fakeregfile_64x64``  1      8.36 x 28.0     cce_plan_rf
+output buffer         ``fakeram7_64x256``    2      33.25 x 46.8    cce_obuf_ram
+====================  =====================  =====  ==============  ==========
+
+The sizes are those of the ASAP7 platform's abstract views. The eight macros
+take 5,618 + 468 + 3,112 = 9,198 um2.
+
+* The partial-block buffer holds two banks of two macros side by side (256
+  bits), entry {slot, sr}, 64 blocks.
+* The footprint map holds 48 bits per slot, written per span with a 6-bit write
+  mask, read at dispatch.
+* The plan state holds four 12-bit totals per slot.
+* The output buffer holds 32 blocks, block k at entry {k, beat[1]} of macro
+  beat[0]. The packer writes a block as two 512-bit halves in two cycles, with
+  priority over reads. The read side reads both macros at once into the
+  four-beat output register, so the beats of a block leave back to back.
+
+A register-file entry is never read in the cycle that writes it, because the
+macro does not specify that case. The planner's bypass covers it. All macro
+enables are held low while ``scan_en`` is high. The project's own simulation
+models stand in for the macros, because ``fakeram7_64x256`` has none and the
+register file's model has other ports. All three macro views are typical only,
+so timing derates them by 10% and their 218 ps clock-to-output counts as
+240 ps. Every macro output is registered before any long wire.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, fixed at RTL freeze.
+Utilization is standard-cell area (without fill, taps and decap) plus macro
+area over core area, measured after global placement and design repair. We
+size the outline for 46% from estimates:
+
+* standard cells, placed: about 8,600 um2 (7,400 um2 synthesized plus 16% for
+  placement, hold buffers at the macro inputs and repair);
+* macros: 9,198 um2;
+* core area: (8,600 + 9,198) / 0.46 = 38,690 um2;
+* with width = 1.5 x height: height = sqrt(38,690 / 1.5) = 160.6 um and width
+  240.9 um, which we round to 241 x 161 um.
+
+The outline is set at freeze so that the measured figure is 46%. Growth from
+the clock tree, hold repair and routing is recorded, not judged.
+
+The floorplan follows the data flow from west to east:
+
+* The four partial-buffer macros stand in one row, centred vertically (84 um
+  of the 161 um height, 38.5 um above and below), starting about 20 um from
+  the west edge. Each bank is a facing pair of macros around a channel of at
+  least 12 um that holds that bank's address, write and read registers. The
+  row is 4 x 16.72 + 2 x 12 = 91 um wide and ends near x = 111 um.
+* Ingest fills the 20 um strip between the west edge and the row. The tag
+  table, planner and both register files sit above the row.
+* The output-buffer macros are stacked (93.6 um of the 161 um east edge,
+  about 34 um above and below) with their west edge at 241 - 20 - 33.25 =
+  187.75 um and their pins facing east. The 20 um strip to the east edge holds
+  the four-beat output register, the output flops and the pins.
+* The scheduler, lanes and packer fill the centre, about 187.75 - 111 = 77 um
+  wide. Lanes are placed in index order from north to south, and the packer's
+  assembly registers lie between the lanes and the output buffer. The packer's
+  writes cross the output macros on M5 to M7.
+* Fragment pins are on the west edge and output-stream pins on the east, both
+  in bus order. The register port, clocks, resets and scan pins are at the
+  middle of the south edge.
+* Signals route on M1 to M7. M8 and M9 carry the power mesh over M1 and M2
+  rails, and the supply pins are on M9.
+
+These sizes rest on the synthesis estimate and on abstract macro views. The
+measured utilization and the placed picture are kept in the run records.
+
+Clocking and timing budgets
+---------------------------
+
+==========  ===========  ========  ========
+clock       port         func      shift
+==========  ===========  ========  ========
+core        ``clk``      943 ps    10 ns
+register    ``reg_clk``  5 ns      10 ns
+==========  ===========  ========  ========
+
+The clocks are asynchronous to each other. The core tree is built from the
+south-centre pin with at most 350 ps insertion and 80 ps skew, and the macro
+clock pins are on the register tree of their unit. Flops and the clock tree
+use LVT cells, and SLVT is limited to 32% of cells.
+
+Per stage at the slow corner we budget the logic and wire between launch and
+capture as follows (5% derate on data and clock paths, 17 ps being 5% of the
+350 ps clock path):
+
+==========================  =======  =======  =========  ======  ========
+stage                       launch   setup    early      derate  budget
+                                              capture
+==========================  =======  =======  =========  ======  ========
+flop to flop                69 ps    25 ps    \-         5%      755 ps
+macro output to flop        240 ps   25 ps    \-         5%      595 ps
+flop to clock-gate enable   69 ps    50 ps    100 ps     5%      635 ps
+==========================  =======  =======  =========  ======  ========
+
+For a flop-to-flop stage, 943 - 28 (uncertainty) - 25 - 17 leaves 873 ps for
+the launch path, and (69 + L) x 1.05 <= 873 gives L of about 760 ps, of which
+we budget 755 ps. The same sum gives about 590 to 600 ps from a macro output
+and about 640 ps into a clock-gate enable, whose clock arrives about 100 ps
+early. The RTL is pipelined to these estimates, and placed timing is the
+check.
+
+Port budgets: fragment inputs have 380 ps of input delay and are registered in
+I0, and ``frag_ready`` leaves a flop next to its pin against 380 ps of output
+delay. The output stream has 470 ps on both sides, with ``out_valid``,
+``out_data`` and ``out_addr`` straight from flops and ``out_ready`` moving only
+the four-beat output register. The register port has 2.2 ns on each side of
+the 5 ns ``reg_clk``. In ``shift`` mode every port has half of the 10 ns
+period outside the block.
+
+The clock-domain crossings have these timing rules:
+
+* Single-bit synchronizers (resets, enable, toggles) have two flops and no
+  logic between them.
+* Each Gray-coded counter bus is constrained to a skew of less than one core
+  period (943 ps) between its bits, so a sample in ``reg_clk`` sees either the
+  old or the new count.
+* ``SURF_BASE`` and ``SURF_PITCH`` reach the core unsynchronized. They are
+  stable whenever the core takes them, which it does only at the rise of its
+  synchronized enable, two core cycles after that rise has been sampled. Their
+  paths have a maximum delay of one core period.
+
+Stall and enable fanout
+-----------------------
+
+The stall and the synchronized enable reach nearly every clock gate. Each unit
+and lane computes its own stall copy from the registered conditions, and each
+copy drives at most about 64 gate enables, so the enable network settles in
+the clock-gate budget above. The replicas are placed with their gates.
+
+Clock gating
+------------
+
+Every pipeline register is clock-gated through ``cce_clock_gate``, one gate per
+stage per unit or lane. The gate is the ASAP7 ICG cell with its test enable on
+``scan_en``. A stage's gate is enabled when the stage advances (not stalled, and
+for I0 to I2 not held by ingest) and it has valid data to take.
+
+Scan
+----
+
+Every flop is scanned. There are 17 chains: 16 in ``clk`` and one (chain 16) in
+``reg_clk``, each at most 1,000 flops, and no chain ends on the first stage of a
+synchronizer. Chains are stitched after placement, so the RTL ties
+``scan_out`` low and leaves ``scan_in`` unread. ``scan_en`` drives every clock
+gate's test enable and holds every macro enable low. Shift runs at 100 MHz on
+both clocks.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, synchronized by two flops in its own
+domain and then used synchronously, because ASAP7 scan flops have no
+asynchronous reset. The handshake outputs ``frag_ready`` and ``out_valid`` are
+ANDed with the ``rst_n`` pin and ``reg_ack`` with the ``reg_rst_n`` pin, so no
+port completes a transfer while its logic is in reset. Each domain's
+synchronized reset also crosses to the other domain.
+
+=========================  ================================================
+reset                      effect
+=========================  ================================================
+``rst_n`` alone            every block in flight and the output buffer are
+                           lost, counters restart from 0 and read 0 during
+                           the reset, registers keep their values, and the
+                           core takes ``SURF_*`` again at its next enable rise
+``reg_rst_n`` alone        registers and sticky flags return to 0, so the
+                           enable falls, ``frag_ready`` falls, complete blocks
+                           drain to the addresses taken at the last enable
+                           rise and open blocks wait; core state and counters
+                           are kept
+both                       the whole block returns to its reset state
+=========================  ================================================
+
+The minimum length of each reset, alone or both together, is 20 ns with both
+clocks running, which is at least 4 ``reg_clk`` and 16 ``clk`` cycles. This
+covers the two synchronizer stages in the reset's own domain, two in the other
+domain, and margin.
+
+While either domain is in reset and for two receiving cycles after, the
+register side reloads its Gray and toggle references without raising a flag.
+A core event toggles its flag's line at most once in 16 core cycles (three
+``reg_clk`` cycles), and events in between are merged into one pending toggle.
+Without that, two events less than a ``reg_clk`` cycle apart would toggle the
+line back before the register side saw it. Because the flags are sticky,
+merging loses nothing.
+
+Model checks
+------------
+
+``python3 model/cce_model.py selftest`` runs these checks and exits with 1 if
+any fails:
+
+* the worked examples above, field by field, including zero fill, and the
+  cost totals of every class at every entry;
+* the entry-3 worst case of 896 bits over every code at every position;
+* 300 random blocks decoded again, matching map and plan, a layout length equal
+  to the planned total, and an error of at most half a step on every
+  unsaturated channel;
+* order independence: spans of 100 random blocks fed in three random orders
+  through the model's ingest give the block of ``encode_block`` and the same
+  running totals;
+* beat split, beat address with wrap-around, span packing;
+* the stream rules: a repeat is dropped and keeps the first data, a span after
+  the eighth opens a new block, and a 65th open block is dropped with
+  ``STATUS.slot_overflow``.
+
+The random checks share the decoder with the model, so a fault common to both
+would pass them. The worked examples, which we computed by hand, guard the
+field order and the rounding against that.
