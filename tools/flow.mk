@@ -1,0 +1,97 @@
+# LAYOUT FLOW
+# The stock OpenROAD-flow-scripts stages run with laypnr in place of openroad,
+# from the netlist of synthesis, up to detailed placement. Pictures and the
+# floorplan check run in openroad, which reads the DEF that each stage leaves.
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+FLOW_THREADS ?= 4
+
+SYNTH_NETLIST ?= build/synth/castro_cce.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_CONFIG = $(abspath flow/config.mk)
+FLOW_WORK = $(abspath build/flow)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/castro_cce/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/castro_cce/base
+
+# The synthesized netlist and the SDC stand in for the flow's own synthesis.
+# Naming them with -o keeps make from rebuilding them with Yosys, but it also
+# makes them look older than everything, so a new copy removes the databases
+# that were built from the old one.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+PLACE_STAGES = 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: flow-floorplan flow-place flow-report flow-clean floorplan-check floorplan-check-test layout-picture
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[23]_*.odb
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[23]_*.odb
+	cp $< $@
+
+# The flow's own dependencies restart it at the stage whose hook changed, but
+# they leave out the settings and the scan hook: a change there restarts the
+# flow at the floorplan.
+$(FLOW_RESULTS)/.settings: flow/config.mk flow/scan_swap.tcl
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[23]_*.odb
+	touch $@
+
+flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/.settings
+	$(ORFS) floorplan
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLOORPLAN_STAGES:%=$(FLOW_RESULTS)/%.def)
+
+flow-place: flow-floorplan
+	$(ORFS) place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(PLACE_STAGES:%=$(FLOW_RESULTS)/%.def) $(FLOW_RESULTS)/3_4_place_resized.v
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
+	  $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_LOGS)/$*_def.log 2>&1
+
+# Placed timing at both corners with placement parasitics, after repair by
+# default (REPORT_STAGE=3_5_place_dp for the legalized placement).
+REPORT_STAGE ?= 3_4_place_resized
+
+flow-report: $(FLOW_RESULTS)/$(REPORT_STAGE).odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_placed.tcl) REPORT_STAGE=$(REPORT_STAGE) \
+	  RUN_LOG_NAME_STEM=report_$(REPORT_STAGE) > /dev/null
+	@echo "report in $(FLOW_LOGS)/report_$(REPORT_STAGE).log"
+
+# Netlist of the repaired placement for the equivalence check. Tap cells are
+# physical only and are left out.
+$(FLOW_RESULTS)/3_4_place_resized.v: $(FLOW_RESULTS)/3_4_place_resized.odb
+	ODB_FILE=$< VERILOG_FILE=$@.full $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
+	  $(FLOW_HOME)/scripts/write_verilog.tcl > $(FLOW_LOGS)/3_4_place_resized_verilog.log 2>&1
+	grep -v '^ *TAPCELL_ASAP7_75t_[A-Z]* [^ ]* ();$$' $@.full > $@
+	rm $@.full
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# FLOORPLAN CHECK AND PICTURE
+FLOORPLAN_CHECK = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -python scripts/check_floorplan.py
+
+# Keep-outs are judged after legalization and utilization after repair.
+floorplan-check: $(FLOW_RESULTS)/3_4_place_resized.def $(FLOW_RESULTS)/3_5_place_dp.def
+	$(FLOORPLAN_CHECK) --def $(FLOW_RESULTS)/3_5_place_dp.def --repaired $(FLOW_RESULTS)/3_4_place_resized.def
+
+# Each check of the script must fail on a copy of the placement that breaks it.
+floorplan-check-test: $(FLOW_RESULTS)/3_5_place_dp.def
+	tests/floorplan_bad/run.sh $< build/flow/floorplan_bad
+
+layout-picture: $(FLOW_RESULTS)/3_5_place_dp.def
+	mkdir -p doc
+	DEF_FILE=$< IMAGE_FILE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
