@@ -1,0 +1,81 @@
+include = "signoff/castro_cce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/castro_cce.v"
+def = "build/flow/results/asap7/castro_cce/base/6_final.def"
+gds = "build/flow/results/asap7/castro_cce/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# The kit ships no usable simulation model for these three, so the project's own models stand in.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after placement, so the RTL has the scan ports but no chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "the core reset pin is asynchronous and is sampled as data by its own two-flop synchronizer, because the scan flops have no asynchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1"]
+reason = "the register-port reset pin is asynchronous and is sampled as data by its own two-flop synchronizer, because the scan flops have no asynchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
+reason = "each domain's synchronized reset crosses to the other domain through a two-flop synchronizer, so that the register side reloads its references while either end is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.span_gray", "u_regs.block_gray", "u_regs.stall_gray"]
+reason = "the status counters cross from the core as Gray codes, of which one bit changes per core cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.flag_toggle", "u_regs.generation_delay[2]"]
+reason = "sticky flags and the echo of the control generation cross from the core as toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_idle_q"]
+reason = "the idle level crosses from the core and is only trusted once the echoed control generation matches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_regs.ctrl_generation"]
+reason = "the enable level and the control generation toggle cross from the register port into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.surf_base_reg", "u_regs.surf_pitch_reg"]
+to = ["u_regs.surf_base", "u_regs.surf_pitch"]
+reason = "SURF_BASE and SURF_PITCH are written only while the enable is low, and the core takes them through a clock gate at the rise of its synchronized enable"
