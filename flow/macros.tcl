@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_height [expr {$core_top - $core_bottom}]
+set row_height 0.27
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Places one macro, fixes it and keeps standard cells out of its halo.
+# place_macro moves the macro onto the track grid, which can push it up to
+# one M4 pitch, so the result is held to the core.
+proc place_with_halo {name x y orient halo_x halo_y} {
+  set block [ord::get_db_block]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "$name lies outside the core"
+  }
+  create_blockage -region [list \
+    [expr {max([ord::dbu_to_microns [$box xMin]] - $halo_x, [ord::dbu_to_microns [$core xMin]])}] \
+    [expr {max([ord::dbu_to_microns [$box yMin]] - $halo_y, [ord::dbu_to_microns [$core yMin]])}] \
+    [expr {min([ord::dbu_to_microns [$box xMax]] + $halo_x, [ord::dbu_to_microns [$core xMax]])}] \
+    [expr {min([ord::dbu_to_microns [$box yMax]] + $halo_y, [ord::dbu_to_microns [$core yMax]])}]]
+}
+
+# PARTIAL-BLOCK BUFFER
+# One row of two facing pairs, vertically centred. Sorted by name the macros
+# come bank by bank, and the first of each pair is mirrored so that both pin
+# edges face the channel between them.
+set pbuf [instances_of fakeram_256x128]
+if {[llength $pbuf] != 4} {
+  error "expected 4 fakeram_256x128 instances, found [llength $pbuf]"
+}
+lassign [master_size fakeram_256x128] pbuf_width pbuf_height
+set pbuf_channel 12.0
+set pbuf_y [expr {$core_bottom + $row_height * round(($core_height - $pbuf_height) / 2 / $row_height)}]
+set x 18.0
+foreach {first second} $pbuf {
+  place_with_halo $first $x $pbuf_y MY $halo_x $halo_y
+  set x [expr {$x + $pbuf_width + $pbuf_channel}]
+  place_with_halo $second $x $pbuf_y R0 $halo_x $halo_y
+  set x [expr {$x + $pbuf_width}]
+}
+
+# FOOTPRINT MAP AND PLAN STATE
+# Against the top of the core and facing each other across a channel, the plan
+# state on the planner's side (west) and the footprint map towards the
+# scheduler. The tag table and planner take the space above bank 0.
+set register_files [instances_of fakeregfile_64x64]
+set plan_rf [lsearch -all -inline -glob $register_files *plan*]
+set map_rf [lsearch -all -inline -glob $register_files *map*]
+if {[llength $register_files] != 2 || [llength $plan_rf] != 1 || [llength $map_rf] != 1} {
+  error "expected one plan-state and one footprint-map fakeregfile_64x64, found $register_files"
+}
+lassign [master_size fakeregfile_64x64] rf_width rf_height
+set rf_channel 12.0
+set rf_y [expr {$core_top - $rf_height - 0.1}]
+set rf_x 70.0
+place_with_halo $plan_rf $rf_x $rf_y MY $halo_x $halo_y
+place_with_halo $map_rf [expr {$rf_x + $rf_width + $rf_channel}] $rf_y R0 $halo_x $halo_y
+
+# OUTPUT BUFFER
+# Stacked and vertically centred, 20 um in from the east edge, mirrored so
+# that the pins face the strip that holds the output register.
+set obuf [instances_of fakeram7_64x256]
+if {[llength $obuf] != 2} {
+  error "expected 2 fakeram7_64x256 instances, found [llength $obuf]"
+}
+lassign [master_size fakeram7_64x256] obuf_width obuf_height
+set obuf_x [expr {$core_right - 20.0 - $obuf_width}]
+set obuf_y [expr {$core_bottom + $row_height * round(($core_height - 2 * $obuf_height) / 2 / $row_height)}]
+foreach name $obuf {
+  place_with_halo $name $obuf_x $obuf_y MY $halo_x $halo_y
+  set obuf_y [expr {$obuf_y + $obuf_height}]
+}

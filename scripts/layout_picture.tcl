@@ -1,0 +1,25 @@
+set platform [file join $::env(FLOW_HOME) platforms asap7]
+read_lef [file join $platform lef asap7_tech_1x_201209.lef]
+foreach vt {L SL} {
+  read_lef [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
+  read_lef [file join $platform lef $macro.lef]
+}
+read_def $::env(DEF_FILE)
+
+# Display controls work only inside the viewer, which gui::show opens
+# offscreen and closes again after the drawing.
+proc draw_placement {image} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
+  gui::set_display_controls "Shape Types/Pins" visible true
+  save_image -width 640 $image
+}
+gui::show [list draw_placement [file normalize $::env(IMAGE_FILE)]] false
