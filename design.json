@@ -30,9 +30,9 @@
     "files": ["tb/castro_cce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=stress16", "+test=backpressure", "+test=open64", "+test=conflicts", "+test=registers", "+test=core_reset", "+test=reg_reset", "+test=both_resets", "+test=map_rules", "+test=random"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cce_model.py",
