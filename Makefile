@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+TOP := castro_cce
+BUILD := build
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_HELPER := /opt/signoff/sdc.tcl
+THREADS := 4
+LANES ?=
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+MACROS := $(shell jq -r '.macros[]' design.json)
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json names no RTL files, or jq is missing)
+endif
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# A stamp is rewritten only when its inputs' content or the given words change, so that a stage is redone on
+# content and not on dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE ci signoff signoff-bench bench-verilator early clean
+
+# STAGES
+include tools/tools.mk
+
+# The layout flow brings flow-place (through global placement and repair) and floorplan-check.
+ifneq ($(wildcard tools/flow.mk),)
+include tools/flow.mk
+else
+.PHONY: flow-place floorplan-check
+flow-place floorplan-check:
+	@echo "tools/flow.mk is missing, so the layout flow can't run" >&2; exit 1
+endif
+PLACED_DEF ?= $(FLOW_RESULTS)/3_4_place_resized.def
+PLACED_NETLIST ?= $(FLOW_RESULTS)/3_4_place_resized.v
+
+# BENCH IN VERILATOR
+# The bench's own script runs every entry in Verilator, as sign-off builds it, with a summary line a run.
+bench-verilator:
+	tb/run_bench.sh
+
+# SIGN-OFF
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_bench
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/signoff_early
+
+# The whole sign-off rebuilds the layout from synthesis to GDS, runs every check in both modes and at every
+# corner, and then the project's own checks on the final layout. A failing check does not stop the others.
+SIGNOFF_DIR := $(BUILD)/signoff/full
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+
+signoff: flow-final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+# PROJECT CHECKS
+# Each script that stands in scripts/ runs on the final layout, and all of them run even when one fails.
+PROJECT_CHECK_DIR := $(BUILD)/signoff/project
+OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+.PHONY: project-checks
+project-checks: $(FINAL_DEF)
+	mkdir -p $(PROJECT_CHECK_DIR)
+	status=0; \
+	if [[ -f scripts/scan_shift_sim.tcl ]]; then \
+	    DEF_FILE=$(FINAL_DEF) OUT_DIR=$(PROJECT_CHECK_DIR)/scan_shift \
+	        $(OPENROAD_SCRIPT) scripts/scan_shift_sim.tcl > $(PROJECT_CHECK_DIR)/scan_shift.log 2>&1 || status=1; \
+	    tail -1 $(PROJECT_CHECK_DIR)/scan_shift.log; \
+	fi; \
+	if [[ -f scripts/netlist_x_sim.tcl ]]; then \
+	    DEF_FILE=$(FINAL_DEF) OUT_DIR=$(PROJECT_CHECK_DIR)/netlist_x \
+	        $(OPENROAD_SCRIPT) scripts/netlist_x_sim.tcl > $(PROJECT_CHECK_DIR)/netlist_x.log 2>&1 || status=1; \
+	    tail -1 $(PROJECT_CHECK_DIR)/netlist_x.log; \
+	fi; \
+	if [[ -f scripts/clock_tree.tcl ]]; then \
+	    for corner in slow fast; do \
+	        CORNER=$$corner DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	            $(OPENROAD_SCRIPT) scripts/clock_tree.tcl > $(PROJECT_CHECK_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	        tail -1 $(PROJECT_CHECK_DIR)/clock_tree_$$corner.log; \
+	    done; \
+	fi; \
+	if [[ -f scripts/vt_share.tcl ]]; then \
+	    tclsh scripts/vt_share.tcl $(FINAL_DEF) > $(PROJECT_CHECK_DIR)/vt_share.log 2>&1 || status=1; \
+	    tail -1 $(PROJECT_CHECK_DIR)/vt_share.log; \
+	fi; \
+	exit $$status
+
+# CI
+# Each step must pass before the next starts.
+CI_STEPS := tools-check signoff-bench synth flow-place equivalence early floorplan-check
+
+ci:
+	$(MAKE) tools-check
+	$(MAKE) signoff-bench
+	$(MAKE) synth
+	$(MAKE) flow-place
+	$(MAKE) $(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BENCH_DIR) $(EQUIVALENCE_DIR) $(BUILD)/ci
