@@ -4,11 +4,6 @@ cd "$(dirname "$0")/.."
 
 BUILD=build/tb
 JOBS=${JOBS:-2}
-SIMULATOR=verilator
-if [ "$1" = "--poppy" ]; then
-  SIMULATOR=poppy
-  shift
-fi
 mkdir -p "$BUILD"
 
 # KIT CLOCK GATE
@@ -50,17 +45,15 @@ PERIOD=$(cat "$BUILD/period.txt")
 TOP=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
 # BUILD
-if [ "$SIMULATOR" = verilator ]; then
-  # The C++ is compiled without optimisation: the build then takes well under a
-  # minute instead of several, and the runs stay within a few seconds.
-  verilator --binary --timing -j "$JOBS" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module "$TOP" -Mdir "$BUILD/verilator" -f "$BUILD/files.f" \
-    -MAKEFLAGS "OPT_FAST=${OPT:--O0} OPT_SLOW=${OPT:--O0}" > "$BUILD/build.log" 2>&1 || {
-    grep -E "%Error" "$BUILD/build.log" | head -n 20 >&2
-    echo "run_bench: build failed, see $BUILD/build.log" >&2
-    exit 1
-  }
-fi
+# The C++ is compiled without optimisation: the build then takes well under a
+# minute instead of several, and the runs stay within a few seconds.
+verilator --binary --timing -j "$JOBS" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module "$TOP" -Mdir "$BUILD/verilator" -f "$BUILD/files.f" \
+  -MAKEFLAGS "OPT_FAST=${OPT:--O0} OPT_SLOW=${OPT:--O0}" > "$BUILD/build.log" 2>&1 || {
+  grep -E "%Error" "$BUILD/build.log" | head -n 20 >&2
+  echo "run_bench: build failed, see $BUILD/build.log" >&2
+  exit 1
+}
 
 # RUNS
 run_one() {
@@ -70,19 +63,14 @@ run_one() {
   local log="$BUILD/$name.log"
   local start end last
   start=$(date +%s.%N)
-  if [ "$SIMULATOR" = verilator ]; then
-    # shellcheck disable=SC2086
-    "$BUILD/verilator/V$TOP" $args +period_ns="$PERIOD" > "$log" 2>&1 || true
-  else
-    # shellcheck disable=SC2086
-    poppy sim --threads 1 --build-threads 1 -f "$BUILD/files.f" --timescale 1ns/1ps --top "$TOP" --seed 1 $args +period_ns="$PERIOD" > "$log" 2>&1 || true
-  fi
+  # shellcheck disable=SC2086
+  "$BUILD/verilator/V$TOP" $args +period_ns="$PERIOD" > "$log" 2>&1 || true
   end=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
   printf '%-28s %6.1f s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$last"
 }
 export -f run_one
-export BUILD SIMULATOR TOP PERIOD
+export BUILD TOP PERIOD
 
 if [ $# -gt 0 ]; then
   printf '%s\n' "$@" > "$BUILD/selected.txt"
