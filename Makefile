@@ -30,7 +30,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE ci signoff signoff-bench bench-verilator early clean
+.PHONY: FORCE ci signoff signoff-bench bench-verilator early equivalence clean
 
 # STAGES
 include tools/tools.mk
@@ -45,6 +45,9 @@ flow-place floorplan-check:
 endif
 PLACED_DEF ?= $(FLOW_RESULTS)/3_4_place_resized.def
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_4_place_resized.v
+
+# EQUIVALENCE OF THE SYNTHESIZED NETLIST
+equivalence: $(EQUIVALENCE_RESULT)
 
 # BENCH IN VERILATOR
 # The bench's own script runs every entry in Verilator, as sign-off builds it, with a summary line a run.

@@ -22,7 +22,8 @@ for every finding. Bench runs are named by their ``+test`` argument.
      - serious
      - I1 also compares with the address in I2, and a match takes that span's
        slot.
-     - ``raster``, with an assertion that no block address holds two slots
+     - ``conflicts`` (back-to-back new blocks in raster order), with a check
+       that every block leaves exactly once
    * - DR-2 deadlock with 64 open blocks
      - 64 blocks are opened with one span each, which the interface allows.
        ``frag_ready`` fell for lack of a slot, so the completing spans were
@@ -114,13 +115,17 @@ for every finding. Bench runs are named by their ``+test`` argument.
        facing east, and the strip holds the output register and flops.
      - placed timing of the ``out_*`` ports, CI pin-side check
    * - R2-1 miss with no free slot
-     - 64 slots are busy and a span of a new block reaches I2. The plan gave it
-       no slot and no rule, and with every slot open it could wait forever.
+     - All 64 slots hold open blocks of seven spans. Block A's last span is
+       accepted and, one cycle later, the first span of a new block B. No slot
+       is complete yet, so ``frag_ready`` stays high, and B misses in I2 while
+       A's slot is still busy being read. B had no slot and no rule.
      - serious
-     - Ingest holds until a slot is released. If every busy slot holds an open
-       block (a 65th open block), the span is dropped and
+     - Ingest holds I0 to I2 and ``frag_ready`` until a slot is released,
+       while completion, planner and scheduler go on. If no busy slot holds a
+       complete block (a 65th open block), the span is dropped and
        ``STATUS.slot_overflow`` is set.
-     - ``open64`` (64 open blocks, then a 65th), ``stress16``
+     - ``open64`` (64 blocks of seven spans, then A and B back to back),
+       ``map_rules`` (a 65th open block)
    * - R2-2 mixed coarse codes
      - Quad 1 has code 5 and quad 5 code 4. Quad 5 takes its base from quad 1's
        top-left pixel, which quad 1 stores only as a residual against quad 0,

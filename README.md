@@ -55,7 +55,7 @@ the layout flow through global placement and repair, equivalence of the placed n
 the early sign-off checks on the placed DEF and the floorplan check, and fails on any failing step.
 
 Other targets: `make synth`, `make bench` (every bench run in the four-state simulator),
-`make bench-verilator`, `make eqcheck`, `make flow-place`, `make floorplan-check`, `make signoff`.
+`make bench-verilator`, `make equivalence`, `make flow-place`, `make floorplan-check`, `make signoff`.
 Results go to `build/`, which is never committed.
 
 The project needs the machine's tools: the `signoff` command (sign-off is only what its `SIGNOFF PASS`
