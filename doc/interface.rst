@@ -58,19 +58,24 @@ A span is transferred at a rising edge of ``clk`` where ``frag_valid`` and
 * every quad of a coarse footprint carries the same code, and code 7 is not
   used.
 
-``frag_ready`` comes from a register and never depends on ``frag_valid``. It is
-low in a cycle when:
+``frag_ready`` comes from a register and never depends on ``frag_valid`` in
+the same cycle. It is low while the ``rst_n`` pin is low, through an AND with
+the pin. Otherwise it is low in cycle t+1 when, in cycle t:
 
-* ``rst_n`` is low, through an AND with the pin;
-* the stall is set for that cycle (a bank conflict or a full output buffer in
-  the cycle before);
-* the synchronized ``CTRL.enable`` is low;
-* ingest holds for a miss without a free slot;
-* the free slots do not cover the spans in ingest plus one, and some busy slot
-  holds a complete block that will free it.
+* the stall is set for t+1 (a bank conflict in t, or a full output buffer);
+* the core's synchronized ``CTRL.enable`` is low;
+* ingest will hold in t+1 because the span entering I2 misses, no slot will
+  be free and some busy slot holds a complete block;
+* some busy slot holds a complete block and the free slots number fewer than
+  the spans in I0 to I2, plus the span transferred in t, plus one.
 
-With ``CTRL.enable`` high, no output backpressure and no conflicts, a span is
-taken in every cycle.
+Ingest holds I0 to I2 until a slot is released, so the last two conditions
+stop the input only while the lanes are behind. With ``CTRL.enable`` high, no
+output backpressure, no conflicts and slots to spare, a span is taken in every
+cycle. After a write that sets or clears ``CTRL.enable``, ``frag_ready``
+follows at the third ``clk`` edge after the rise of ``reg_ack`` (the fourth if
+the synchronizer's first stage resolves late). A span taken before that edge
+is processed normally.
 
 Output stream
 -------------
@@ -92,11 +97,12 @@ same block is offered in the next cycle, so the four beats leave in four
 consecutive cycles while ``out_ready`` stays high. Between blocks there may be
 idle cycles.
 
-Blocks leave in the order in which they finish encoding. That can differ from
-the order in which they were completed, because the scheduler reads two
-complete blocks at once, so the testbench matches output blocks by address.
-Two blocks with the same address can only be in flight when the render output
-unit sends a pixel twice, and their order is then free.
+Blocks leave in the order in which their last span leaves the scheduler. Two
+blocks that share the scheduler's two-block window are read interleaved, so
+either can leave first. That order is free, and the testbench matches output
+blocks by address. Two blocks with the same address can only be in flight
+when the render output unit sends a span after its block's eighth, and their
+order is then free as well.
 
 Register port
 -------------
@@ -109,16 +115,19 @@ edge   event
 n      the block samples ``reg_req`` high, with ``reg_write``, ``reg_addr`` and
        ``reg_wdata`` stable since ``reg_req`` rose
 n+1    ``reg_ack`` rises. A write takes effect at this edge. For a read,
-       ``reg_rdata`` takes the register's value and holds it while ``reg_ack``
-       is high
+       ``reg_rdata`` takes the register's value before this edge and holds
+       it while ``reg_ack`` is high. For a write, ``reg_rdata`` stays 0
 \-     the host drops ``reg_req`` at any time after it sees ``reg_ack``
 m      the first edge that samples ``reg_req`` low drops ``reg_ack``, and
-       ``reg_rdata`` returns to 0
+       ``reg_rdata`` returns to 0. ``reg_ack`` stays high while ``reg_req``
+       stays high
 \-     the host raises ``reg_req`` again only after it has seen ``reg_ack`` low
 =====  ==========================================================================
 
 The inputs must stay stable from the rise of ``reg_req`` to the rise of
-``reg_ack``. Every address is one 32-bit register.
+``reg_ack``. A request sampled while ``reg_ack`` is high starts no transfer, so
+the next transfer starts at the first edge after edge m that samples
+``reg_req`` high. Every address is one 32-bit register.
 
 =======  ===========  =======  =====  ===============================================
 address  name         access   reset  content
@@ -136,18 +145,35 @@ others   \-           \-       \-     read 0, writes ignored
 =======  ===========  =======  =====  ===============================================
 
 Writes to read-only registers and bits are ignored. STATUS bits 1 to 4 are
-sticky and cleared by writing 1 to them.
+sticky and cleared by writing 1 to them. A flag raised at the edge where such
+a write takes effect stays set.
 
-``STATUS.idle`` is 1 when no slot is busy, the pipeline and the output buffer
-are empty, and the core has seen the enable low. It reads 0 until a cleared
-enable has crossed to the core and back, so a read right after clearing the
-enable never sees an old idle.
+The core sends each sticky flag's events to ``reg_clk`` as a toggle that moves
+at most once every 16 core cycles. A flag is set 3 to 8 ``reg_clk`` cycles
+after the core's event, and a read shows it when its ``reg_ack`` rises after
+that. The core sees a repeat and a 65th block one cycle after the span reaches
+I2, four ``clk`` cycles after its transfer, and a reserved code one cycle
+later. It sees a map breach when it prepares the block, before the block's
+beat 0 leaves.
 
-The counters live in the core and cross to ``reg_clk`` as Gray codes. During
-traffic a read returns a value that the counter held within the four
-``reg_clk`` cycles before ``reg_ack`` rises. Once the core has been quiet for
-four ``reg_clk`` cycles the read is exact. ``SPAN_COUNT`` counts every
-transfer, including dropped spans.
+``STATUS.idle`` is 1 when ``CTRL.enable`` is clear, no slot is busy, ingest,
+the pipeline and the output buffer are empty, and the core has seen the enable
+low. A ``CTRL`` write sends a request to the core, unless one is still out,
+and the core answers once the written enable has reached it. Until the answer
+is back, and in the ``reg_clk`` cycle after, idle reads 0. When the write sent
+a request, every read acknowledged within 3 ``reg_clk`` cycles of the write's
+acknowledge reads idle as 0. The core's own idle flag is 0 while it still
+holds the enable high, so a read right after clearing the enable never sees an
+old idle.
+
+The counters live in the core and cross to ``reg_clk`` as Gray codes, two
+``clk`` cycles after the event that they count. ``SPAN_COUNT`` counts transfers
+on the fragment input, dropped spans included, ``BLOCK_COUNT`` transfers of
+beat 3 and ``STALL_COUNT`` stalled cycles. A read includes every event that the
+core's Gray copy showed at least 4 ``reg_clk`` cycles before the rise of
+``reg_ack``, and none that it showed less than 3 ``reg_clk`` cycles before.
+Once the core has been quiet for 4 ``reg_clk`` cycles and 2 ``clk`` cycles the
+read is exact.
 
 Surfaces
 --------
@@ -186,23 +212,25 @@ Requests that meet
    * - dropped span with code 7 or a mixed footprint
      - sets only its own drop flag, and its codes and data are not used
    * - ingest write and scheduler read in one partial-buffer bank
-     - conflict: the write proceeds, the read is lost and issued again in the next cycle, which is stalled (``frag_ready`` low, ``STALL_COUNT`` +1). Two conflict stalls never follow each other
+     - the scheduler avoids the bank that ingest writes, and skips one read slot rather than read into it. If the next slot again offers only that bank, it reads anyway. Then the write proceeds, the read is lost and issued again in the next cycle, which is stalled (``frag_ready`` low, ``STALL_COUNT`` +1). Two conflict stalls never follow each other. A repeated or dropped span in I2 counts as a write here, although it writes nothing
    * - miss with no free slot, some busy slot holding a complete block
      - ingest holds with ``frag_ready`` low until a slot is released, and nothing is lost
    * - miss with no free slot, every busy slot open
      - the render output unit opened a 65th block. The span is dropped at once and ``STATUS.slot_overflow`` is set
    * - 64 open blocks
-     - ``frag_ready`` stays high, because the next span must be a hit, and the blocks complete in any order
+     - ``frag_ready`` stays high while none of them is complete, because the next span must be a hit. Once one is complete, ``frag_ready`` is low until its slot is released after its eight reads
    * - packer write and beat read in one output-buffer macro
      - the write goes first, and the beats of a block still leave back to back
    * - output buffer full
      - stall (``frag_ready`` low, ``STALL_COUNT`` counts), and the output side drains
    * - ``SURF_*`` written while enabled
-     - stored, and the core takes the value at the next enable rise
+     - stored, and the core takes the value at the next enable rise. A write while enabled and while the core is in reset is not allowed, because the core then takes the registers in every cycle without a synchronizer, and its result is left open
    * - ``CTRL`` write
-     - takes effect at once. A falling enable stops ``frag_ready`` within 4 ``clk`` cycles of the rise of ``reg_ack``, and spans taken before that are processed
-   * - STATUS W1C in the cycle that sets the same flag
+     - takes effect in the register at the rise of ``reg_ack``, and at ``frag_ready`` as given under Fragment input. Spans taken before ``frag_ready`` falls are processed
+   * - STATUS W1C at the edge that sets the same flag
      - the flag stays set
+   * - flag event while either domain is in reset, or whose toggle reaches ``reg_clk`` within 2 ``reg_clk`` cycles after
+     - lost, as given under Resets
    * - two blocks of one address in flight
      - order free
 
@@ -211,8 +239,8 @@ Resets
 
 Both resets are asynchronous at their pins and are synchronized inside. The
 handshake outputs fall as soon as their reset pin is low: ``frag_ready`` and
-``out_valid`` with ``rst_n``, ``reg_ack`` with ``reg_rst_n``. No transfer
-completes on a port while its reset pin is low.
+``out_valid`` with ``rst_n``, ``reg_ack`` and with it ``reg_rdata`` with
+``reg_rst_n``. No transfer completes on a port while its reset pin is low.
 
 =======================  ======================================================
 reset                    outcome
@@ -221,30 +249,57 @@ reset                    outcome
                          block on the output stream stops after the beats
                          already transferred. Registers keep their values.
                          Counters read 0 during the reset and restart from 0.
-                         If ``CTRL.enable`` is set, the core takes ``SURF_*``
-                         again and raises ``frag_ready`` within 8 ``clk``
-                         cycles of the rise of ``rst_n``
+                         Sticky flags keep their values. If ``CTRL.enable``
+                         is set, the core takes ``SURF_*`` again and
+                         ``frag_ready`` rises without a register access
 ``reg_rst_n`` alone      a transfer in progress is abandoned (the host starts it
                          again). Registers and sticky flags return to 0, so the
                          enable falls: ``frag_ready`` falls, complete blocks
                          drain to the addresses taken at the last enable rise,
-                         open blocks wait. Core state and counters are kept. A
-                         request held high from the first ``reg_clk`` cycle
-                         after the rise of ``reg_rst_n`` is acknowledged within
-                         5 ``reg_clk`` cycles of that rise
+                         open blocks wait. Core state and counters are kept,
+                         and counters can be read throughout
 both                     everything returns to its reset state, and
                          ``frag_ready`` stays low until software sets
                          ``CTRL.enable``
 =======================  ======================================================
 
+The cycle bounds below count rising edges of the named clock. Edge 1 is the
+first edge that samples the pin at its new level. Where a synchronizer's first
+stage can resolve late, the bound is one edge more.
+
+===================================  ==========================================
+event                                seen at the ports
+===================================  ==========================================
+``rst_n`` falls                      ``frag_ready`` and ``out_valid`` low at
+                                     once. The core's flops are cleared at
+                                     ``clk`` edge 3
+``rst_n`` rises, enable set          ``frag_ready`` high after ``clk`` edge 3,
+                                     so the first span can transfer at edge 4
+``rst_n`` falls                      counters read 0 from ``reg_clk`` edge
+                                     2 after ``clk`` edge 2
+``rst_n`` rises                      counters read 0 until ``reg_clk`` edge 4
+                                     after ``clk`` edge 2, then count from 0
+``reg_rst_n`` falls                  ``reg_ack`` low at once. The register
+                                     side is cleared at ``reg_clk`` edge 3.
+                                     ``frag_ready`` falls at the third
+                                     ``clk`` edge after ``reg_clk`` edge 2
+``reg_rst_n`` rises                  a request held high is sampled at
+                                     ``reg_clk`` edge 3 and ``reg_ack`` rises
+                                     at edge 4
+===================================  ==========================================
+
 Each reset, alone or both together, must be at least 20 ns long with both
-clocks running, which is at least 4 ``reg_clk`` and 16 ``clk`` cycles. While
-either domain is in reset and for two receiving cycles after, no sticky flag is
-raised by the crossing.
+clocks running, which is 4 ``reg_clk`` and 21 ``clk`` cycles. While either
+domain's reset is seen in ``reg_clk``, and for two ``reg_clk`` cycles after,
+no sticky flag is raised. A flag event whose toggle reaches the register side
+in that window is lost. That covers events in the core up to 8 ``reg_clk``
+cycles before the window opens, and a core reset also drops the events that
+the core had gathered and not yet sent.
 
 A span offered in the first cycle after a reset ends waits, with
 ``frag_valid`` held, until ``frag_ready`` rises, and is then processed
-normally.
+normally. A register request raised in the first cycle after a register reset
+ends is acknowledged as given above.
 
 Test
 ----

@@ -12,8 +12,11 @@ arrival.
 
 The design is one flat ASAP7 hard macro, ``castro_cce``, closed at 943 ps on
 the core clock. Its one sizing parameter is the number of encoder lanes,
-``LANES`` (4 to 8, planned 8). The block encodes one 8x8 block every
-64/``LANES`` cycles.
+``LANES`` (4 to 8, planned 8). At 8 lanes the block encodes one 8x8 block
+every 8 cycles. Below 8 lanes the scheduler holds each span for two cycles,
+so every ``LANES`` from 4 to 7 encodes a block every 16 cycles. Only 8 and 4
+lanes therefore meet the rate of 64/``LANES`` cycles per block and the
+latency limit below.
 
 The reference model (``model/cce_model.py``) fixes every bit of the format
 described below, and the RTL must match it bit for bit. Its self-checks run
@@ -226,16 +229,17 @@ unit               stages     function
                               allocation, span mask, partial-buffer write
 ``cce_footprint``  I2, C0     map writes, completion detection, completion
                               queue
-``cce_planner``    P0 to P2   two quad costs per span into four totals,
+``cce_planner``    P0 to P3   two quad costs per span into four totals,
                               budget compares, first fit
-``cce_scheduler``  S0 to S3   window of two complete blocks, span reads
-                              with bank steering, offsets, base registers
+``cce_scheduler``  S1 to S3,  window of two complete blocks, span reads
+                   P1 to P5   with bank steering, effective map, offsets,
+                              block address, base registers
 ``cce_lane``       L0 to L2   base select, subtract, round-half-up and
                               saturation, one pixel per lane per cycle
 ``cce_packer``     K0 to K2   field placement into a 1,024-bit assembly
                               register per window block, buffer write
-``cce_output``     O0 to O2   buffer read, four-beat output register,
-                              address, valid/ready
+``cce_output``     \-         buffer read, four-beat output register,
+                              beat address, valid/ready
 ``cce_regs``       reg_clk    registers, handshake, crossings
 =================  =========  ============================================
 
@@ -247,26 +251,47 @@ open block is dropped. A block is complete at its eighth distinct span, when
 its tag leaves the lookup. Its slot stays busy until the scheduler has read
 every span.
 
-The planner reads the slot's running totals in P0 and adds the two quad costs
-in P1. Back-to-back spans of one block take the P1 result through a bypass, so
-a block is re-planned in every cycle. The first span of a slot starts from zero
-rather than from the register file. The plan is fixed when the eighth span is
-added.
+The planner forms the two quad costs and reads the slot's running totals in
+P0, adds them in P1 and writes the totals back from P2. A span right behind
+another of its block takes the P2 totals, and a span two cycles behind takes a
+copy kept in P3, because the register file is not read in the cycle that
+writes the same entry. A block is therefore re-planned in every cycle. The
+first span of a slot starts from zero rather than from the register file. The
+plan is fixed when the eighth span is added, and the completion queue offers
+the block four cycles after its eighth partial-buffer write.
 
 Spans are split over two banks by bank = sr[0] ^ sc, so each bank holds four
-spans of every block at entry {slot, sr}. The scheduler reads from a window of
-the two oldest complete blocks. Its choice in each cycle is:
+spans of every block at entry {slot, sr}. The scheduler keeps a window of two
+entries. A complete block is popped from the completion queue into a free
+entry in a cycle that is not stalled and whose successor will not be stalled
+either. An entry is free once its block's last read has been issued and
+committed. The map read of the pop lands in P1, P2 forms the effective map and
+the quad costs, P3 and P4 the span offsets, and P3 to P5 the block's byte
+address (SURF_BASE + block_row x SURF_PITCH + block_column x 128).
 
-* the older window block before the younger one, and within a block the lowest
-  span number that may be read;
-* a bottom span (odd sr) only after the top span of its column pair, because a
+The scheduler picks one span a cycle for the read register S1, one cycle
+before the read goes out. It picks as follows:
+
+* the first read of a block is span 0 or 1, because span 0 starts at a fixed
+  offset and span 1's offset is ready after P3, and spans 4 and 5 wait until
+  the block has opened;
+* a bottom span (odd sr) waits for the top span of its column pair, because a
   2x4 or 4x4 footprint takes its base from the top span;
-* a span in the bank that ingest does not write in that cycle, which is known
-  a cycle ahead from I1;
-* when only spans in the written bank can be read, one of them, which costs a
-  conflict and one stall cycle. We take the conflict rather than leave the
-  lanes idle, because the scheduler is then the slower side and loses the
-  cycle either way.
+* a span is preferred when it is not in the bank that ingest writes in the
+  cycle of the read, which is known from I1 (from I2 while stalled);
+* the older block is taken if it has a preferred span, else the younger one,
+  and within a block the lowest span number;
+* when every readable span is in the written bank, the scheduler skips that
+  read slot. If the next cycle again offers only such spans, it reads one and
+  takes the conflict. It never skips twice in a row, so a block cannot be
+  starved by an ingest that keeps writing the same bank.
+
+A read commits when its data will land in an advancing cycle. A read that
+conflicts, or whose data would land in a stalled cycle, stays in S1 and is
+issued again. A block's first read also needs an advancing cycle to issue in,
+which keeps the two blocks of one window tag at least three chunks apart in
+the packer. After a conflict it is therefore issued in the stalled cycle and
+once more after it.
 
 The lanes carry a one-bit window tag. The packer places fields at offsets that
 are prefix sums over the map and the plan, so the result does not depend on
@@ -276,65 +301,90 @@ Latency
 -------
 
 Counting from the handshake of a block's last span as cycle 0, at 8 lanes and
-without contention:
+without contention, the RTL takes these steps (spans sent in order, traced once in
+a simulation of the RTL at commit 85bd0d0 that is not kept in the
+repository, so the steps are a record and only the total is tested):
 
-=========================================  ======
-step                                       cycle
-=========================================  ======
-tag and slot (I2)                          3
-completion and plan                        5
-map read and offsets                       7
-span reads                                 8 to 15
-lanes                                      to 18
-packer                                     to 20
-output-buffer write                        to 22
-beats                                      24 to 27
-=========================================  ======
+===========================================  =========
+step                                         cycle
+===========================================  =========
+slot, span mask and buffer write (I2)        3
+span event                                   4
+plan done (P2)                               6
+completion-queue pop and map read            7
+span reads (S1)                              9 to 16
+lane outputs (L2)                            14 to 21
+output-buffer writes, two halves             23, 24
+output-buffer reads                          25, 26
+beats                                        27 to 30
+===========================================  =========
 
-The last beat leaves at cycle 27 to 29, against the limit of 24 + 64/``LANES``
-= 32 cycles. At 4 lanes the reads take 16 cycles and the last beat leaves at
-35 to 37 against 40. These are the counts of the architecture (Castro-CCE
-architecture, section Pipeline). The measured figure
-comes from the testbench's latency run and is kept in the run records.
+The last beat leaves at cycle 30, against the limit of 24 + 64/``LANES`` = 32
+cycles. The testbench's latency run (test=latency, commit 85bd0d0) measures 30
+cycles over its 32 blocks. The architecture counted 27 to 29 (Castro-CCE
+architecture, section Pipeline). The RTL's first read goes out two cycles
+after the pop, because the block enters a window entry before its first span
+is picked.
+
+At 4 lanes the reads take 16 cycles, and a single trace of the RTL built at 4
+lanes (not kept, and not run by the testbench) gave 38 cycles against the
+limit of 40. Lanes 5 to 7 take two cycles per span as at 4 lanes, so we
+expect 38 cycles there too, which is above their limits of 36.8, 34.7 and 33.1
+cycles. We have not run the latency at 4 to 7 lanes in the testbench.
 
 Throughput
 ----------
 
-Every span needs one write and one read of the partial buffer, and the lanes
-take a span every 8/``LANES`` cycles. Throughput is lost to bank conflicts,
-to reads that the window cannot supply, and to a lack of slots when the lanes
-fall behind.
+Every span needs one write and one read of the partial buffer. At 8 lanes the
+scheduler issues at most one read a cycle and the lanes take one span a cycle.
+Below 8 lanes a span holds S3 for two cycles, so the rate is half a span a
+cycle for every ``LANES`` from 4 to 7. Throughput is lost to conflict stalls,
+to read slots that the window leaves empty (a skipped slot, a block whose
+first read must wait for span 0 or 1, an entry that is being refilled), and
+to ``frag_ready`` falling when the lanes fall behind and slots run short.
 
-The throughput model (``model/cce_throughput.py``) is a cycle model of ingest,
-the window and the bank steering above. It drives two loads: the sustained
-workload of 32x32-pixel tiles streamed as four open blocks at a time, spans in
-random order within each group of four, and a stress load of 16 open blocks in
-random order. Neither has output backpressure. With its defaults (256 tiles,
-seed 1) it gives:
+The throughput model (``model/cce_throughput.py``) follows the RTL register by
+register where it sets the rate: ingest's I0 to I2 with its slot counts, hold
+and ready rule, the stall, the completion queue, and the scheduler's window
+entries, span pick, skip register, read commit and S2 and S3 occupancy. It
+drives the testbench's two loads with its own random order. The workload is
+128 tiles of 4x4 blocks, sent one row of four blocks at a time with the 32
+spans of the row in random order. The stress load is 32 tiles sent 16 blocks
+at a time. Neither has output backpressure. As in the testbench, the figure
+is the rate over the last three quarters of the accepted spans, in spans per
+1,000 cycles.
 
-=========  =====  ======  =========  ============  ===============
-load       lanes  spans   stalls     spans/kcycle  of lanes' rate
-=========  =====  ======  =========  ============  ===============
-workload   8      32,768  1,744      949.5         0.949
-stress16   8      32,768  2,276      935.1         0.935
-workload   4      32,768  718        501.6         1.003
-stress16   4      32,768  961        498.8         0.998
-=========  =====  ======  =========  ============  ===============
+=========  =====  ==================  ===================  ====================
+load       lanes  model, seed 1       model, 10 seeds      testbench
+=========  =====  ==================  ===================  ====================
+workload   8      938.9 (0.939)       933.7 to 942.3       940 (0.940),
+                                                           test=workload,
+                                                           commit 85bd0d0
+stress16   8      963.9 (0.964)       944.1 to 970.9       953 (0.953),
+                                                           test=stress16,
+                                                           commit 85bd0d0
+workload   4      496.7 (0.993)       \-                   not run
+stress16   4      494.0 (0.988)       \-                   not run
+=========  =====  ==================  ===================  ====================
 
-The lanes' rate is 125 x ``LANES`` spans per 1,000 cycles, and the limit for the
-workload is 0.875 of it. The figure counts spans from the first accepted to the
-last accepted. At 4 lanes the 64 slots absorb about 512 spans ahead of the
-lanes, so a whole-run figure can exceed 1.0. The model also prints the rate
-over the last three quarters of the run, which is 0.989 and 0.985 at 4 lanes.
+The fraction in parentheses is of the lanes' rate, 125 x ``LANES`` spans per
+1,000 cycles. The limit for the workload is 0.875 of it. The model and the
+testbench shuffle spans with different generators, so their figures agree
+only to within the spread between seeds. Fed the same span streams (seeds 1
+and 3 of both loads, at 8, 6 and 4 lanes), a simulation of the RTL at commit
+85bd0d0 accepted every span in the same cycle as the model and counted the
+same stalls. That comparison was run once and is not part of the repository.
 
-The model leaves out the output buffer (without backpressure it drains a
-block in four cycles and fills one in eight at 8 lanes), the shading rates
-(every block costs eight reads whatever its map), the map register file's read
-port, the enable and the registers. It takes a block into the window five
-cycles after its eighth write, as if the map read and offsets of the next block
-were always ready, and it applies the ingest hold of an exhausted slot table
-in the same cycle rather than a cycle later. The testbench's workload run is
-the measurement, and the model is the figure that it is compared against.
+The model leaves out the following:
+
+* the output buffer and ``out_ready``. Without backpressure the buffer never
+  fills, because it sends a block in four cycles and receives one every eight;
+* the rate codes, because every block takes eight reads whatever its map;
+* repeats, 65th blocks, the enable, the register port and resets;
+* the stall handling of the span event, the planner and the completion queue.
+  The model counts the four cycles from a block's eighth write to the queue
+  head in unstalled cycles. The RTL's queue head follows the push by one
+  cycle even when that cycle is stalled.
 
 Stall
 -----
@@ -344,8 +394,10 @@ The stall is a register:
 * stall(t+1) = conflict(t) | obuf_full(t);
 * conflict(t) is set when ingest writes bank b in cycle t and the scheduler
   reads bank b in cycle t, and it is never set in a stalled cycle;
-* obuf_full(t) is set when the output buffer has no free entry for the next
-  block, counting the block being written.
+* obuf_full(t) is a register of the output unit, set when every one of the
+  32 entries is taken. An entry is taken by the write of its block's first
+  half and freed when the read of its second half goes out, so the count
+  covers the block being written.
 
 In the conflict cycle the write proceeds and the read is lost. In the stalled
 cycle every stage from I0 to the packer holds, ingest writes nothing and the
@@ -438,7 +490,11 @@ The floorplan follows the data flow from west to east:
   rails, and the supply pins are on M9.
 
 These sizes rest on the synthesis estimate and on abstract macro views. The
-measured utilization and the placed picture are kept in the run records.
+first synthesis at 8 lanes (run r01, commit f34e545) gave 42,904 standard
+cells in 6,286 um2, against the estimate of about 48,000 cells. Its first
+placement (run r02, commit 44c45e4) took 7,610 um2 of standard cells at 46.65%
+utilization on a trial die of 235.71 x 157.14 um. The placed picture is kept
+in the run records.
 
 Clocking and timing budgets
 ---------------------------
@@ -473,7 +529,10 @@ the launch path, and (69 + L) x 1.05 <= 873 gives L of about 760 ps, of which
 we budget 755 ps. The same sum gives about 590 to 600 ps from a macro output
 and about 640 ps into a clock-gate enable, whose clock arrives about 100 ps
 early. The RTL is pipelined to these estimates, and placed timing is the
-check.
+check. After global placement and repair, run r02 (commit 44c45e4) has a worst
+setup slack of +71.7 ps at the slow corner, on the path from the core copy of
+``SURF_PITCH`` into the scheduler's address adder. It is an estimate, because
+the macro views are typical only.
 
 Port budgets: fragment inputs have 380 ps of input delay and are registered in
 I0, and ``frag_ready`` leaves a flop next to its pin against 380 ps of output
@@ -490,10 +549,13 @@ The clock-domain crossings have these timing rules:
 * Each Gray-coded counter bus is constrained to a skew of less than one core
   period (943 ps) between its bits, so a sample in ``reg_clk`` sees either the
   old or the new count.
-* ``SURF_BASE`` and ``SURF_PITCH`` reach the core unsynchronized. They are
-  stable whenever the core takes them, which it does only at the rise of its
-  synchronized enable, two core cycles after that rise has been sampled. Their
-  paths have a maximum delay of one core period.
+* ``SURF_BASE`` and ``SURF_PITCH`` reach the core unsynchronized. The core
+  takes them at the first edge where its synchronized enable is high and its
+  registered copy of the enable is still low. That is the third ``clk`` edge
+  after ``CTRL.enable`` is written, and every edge of a core reset while the
+  enable is set. Software writes them only with the enable low, so they are
+  stable whenever they are taken. Their paths have a maximum delay of one core
+  period.
 
 Stall and enable fanout
 -----------------------
@@ -526,38 +588,46 @@ Resets
 
 Each reset is asynchronous at its pin, synchronized by two flops in its own
 domain and then used synchronously, because ASAP7 scan flops have no
-asynchronous reset. The handshake outputs ``frag_ready`` and ``out_valid`` are
-ANDed with the ``rst_n`` pin and ``reg_ack`` with the ``reg_rst_n`` pin, so no
-port completes a transfer while its logic is in reset. Each domain's
-synchronized reset also crosses to the other domain.
+asynchronous reset. The pin is sampled as data, so the synchronized reset
+falls two edges after the pin falls and the domain's flops are cleared at the
+third edge. Release takes two edges in the same way. The handshake outputs
+``frag_ready`` and ``out_valid`` are ANDed with the ``rst_n`` pin and
+``reg_ack`` with the ``reg_rst_n`` pin, so no port completes a transfer while
+its logic is in reset. Each domain's synchronized reset also crosses to the
+other domain through a further two-flop synchronizer.
 
 =========================  ================================================
 reset                      effect
 =========================  ================================================
 ``rst_n`` alone            every block in flight and the output buffer are
-                           lost, counters restart from 0 and read 0 during
-                           the reset, registers keep their values, and the
-                           core takes ``SURF_*`` again at its next enable rise
+                           lost, counters and pending flag events are
+                           cleared, registers keep their values, and the
+                           core takes ``SURF_*`` again. The enable that
+                           reaches ingest comes from the register side and
+                           is not cleared, but ``frag_ready`` is
 ``reg_rst_n`` alone        registers and sticky flags return to 0, so the
                            enable falls, ``frag_ready`` falls, complete blocks
                            drain to the addresses taken at the last enable
-                           rise and open blocks wait; core state and counters
+                           rise and open blocks wait. Core state and counters
                            are kept
 both                       the whole block returns to its reset state
 =========================  ================================================
 
 The minimum length of each reset, alone or both together, is 20 ns with both
-clocks running, which is at least 4 ``reg_clk`` and 16 ``clk`` cycles. This
-covers the two synchronizer stages in the reset's own domain, two in the other
-domain, and margin.
+clocks running, which is 4 ``reg_clk`` and 21 ``clk`` cycles. This covers the
+two synchronizer stages in the reset's own domain, two in the other domain,
+and margin. The cycle bounds seen at the ports after each reset are given in
+the interface document (Castro-CCE interface, section Resets).
 
-While either domain is in reset and for two receiving cycles after, the
-register side reloads its Gray and toggle references without raising a flag.
-A core event toggles its flag's line at most once in 16 core cycles (three
-``reg_clk`` cycles), and events in between are merged into one pending toggle.
-Without that, two events less than a ``reg_clk`` cycle apart would toggle the
-line back before the register side saw it. Because the flags are sticky,
-merging loses nothing.
+Sticky flags cross as toggles. The core gathers each flag's events and moves
+its toggle only on every 16th core cycle (three ``reg_clk`` cycles), so two
+events less than a ``reg_clk`` cycle apart cannot flip the line back before
+the register side sees it. Because the flags are sticky, merging loses
+nothing. The register side raises no flag while either domain's reset is seen
+in ``reg_clk`` and for two ``reg_clk`` cycles after, so a core reset, which
+clears the toggles, raises nothing. An event whose toggle arrives in that
+window is lost. Counters read 0 while the core's reset is seen in ``reg_clk``
+and for two cycles after. A register reset alone does not affect them.
 
 Model checks
 ------------
