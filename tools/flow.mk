@@ -1,15 +1,17 @@
 # LAYOUT FLOW
 # The stock OpenROAD-flow-scripts stages run with laypnr in place of openroad,
-# from the netlist of synthesis, up to detailed placement. Pictures and the
-# floorplan check run in openroad, which reads the DEF that each stage leaves.
+# from the netlist of synthesis to the filled, routed layout and its GDS.
+# Pictures and the floorplan check run in openroad, which reads the DEF that
+# each stage leaves.
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
-FLOW_THREADS ?= 4
+# Other runs share the machine, so the flow takes at most eight threads.
+FLOW_THREADS ?= 8
 
 SYNTH_NETLIST ?= build/synth/castro_cce.v
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= flow/flow.sdc
 FLOW_CONFIG = $(abspath flow/config.mk)
 FLOW_WORK = $(abspath build/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/castro_cce/base
@@ -28,33 +30,65 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
 PLACE_STAGES = 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: flow-floorplan flow-place flow-report flow-clean floorplan-check floorplan-check-test layout-picture
+.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-report flow-clean \
+  floorplan-check floorplan-check-test layout-picture layout-picture-routed
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[23]_*.odb
 	cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/func.sdc
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[23]_*.odb
 	cp $< $@
 
 # The flow's own dependencies restart it at the stage whose hook changed, but
-# they leave out the settings and the scan hook: a change there restarts the
-# flow at the floorplan.
+# they leave out the settings and most hooks. A change of the settings or the
+# scan swap restarts the flow at the floorplan, one of the scan stitching at
+# global placement, and one of the tree's hooks or the timing constraints at
+# the tree.
 $(FLOW_RESULTS)/.settings: flow/config.mk flow/scan_swap.tcl
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/[23]_*.odb
+	rm -f $(FLOW_RESULTS)/[23456]_*.odb
 	touch $@
 
-flow-floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/.settings
+$(FLOW_RESULTS)/.place_hooks: flow/scan_stitch.tcl
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/3_[345]_*.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/[456]_*.odb
+	touch $@
+
+$(FLOW_RESULTS)/.cts_hooks: flow/cts_prepare.tcl flow/cts_repair.tcl flow/flow.sdc constraints/func.sdc
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[456]_*.odb
+	touch $@
+
+FLOW_STAMPS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_RESULTS)/.settings \
+  $(FLOW_RESULTS)/.place_hooks $(FLOW_RESULTS)/.cts_hooks
+
+flow-floorplan: $(FLOW_STAMPS)
 	$(ORFS) floorplan
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLOORPLAN_STAGES:%=$(FLOW_RESULTS)/%.def)
 
 flow-place: flow-floorplan
 	$(ORFS) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(PLACE_STAGES:%=$(FLOW_RESULTS)/%.def) $(FLOW_RESULTS)/3_4_place_resized.v
+
+flow-cts: flow-place
+	$(ORFS) cts
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/4_1_cts.def
+
+# Congestion and timing are judged here, before the long detailed route.
+flow-grt: flow-cts
+	$(ORFS) grt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_1_grt.def
+
+flow-route: flow-grt
+	$(ORFS) route
+
+# The final stage writes 6_final.def, which sign-off reads, and the GDS.
+flow-final: flow-route
+	$(ORFS) finish
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
@@ -95,3 +129,8 @@ layout-picture: $(FLOW_RESULTS)/3_5_place_dp.def
 	mkdir -p doc
 	DEF_FILE=$< IMAGE_FILE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
+
+layout-picture-routed: $(FLOW_RESULTS)/6_final.def
+	mkdir -p doc
+	DEF_FILE=$< IMAGE_FILE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture_routed.log 2>&1
