@@ -68,29 +68,28 @@ FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 signoff: flow-final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
 # PROJECT CHECKS
-# Each script that stands in scripts/ runs on the final layout, and all of them run even when one fails.
+# Each of the project's own checks that exists runs on the final layout, and all of them run even when one
+# fails. The scan shift and the four-state reset check come with their own make targets.
 PROJECT_CHECK_DIR := $(BUILD)/signoff/project
 OPENROAD_SCRIPT = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+OWN_CHECK_TARGETS :=
+ifneq ($(wildcard tools/own_checks.mk),)
+include tools/own_checks.mk
+OWN_CHECK_TARGETS := scan-shift netlist-x
+endif
 
-.PHONY: project-checks
+.PHONY: project-checks placed-check placed-check-test
 project-checks: $(FINAL_DEF)
 	mkdir -p $(PROJECT_CHECK_DIR)
 	status=0; \
-	if [[ -f scripts/scan_shift_sim.tcl ]]; then \
-	    DEF_FILE=$(FINAL_DEF) OUT_DIR=$(PROJECT_CHECK_DIR)/scan_shift \
-	        $(OPENROAD_SCRIPT) scripts/scan_shift_sim.tcl > $(PROJECT_CHECK_DIR)/scan_shift.log 2>&1 || status=1; \
-	    tail -1 $(PROJECT_CHECK_DIR)/scan_shift.log; \
-	fi; \
-	if [[ -f scripts/netlist_x_sim.tcl ]]; then \
-	    DEF_FILE=$(FINAL_DEF) OUT_DIR=$(PROJECT_CHECK_DIR)/netlist_x \
-	        $(OPENROAD_SCRIPT) scripts/netlist_x_sim.tcl > $(PROJECT_CHECK_DIR)/netlist_x.log 2>&1 || status=1; \
-	    tail -1 $(PROJECT_CHECK_DIR)/netlist_x.log; \
-	fi; \
+	for target in $(OWN_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	if [[ -f scripts/clock_tree.tcl ]]; then \
 	    for corner in slow fast; do \
 	        CORNER=$$corner DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
@@ -104,9 +103,18 @@ project-checks: $(FINAL_DEF)
 	fi; \
 	exit $$status
 
+# PLACED CHECK
+# Legal cells and macros and connected supplies on the detailed placement; placed-check-test shows each
+# item fail on a broken copy.
+placed-check: $(FLOW_RESULTS)/3_5_place_dp.def
+	DEF_FILE=$< $(OPENROAD_SCRIPT) scripts/check_placed.tcl
+
+placed-check-test: $(FLOW_RESULTS)/3_5_place_dp.def
+	tests/placed_bad/run.sh $< $(BUILD)/placed_bad
+
 # CI
 # Each step must pass before the next starts.
-CI_STEPS := tools-check signoff-bench synth flow-place equivalence early floorplan-check
+CI_STEPS := tools-check signoff-bench synth flow-place equivalence early placed-check floorplan-check
 
 ci:
 	$(MAKE) tools-check
@@ -115,6 +123,7 @@ ci:
 	$(MAKE) flow-place
 	$(MAKE) $(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) early
+	$(MAKE) placed-check
 	$(MAKE) floorplan-check
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 

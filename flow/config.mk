@@ -6,7 +6,8 @@ export PLATFORM = asap7
 export DESIGN_NAME = castro_cce
 export DESIGN_NICKNAME = castro_cce
 export SYNTH_NETLIST_FILES ?= $(CHECKOUT_DIR)/build/synth/castro_cce.v
-export SDC_FILE ?= $(CHECKOUT_DIR)/constraints/func.sdc
+export SDC_FILE ?= $(CHECKOUT_DIR)/flow/flow.sdc
+export FUNC_SDC = $(CHECKOUT_DIR)/constraints/func.sdc
 
 # MACROS
 MACRO_CELLS = fakeram_256x128 fakeregfile_64x64 fakeram7_64x256
@@ -29,11 +30,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # FLOORPLAN
-# The die is 3:2 and the core 4305 sites by 574 rows, so that the placed and
-# repaired cells of the first synthesis (7,380 um2) and the macros (9,198 um2)
-# fill 46% of it.
-export DIE_AREA = 0 0 235.71 157.14
-export CORE_AREA = 1.62 1.08 234.09 156.06
+# The die is 3:2 and the core 4335 sites by 578 rows, so that the placed and
+# repaired cells of the frozen netlist and the macros fill 46% of it.
+export DIE_AREA = 0 0 237.33 158.22
+export CORE_AREA = 1.62 1.08 235.71 157.14
 export FOOTPRINT_TCL = $(CHECKOUT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(CHECKOUT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CHECKOUT_DIR)/flow/macros.tcl
@@ -46,6 +46,25 @@ export PDN_TCL = $(CHECKOUT_DIR)/flow/pdn.tcl
 # 0.5 rather than the platform's 0.6 gave 26 to 82 ps more setup slack after
 # repair, over three placement draws each.
 export PLACE_DENSITY = 0.50
+
+# The chains are stitched by location once the cells have their places.
+export POST_GLOBAL_PLACE_TCL = $(CHECKOUT_DIR)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# Timing repair after the tree runs in the hook, once the constraints have been
+# read again with the tree in place. TIMING_SDC is the hook's own copy of the
+# constraints' path, since the flow drops SDC_FILE after synthesis.
+export PRE_CTS_TCL = $(CHECKOUT_DIR)/flow/cts_prepare.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 40 -sink_clustering_enable -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHECKOUT_DIR)/flow/cts_repair.tcl
+export TIMING_SDC = $(CHECKOUT_DIR)/flow/flow.sdc
+
+# REPAIR
+# Hold is repaired at both corners to 5 ps over the libraries' needs, which
+# include the SRAM inputs' 50 ps. Every scan hop is a short path, and a
+# larger margin buffered a third of them.
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -14,10 +14,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 3.0 -pitch 8.4 -offset 2.0
 
 # M8 runs parallel to the rails, so a strap there would sit on the stacks of
-# the rails below it and cut them off. The M8 straps are therefore thin and
-# lie midway between two rails (offsets in multiples of the 0.27 um row), and
-# join the M9 straps only.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 10.45 -pitch 21.06 -offset 5.495
+# the rails below it and cut them off. The M8 straps are therefore thin, join
+# the M9 straps only, and are centred midway between two rails (20.5 and 59.5
+# rows up), which keeps them 70 nm from the rail stacks' M8 pads.
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 10.45 -pitch 21.06 -offset 5.535
 
 add_pdn_connect -grid core -layers {M1 M2}
 # The cut pitch keeps V6 and V8 at the spacing that the rule deck asks for,
@@ -26,10 +26,22 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The SRAM supply pins are M4 bars across the whole macro, joined to the M9
-# straps above by via stacks. The grid takes no halo: the rows already stop
-# 2 um short of each macro, and a halo here would strip the core straps from
-# the 8 um channels between facing macros.
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} \
+# The SRAM supply pins are M4 bars across the whole macro, every 0.384 um.
+# A via stack from each bar to every M9 strap above would take a third of the
+# M6 tracks over the wide SRAMs, which carry the signals across them, so
+# their bars are gathered by M5 straps and reach M9 through a few M8 straps.
+# The register files are too narrow for that and carry no through traffic, so
+# their bars are stacked straight up to M9. No grid takes a halo: the rows
+# already stop 2 um short of each macro, and a halo here would strip the core
+# straps from the channels between macros.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x256} \
   -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 3.984 -pitch 8.4 -offset 1.0
+add_pdn_stripe -grid srams -layer M8 -width 0.4 -spacing 4.6 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64} \
+  -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid register_files -layers {M4 M9} -cut_pitch 0.114 -max_columns 4

@@ -13,6 +13,7 @@ ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.005
 PBUF_CHANNEL_UM = 12.0
 CHAIN_LIMIT = 1000
+CHAIN_DOMAINS = {**{chain: "clk" for chain in range(16)}, 16: "reg_clk"}
 MIDDLE_SHARE = 0.25
 
 MACRO_LEFS = ["fakeram_256x128", "fakeregfile_64x64", "fakeram7_64x256"]
@@ -24,6 +25,8 @@ SIDES = [
 EXCLUDED_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL"}
 EXCLUDED_NAMES = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
+SYNC_FIRST_STAGE = re.compile(r"\.stage1\b")
+THROUGH = ("BUF", "INV", "HB")
 
 
 class Report:
@@ -286,6 +289,56 @@ def clock_root(iterm):
     return None
 
 
+def downstream(net):
+    """Scan inputs and ports that a net reaches through buffers and inverters."""
+    scan_pins = []
+    ports = []
+    nets = [net]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        ports.extend(bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI":
+                scan_pins.append(iterm)
+            elif inst.getMaster().getName().startswith(THROUGH):
+                nets.extend(out.getNet() for out in inst.getITerms() if out.getIoType() == "OUTPUT")
+    return scan_pins, ports
+
+
+def trace_chains(block):
+    """Follows each scan_in port to the end of its chain."""
+    chains = []
+    for bterm in sorted(block.getBTerms(), key=lambda b: bus_index(b.getName())[1] or 0):
+        if bus_index(bterm.getName())[0] != "scan_in":
+            continue
+        flops = []
+        problems = []
+        visited = set()
+        scan_pins, ports = downstream(bterm.getNet())
+        while True:
+            if len(scan_pins) > 1:
+                problems.append(f"forks into {len(scan_pins)} scan inputs after "
+                                f"{flops[-1].getName() if flops else bterm.getName()}")
+            if not scan_pins:
+                break
+            flop = scan_pins[0].getInst()
+            if flop.getName() in visited:
+                problems.append(f"loops at {flop.getName()}")
+                break
+            visited.add(flop.getName())
+            flops.append(flop)
+            scan_pins, ports = downstream(flop.findITerm("QN").getNet())
+        chains.append({"port": bterm.getName(), "flops": flops, "ends": ports, "problems": problems})
+    return chains
+
+
 def check_scan(report, block):
     flops = []
     plain = []
@@ -308,46 +361,44 @@ def check_scan(report, block):
                     f"not stitched: {len(tied)} of {len(flops)} scan inputs are tied or open")
         return
 
-    chains = []
+    chains = trace_chains(block)
     problems = []
-    for bterm in block.getBTerms():
-        if not bterm.getName().startswith("scan_in"):
-            continue
-        net = bterm.getNet()
-        length = 0
-        domains = set()
-        visited = set()
-        while net is not None:
-            loads = [it for it in net.getITerms() if it.isInputSignal()]
-            scan_loads = [it for it in loads if it.getMTerm().getName() == "SI"]
-            if not scan_loads:
-                through = [it for it in loads if it.getInst().getMaster().getName().startswith(("BUF", "INV", "HB"))]
-                if not through:
-                    break
-                out = [it for it in through[0].getInst().getITerms() if it.getIoType() == "OUTPUT"]
-                net = out[0].getNet() if out else None
-                continue
-            flop = scan_loads[0].getInst()
-            if flop.getName() in visited:
-                problems.append(f"{bterm.getName()} loops at {flop.getName()}")
-                break
-            visited.add(flop.getName())
-            length += 1
-            domains.add(clock_root(flop.findITerm("CLK")))
-            net = flop.findITerm("QN").getNet()
-        chains.append((bterm.getName(), length, domains))
+    covered = {}
+    for chain in chains:
+        port = chain["port"]
+        index = bus_index(port)[1]
+        wanted = CHAIN_DOMAINS.get(index)
+        length = len(chain["flops"])
+        problems.extend(f"{port} {text}" for text in chain["problems"])
+        for flop in chain["flops"]:
+            covered[flop.getName()] = covered.get(flop.getName(), 0) + 1
         if length == 0:
-            problems.append(f"{bterm.getName()} starts no chain")
-        elif length > CHAIN_LIMIT:
-            problems.append(f"{bterm.getName()} holds {length} flops")
-        if length and (len(domains) != 1 or None in domains):
-            problems.append(f"{bterm.getName()} spans clocks {sorted(str(d) for d in domains)}")
-    covered = sum(length for _, length, _ in chains)
-    if covered != len(flops):
-        problems.append(f"chains hold {covered} of {len(flops)} scan flops")
+            problems.append(f"{port} starts no chain")
+            continue
+        if length > CHAIN_LIMIT:
+            problems.append(f"{port} holds {length} flops")
+        domains = {clock_root(flop.findITerm("CLK")) for flop in chain["flops"]}
+        if domains != {wanted}:
+            problems.append(f"{port} is clocked by {sorted(str(d) for d in domains)}, wanted {wanted}")
+        scan_ends = [name for name in chain["ends"] if name.startswith("scan_out")]
+        if scan_ends != [f"scan_out[{index}]"]:
+            problems.append(f"{port} ends on {scan_ends or 'no scan output'}, wanted scan_out[{index}]")
+        last = chain["flops"][-1].getName()
+        if SYNC_FIRST_STAGE.search(last):
+            problems.append(f"{port} ends on the synchronizer's first stage {last}")
+    if sorted(bus_index(c["port"])[1] for c in chains) != sorted(CHAIN_DOMAINS):
+        problems.append(f"{len(chains)} scan inputs, wanted {len(CHAIN_DOMAINS)}")
+    missing = len(flops) - len(covered)
+    if missing:
+        problems.append(f"{missing} of {len(flops)} scan flops are in no chain")
+    twice = [name for name, count in covered.items() if count > 1]
+    if twice:
+        problems.append(f"{len(twice)} flops are in more than one chain")
+    lengths = [len(c["flops"]) for c in chains]
     report.item("floorplan_chains", not problems,
-                f"{len(chains)} chains, longest {max((c[1] for c in chains), default=0)}"
-                + ("; " + "; ".join(problems[:8]) if problems else ""))
+                f"{len(chains)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops"
+                + ("; " + "; ".join(problems[:8]) if problems else
+                   ", each in one clock domain and ending on its own scan_out"))
 
 
 def check_layers(report, block, settings, limits):

@@ -20,6 +20,10 @@ proc draw_placement {image} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   save_image -width 640 $image
 }
 gui::show [list draw_placement [file normalize $::env(IMAGE_FILE)]] false

@@ -5,7 +5,7 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from check_floorplan import MACRO_LEFS, REGISTER, clock_root  # noqa: E402
+from check_floorplan import MACRO_LEFS, REGISTER, SYNC_FIRST_STAGE, trace_chains  # noqa: E402
 
 LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
@@ -55,34 +55,33 @@ def turn(inst, orient):
     inst.setLocation(origin_x + x - box.xMin(), origin_y + y - box.yMin())
 
 
-def scan_flops(block):
-    return [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+def relink(flop, net):
+    scan_in = flop.findITerm("SI")
+    scan_in.disconnect()
+    scan_in.connect(net)
 
 
-def stitch(block, chains):
-    ground = block.findNet("VSS")
-    for port, flops in chains:
-        net = block.findBTerm(port).getNet()
-        for flop in flops:
-            scan_in = flop.findITerm("SI")
-            if scan_in.getNet() == ground:
-                scan_in.disconnect()
-            scan_in.connect(net)
-            net = flop.findITerm("QN").getNet()
+def scan_in_net(flop):
+    return flop.findITerm("SI").getNet()
 
 
-def chains_by_clock(block, clk_chains):
-    flops = scan_flops(block)
-    by_clock = {}
-    for flop in flops:
-        by_clock.setdefault(clock_root(flop.findITerm("CLK")), []).append(flop)
-    if set(by_clock) != {"clk", "reg_clk"}:
-        raise RuntimeError(f"clock roots {sorted(str(k) for k in by_clock)}")
-    core = sorted(by_clock["clk"], key=lambda f: (f.getLocation()[1], f.getLocation()[0]))
-    size = -(-len(core) // clk_chains)
-    chains = [(f"scan_in[{k}]", core[k * size:(k + 1) * size]) for k in range(clk_chains)]
-    chains.append(("scan_in[16]", by_clock["reg_clk"]))
-    return chains
+def output_net(flop):
+    return flop.findITerm("QN").getNet()
+
+
+def end_chain(block, chain, flop):
+    buffer = block.findInst(f"scan_out_buffer_{chain}")
+    pin = buffer.findITerm("A")
+    pin.disconnect()
+    pin.connect(output_net(flop))
+
+
+def take_out(chains, chain, position):
+    """Removes one flop from the middle of a chain and closes the gap."""
+    flops = chains[chain]["flops"]
+    flop = flops[position]
+    relink(flops[position + 1], scan_in_net(flop))
+    return flop
 
 
 def write(block, out_dir, name):
@@ -148,18 +147,44 @@ def main():
         inst.setPlacementStatus("PLACED")
     case("scan_plain", "floorplan_scan_flops", plain_flop)
 
-    case("chains_stitched", "floorplan_chains", lambda block: stitch(block, chains_by_clock(block, 16)),
-         baseline="-")
-    case("chains_long", "floorplan_chains", lambda block: stitch(block, chains_by_clock(block, 8)),
-         baseline="chains_stitched")
+    def sync_last(block):
+        chains = trace_chains(block)
+        for index, chain in enumerate(chains):
+            flops = chain["flops"]
+            if len(flops) > 2 and SYNC_FIRST_STAGE.search(flops[-2].getName()):
+                first, second = flops[-2], flops[-1]
+                relink(second, scan_in_net(first))
+                relink(first, output_net(second))
+                end_chain(block, index, first)
+                return
+        raise RuntimeError("no chain ends on a synchronizer pair")
+    case("chains_sync_end", "floorplan_chains", sync_last)
+
+    def merge(block):
+        chains = trace_chains(block)
+        relink(chains[1]["flops"][0], output_net(chains[0]["flops"][-1]))
+        end_chain(block, 0, chains[1]["flops"][-1])
+    case("chains_long", "floorplan_chains", merge)
 
     def mixed(block):
-        chains = chains_by_clock(block, 16)
-        chains[0][1].append(chains[-1][1].pop())
-        stitch(block, chains)
-    case("chains_mixed", "floorplan_chains", mixed, baseline="chains_stitched")
+        chains = trace_chains(block)
+        position = next(i for i, flop in enumerate(chains[16]["flops"][1:-1], 1)
+                        if "stage" not in flop.getName())
+        flop = take_out(chains, 16, position)
+        relink(flop, output_net(chains[0]["flops"][-1]))
+        end_chain(block, 0, flop)
+    case("chains_mixed", "floorplan_chains", mixed)
 
-    case("chains_open", "floorplan_chains", lambda block: None, baseline="chains_stitched")
+    def swap_ends(block):
+        chains = trace_chains(block)
+        end_chain(block, 0, chains[1]["flops"][-1])
+        end_chain(block, 1, chains[0]["flops"][-1])
+    case("chains_ports", "floorplan_chains", swap_ends)
+
+    def open_input(block):
+        flop = trace_chains(block)[3]["flops"][100]
+        relink(flop, block.findNet("VSS"))
+    case("chains_open", "floorplan_chains", open_input)
 
     config = out_dir / "layers_config.mk"
     config.write_text(Path("flow/config.mk").read_text().replace(
