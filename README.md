@@ -7,29 +7,34 @@ output depends only on a block's final pixels and footprint map. The block is on
 `castro_cce`, with eight SRAM macros, closed at 943 ps (1.06 GHz) on the core clock. It has eight encoder
 lanes and encodes one block every eight cycles.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The block is **not signed off**. It is placed on its floorplan. Clock tree, routing, GDS and the whole
-sign-off run are the next work, and the open items are listed in `signoff/pending`.
+The block is **not signed off**. It is routed to GDS, and its RTL is frozen at commit f34e545 (see
+`runs/r05_rtl_freeze.rst`). The first whole sign-off run (r03) failed on routing, DRC, IR drop and the
+record; the fixes of r04 cleared the first three in sign-off runs by check group. Every open item stands in
+`signoff/pending`. There is one level and no hardened partition, so sign-off's timing is already flat.
 
 ## Targets and results
 
-Each figure names the commit whose files produced it and the run record in `runs/`.
+Each figure names the commit whose files produced it and its run record in `runs/`.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS after placement | 943 ps, WNS no worse than -47 ps before the tree | +71.7 ps, TNS 0 | 44c45e4, r02 |
-| hold at SS and FF | no violation | -17.2 ps before the tree (register-file write addresses) | 44c45e4, r02 |
-| throughput, sustained workload | at least 0.875 of the lanes' rate | 940 spans per kcycle = 0.940 at 8 lanes | bench `test=workload` |
-| latency without contention | at most 24 + 64/lanes = 32 cycles | 30 cycles | bench `test=latency` |
-| standard cells | about 48,000 (estimate) | 42,904 synthesized, 45,526 after placement and repair | f34e545, r01; 44c45e4, r02 |
+| core clock, setup at SS (sign-off, extracted) | 943 ps, no negative slack | +42.3 ps | 75638f7, r04 |
+| hold at SS and FF (sign-off) | no negative slack | +2.4 ps at FF | 75638f7, r04 |
+| setup at SS after placement | WNS no worse than -47 ps | +71.7 ps | 44c45e4, r02 |
+| throughput, sustained workload | at least 0.875 of the lanes' rate | 940 spans per kcycle = 0.940 at 8 lanes | 85bd0d0, bench `test=workload` |
+| latency without contention | at most 24 + 64/lanes = 32 cycles | 30 cycles | 85bd0d0, bench `test=latency` |
+| clock tree insertion on `clk` | at most 350 ps | 291.1 ps at SS, 172.9 ps at FF | 75638f7, r04 (own script) |
+| clock skew on `clk` | at most 80 ps | 44.0 ps at SS, 27.9 ps at FF | 75638f7, r04 (own script) |
+| SLVT share | at most 32% of cells | 2.43% | 75638f7, r04 (own script) |
+| IR drop | 3% per rail | VDD 2.65%, VSS 2.76% (estimate: typical-only memory views) | 75638f7, r04 |
+| DRC, routing markers | none | 0 and 0 | 75638f7, r04 |
+| standard cells | about 48,000 (estimate) | 42,904 synthesized, 55,407 placed with taps, hold and tree buffers | f34e545, r01; 75638f7, r03 |
 | lanes | 4 to 8 | 8 | r01 |
-| SLVT share | at most 32% | 1.0% of synthesized cells | r01 |
-| utilization after global placement and repair | 46% at RTL freeze | 46.65% | 44c45e4, r02 |
-| outline | 3:2, set at RTL freeze | 235.71 x 157.14 um (not frozen) | 44c45e4 |
-| clock tree insertion and skew | at most 350 ps and 80 ps | not built yet | |
-| IR drop | 3% per rail | not run yet | |
-| DRC, LVS, antennas | clean | not routed yet | |
+| outline | 3:2, 46% after placement and repair | 237.33 x 158.22 um, 37,550 um2, 45.99% | 75638f7, r05 |
+| coverage | 90% of lines and branches | 100% and 100% | 85bd0d0 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 85bd0d0 |
 
 ## Layout of the repository
 
@@ -43,7 +48,7 @@ Each figure names the commit whose files produced it and the run record in `runs
 | `tests/` | generated test vectors (`tests/cases/`, from `tests/gen_cases.py`) and tests of the floorplan check |
 | `constraints/` | functional and scan-shift constraints |
 | `flow/` | the layout settings and hooks: floorplan, macros, pins, power grid, scan |
-| `scripts/` | the floorplan check and the layout picture |
+| `scripts/` | the project's own checks (floorplan, placement, scan shift, netlist reset, clock tree, Vt share) and the layout picture |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place-and-route tools |
@@ -52,7 +57,9 @@ Each figure names the commit whose files produced it and the run record in `runs
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off bench check, synthesis,
 the layout flow through global placement and repair, equivalence of the placed netlist against the RTL,
-the early sign-off checks on the placed DEF and the floorplan check, and fails on any failing step.
+the early sign-off checks on the placed DEF, the placed check (legal cells and macros, connected supplies)
+and the floorplan check, and fails on any failing step. `make signoff` rebuilds the level from synthesis to
+GDS, runs the whole sign-off in both modes at every corner, and then the project's own checks.
 
 Other targets: `make synth`, `make bench` (every bench run in the four-state simulator),
 `make bench-verilator`, `make equivalence`, `make flow-place`, `make floorplan-check`, `make signoff`.
