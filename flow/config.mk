@@ -30,8 +30,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # FLOORPLAN
-# The die is 3:2 and the core 4335 sites by 578 rows, so that the placed and
-# repaired cells of the frozen netlist and the macros fill 46% of it.
+# The die is 3:2 and the core 4335 sites by 578 rows, so that the cells after
+# global placement and repair and the macros fill 46% of the core.
 export DIE_AREA = 0 0 237.33 158.22
 export CORE_AREA = 1.62 1.08 235.71 157.14
 export FOOTPRINT_TCL = $(CHECKOUT_DIR)/flow/pins.tcl
@@ -55,7 +55,7 @@ export POST_GLOBAL_PLACE_TCL = $(CHECKOUT_DIR)/flow/scan_stitch.tcl
 # read again with the tree in place. TIMING_SDC is the hook's own copy of the
 # constraints' path, since the flow drops SDC_FILE after synthesis.
 export PRE_CTS_TCL = $(CHECKOUT_DIR)/flow/cts_prepare.tcl
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 40 -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHECKOUT_DIR)/flow/cts_repair.tcl
 export TIMING_SDC = $(CHECKOUT_DIR)/flow/flow.sdc

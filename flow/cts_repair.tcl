@@ -126,6 +126,9 @@ foreach pin $::macro_clock_pins {
       break
     }
   }
+  if {$choice eq {}} {
+    error "no branch of the clk tree above [$net getName] for $inst_name/$pin_name"
+  }
   lassign $choice branch arrival
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $branch
