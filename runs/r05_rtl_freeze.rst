@@ -19,10 +19,10 @@ item                                     value
 die                                      237.33 x 158.22 um
 die area                                 37,550 um2
 core                                     234.09 x 156.06 um
-utilization after placement and repair   45.99% (target 46%)
+utilization after placement and repair   46.05% (target 46%, CI run at commit 75638f7)
 =======================================  ========================
 
-The figure counts standard cells without fill, taps or decap (7,603 um2) and the macros (9,198 um2) over
+The figure counts standard cells without fill, taps or decap (7,625 um2) and the macros (9,198 um2) over
 the core (36,532 um2), on the database after global placement and design repair. The growth after that
 stage is recorded, not judged: 48.97% with taps after routing (run r04).
 

@@ -32,7 +32,7 @@ Each figure names the commit whose files produced it and its run record in `runs
 | DRC, routing markers | none | 0 and 0 | 75638f7, r04 |
 | standard cells | about 48,000 (estimate) | 42,904 synthesized, 55,407 placed with taps, hold and tree buffers | f34e545, r01; 75638f7, r03 |
 | lanes | 4 to 8 | 8 | r01 |
-| outline | 3:2, 46% after placement and repair | 237.33 x 158.22 um, 37,550 um2, 45.99% | 75638f7, r05 |
+| outline | 3:2, 46% after placement and repair | 237.33 x 158.22 um, 37,550 um2, 46.05% | 75638f7, r05 |
 | coverage | 90% of lines and branches | 100% and 100% | 85bd0d0 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 85bd0d0 |
 
