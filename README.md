@@ -11,7 +11,9 @@ lanes and encodes one block every eight cycles.
 
 The block is **not signed off**. It is routed to GDS, and its RTL is frozen at commit f34e545 (see
 `runs/r05_rtl_freeze.rst`). The first whole sign-off run (r03) failed on routing, DRC, IR drop and the
-record; the fixes of r04 cleared the first three in sign-off runs by check group. Every open item stands in
+record; the fixes of r04 cleared the first three, and sign-off runs by check group (r04, r06) have passed
+every check on the fixed layout. A whole `make signoff` from a clean checkout has not yet run on it, so the
+block has no SIGNOFF PASS. Every open item stands in
 `signoff/pending`. There is one level and no hardened partition, so sign-off's timing is already flat.
 
 ## Targets and results
@@ -35,6 +37,7 @@ Each figure names the commit whose files produced it and its run record in `runs
 | outline | 3:2, 46% after placement and repair | 237.33 x 158.22 um, 37,550 um2, 46.05% | 75638f7, r05 |
 | coverage | 90% of lines and branches | 100% and 100% | 85bd0d0 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 85bd0d0 |
+| netlist simulation (gatesim) | every bench run on both netlists | 24 of 24 | d53cd53, r06 |
 
 ## Layout of the repository
 
