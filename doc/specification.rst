@@ -373,7 +373,14 @@ testbench shuffle spans with different generators, so their figures agree
 only to within the spread between seeds. Fed the same span streams (seeds 1
 and 3 of both loads, at 8, 6 and 4 lanes), a simulation of the RTL at commit
 85bd0d0 accepted every span in the same cycle as the model and counted the
-same stalls. That comparison was run once and is not part of the repository.
+same stalls. That comparison of the random loads was run once and is not part
+of the repository. One directed load is compared by the testbench instead: the
+run ``test=conflicts`` begins with four rounds of one block in span order
+followed by the bank 1 spans and then the bank 0 spans of four more blocks, and
+checks each span's accept cycle and the rise of ``STALL_COUNT`` (28) against
+the model's figures in ``tests/cases/steering.hex``. The load makes the
+scheduler read span 1 of a block into the bank that ingest writes, which a slip
+in the read mask turns into repeated reads and late accepts.
 
 The model leaves out the following:
 

@@ -5,6 +5,8 @@ castro_cce,bench_latency_cycles,30
 castro_cce,bench_spans_per_kcycle,940
 castro_cce,bench_steady_from_ns,4058
 castro_cce,bench_steady_to_ns,16380
+castro_cce,bench_steering_last_accept,185
+castro_cce,bench_steering_stalls,28
 castro_cce,bench_stress_spans_per_kcycle,953
 castro_cce,cell_area_um2,8528.99
 castro_cce,core_area_um2,36532.1

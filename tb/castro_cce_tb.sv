@@ -1201,6 +1201,7 @@ module castro_cce_tb;
   // CONFLICTS
   task automatic test_conflicts();
     span_t list [$];
+    logic [31:0] stalls_before;
     logic [31:0] value;
     configure(rng_main.next(), 32'h0008_0000);
 
@@ -1235,6 +1236,7 @@ module castro_cce_tb;
               list.push_back(make_span(block_at(13 + g, b), span, pool[b]));
     end
 
+    reg_read32(STALL_COUNT, stalls_before);
     send(list);
     wait (spans_total >= 1);
     count_ready_low = 1;
@@ -1244,6 +1246,7 @@ module castro_cce_tb;
     conflict_watch = 0;
     settle();
     reg_read32(STALL_COUNT, value);
+    value -= stalls_before;
     count_ready_low = 0;
     if (longint'(value) != ready_low_counted)
       fail($sformatf("STALL_COUNT %0d, but frag_ready was low in %0d cycles, all of them conflicts", value,
@@ -1828,6 +1831,69 @@ module castro_cce_tb;
     frag_gap_percent = 0;
     wait_drained();
   endtask
+
+  // BANK STEERING
+  // The throughput model gives the load, each span's accept cycle counted from the first
+  // accept, and the stall count. Blocks are read while ingest writes bank 1, so their later
+  // spans go out at skips and conflicts, and a read too many or too few moves the accepts.
+  localparam int STEERING_MAX = 1024;
+
+  task automatic test_steering();
+    logic [63:0] steering [STEERING_MAX + 1];
+    span_t list [$];
+    int count;
+    int stalls;
+    int expected [$];
+    int late;
+    int early;
+    logic [31:0] value;
+
+    $readmemh("tests/cases/steering.hex", steering);
+    if ($isunknown(steering[0]) || steering[0][63:32] == 0 || steering[0][63:32] > STEERING_MAX)
+      fatal("tests/cases/steering.hex is missing or has no load; run tests/gen_cases.py");
+    count = int'(steering[0][63:32]);
+    stalls = int'(steering[0][31:0]);
+    for (int i = 1; i <= count; i++) begin
+      logic [63:0] entry;
+      entry = steering[i];
+      if ($isunknown(entry) || entry[31:24] >= 8'(normal_blocks) || entry[39:32] > 8'd7
+          || (i == 1 && entry[23:0] != 0) || (i > 1 && int'(entry[23:0]) <= expected[i-2]))
+        fatal($sformatf("tests/cases/steering.hex: entry %0d is malformed", i));
+      list.push_back(make_span(entry[63:40], int'(entry[39:32]), int'(entry[31:24])));
+      expected.push_back(int'(entry[23:0]));
+    end
+
+    configure(32'h0d00_0000, 32'd8192);
+    measuring = 1;
+    send(list);
+    wait_sent();
+    measuring = 0;
+    wait_drained();
+
+    late = 0;
+    early = 0;
+    foreach (expected[i]) begin
+      int offset;
+      offset = int'(accept_cycles[i] - accept_cycles[0]);
+      if (offset > expected[i])
+        late++;
+      if (offset < expected[i])
+        early++;
+      if (offset != expected[i])
+        fail($sformatf("span %0d of the steering load (block %06h span %0d) taken %0d cycles after the first, the model gives %0d",
+                       i, list[i].addr, list[i].span, offset, expected[i]), "steering accept");
+    end
+    $display("FIGURE steering_last_accept %0d", accept_cycles[count - 1] - accept_cycles[0]);
+    if (late + early != 0)
+      $display("castro_cce_tb: %0d spans taken later and %0d earlier than the model", late, early);
+
+    settle();
+    reg_read32(STALL_COUNT, value);
+    $display("FIGURE steering_stalls %0d", value);
+    if (value != 32'(stalls))
+      fail($sformatf("STALL_COUNT %0d after the steering load, the model gives %0d", value, stalls));
+  endtask
+
   // MAIN
   initial begin
     rng_main = new(seed);
@@ -1845,7 +1911,11 @@ module castro_cce_tb;
       "stress16": test_stress16();
       "backpressure": test_backpressure();
       "open64": test_open64();
-      "conflicts": test_conflicts();
+      "conflicts": begin
+        test_steering();
+        disable_and_wait_idle("after the steering load");
+        test_conflicts();
+      end
       "registers": test_registers();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
