@@ -5,3 +5,4 @@ r03,75638f7 (before the r04 fixes),routed and whole sign-off,8,55407,78.6,0.0,1.
 r04,75638f7,routed and sign-off by groups,8,55407,42.3,0.0,2.4,3,0,37550,48.97,r04_grid_and_macro_fixes.rst
 r06,d53cd53,routed; function checks (bench gatesim goals),8,55407,,,,,,37550,,r06_function_on_routed.rst
 r07,4bcd779,routed; whole make signoff from a clean checkout,8,55407,42.3,0.0,2.4,3,0,37550,48.97,r07_whole_signoff.rst
+r08,402a197,routed; whole make signoff with the steering test,8,55407,42.3,0.0,2.4,3,0,37550,48.97,r08_whole_signoff_steering.rst

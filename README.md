@@ -9,9 +9,10 @@ lanes and encodes one block every eight cycles.
 
 ![Routed layout](doc/layout_routed.png)
 
-The block is signed off: a whole `make signoff` from a clean checkout of commit 4bcd779 ended in
-`SIGNOFF PASS castro_cce: 28 passed`, and the project's own checks passed after it (run r07,
-`runs/r07_whole_signoff.rst`). Its RTL is frozen at commit f34e545 (see `runs/r05_rtl_freeze.rst`).
+The block is signed off: a whole `make signoff` from a clean checkout of commit 402a197 ended in
+`SIGNOFF PASS castro_cce: 29 passed`, with every figure within 2% of `runs/signoff.csv`, and the
+project's own checks passed after it (run r08, `runs/r08_whole_signoff_steering.rst`; the first such run,
+r07 at 4bcd779, passed as well). Its RTL is frozen at commit f34e545 (see `runs/r05_rtl_freeze.rst`).
 There is one level and no hardened partition, so sign-off's timing is already flat. `signoff/pending`
 is empty.
 
@@ -21,23 +22,23 @@ Each figure names the commit whose files produced it and its run record in `runs
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
-| core clock, setup at SS (sign-off, extracted) | 943 ps, no negative slack | +42.3 ps | 75638f7, r04; 4bcd779, r07 |
-| hold at SS and FF (sign-off) | no negative slack | +2.4 ps at FF | 75638f7, r04; 4bcd779, r07 |
+| core clock, setup at SS (sign-off, extracted) | 943 ps, no negative slack | +42.3 ps | 75638f7, r04; 402a197, r08 |
+| hold at SS and FF (sign-off) | no negative slack | +2.4 ps at FF | 75638f7, r04; 402a197, r08 |
 | setup at SS after placement | WNS no worse than -47 ps | +71.7 ps | 44c45e4, r02 |
 | throughput, sustained workload | at least 0.875 of the lanes' rate | 940 spans per kcycle = 0.940 at 8 lanes | 85bd0d0, bench `test=workload` |
 | latency without contention | at most 24 + 64/lanes = 32 cycles | 30 cycles | 85bd0d0, bench `test=latency` |
-| clock tree insertion on `clk` | at most 350 ps | 291.1 ps at SS, 172.9 ps at FF | 75638f7, r04; 4bcd779, r07 (own script) |
-| clock skew on `clk` | at most 80 ps | 44.0 ps at SS, 27.9 ps at FF | 75638f7, r04; 4bcd779, r07 (own script) |
-| SLVT share | at most 32% of cells | 2.43% | 75638f7, r04; 4bcd779, r07 (own script) |
-| IR drop | 3% per rail | VDD 2.65%, VSS 2.76% (estimate: typical-only memory views) | 75638f7, r04; 4bcd779, r07 |
-| DRC, routing markers | none | 0 and 0 | 75638f7, r04; 4bcd779, r07 |
+| clock tree insertion on `clk` | at most 350 ps | 291.1 ps at SS, 172.9 ps at FF | 75638f7, r04; 402a197, r08 (own script) |
+| clock skew on `clk` | at most 80 ps | 44.0 ps at SS, 27.9 ps at FF | 75638f7, r04; 402a197, r08 (own script) |
+| SLVT share | at most 32% of cells | 2.43% | 75638f7, r04; 402a197, r08 (own script) |
+| IR drop | 3% per rail | VDD 2.65%, VSS 2.76% (estimate: typical-only memory views) | 75638f7, r04; 402a197, r08 |
+| DRC, routing markers | none | 0 and 0 | 75638f7, r04; 402a197, r08 |
 | standard cells | about 48,000 (estimate) | 42,904 synthesized, 55,407 placed with taps, hold and tree buffers | f34e545, r01; 75638f7, r03 |
 | lanes | 4 to 8 | 8 | r01 |
 | outline | 3:2, 46% after placement and repair | 237.33 x 158.22 um, 37,550 um2, 46.05% | 75638f7, r05 |
-| coverage | 90% of lines and branches | 100% and 100% | 85bd0d0 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 85bd0d0 |
-| netlist simulation (gatesim) | every bench run on both netlists | 24 of 24 | d53cd53, r06; 4bcd779, r07 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | 4bcd779, r07 |
+| coverage | 90% of lines and branches | 100% and 100% | 85bd0d0; 402a197, r08 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 402a197, r08 |
+| netlist simulation (gatesim) | every bench run on both netlists | 24 of 24 | d53cd53, r06; 402a197, r08 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (record included), 5 not applicable | 402a197, r08 |
 
 ## Layout of the repository
 
