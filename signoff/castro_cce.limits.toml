@@ -113,6 +113,13 @@ macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_64x256 = 2.0
 macro_mw.fakeregfile_64x64 = 1.0
 
+# OUTLINE
+# Frozen at RTL freeze: the 3:2 die that gives 46% utilization after global
+# placement and repair, 237.33 x 158.22 um.
+[[goal]]
+figure = "die_area_um2"
+max = 37551
+
 # THROUGHPUT AND LATENCY
 [[goal]]
 figure = "throughput_of_lane_rate"
