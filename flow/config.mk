@@ -58,13 +58,16 @@ export PRE_CTS_TCL = $(CHECKOUT_DIR)/flow/cts_prepare.tcl
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHECKOUT_DIR)/flow/cts_repair.tcl
+export SCAN_RESTITCH_TCL = $(CHECKOUT_DIR)/flow/scan_restitch.tcl
 export TIMING_SDC = $(CHECKOUT_DIR)/flow/flow.sdc
 
 # REPAIR
-# Hold is repaired at both corners to 5 ps over the libraries' needs, which
-# include the SRAM inputs' 50 ps. Every scan hop is a short path, and a
-# larger margin buffered a third of them.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired at both corners to 10 ps over the libraries' needs, which
+# include the SRAM inputs' 50 ps. Placement and global-route estimates read
+# the worst hold paths up to 3 ps better than extraction, and the block keeps
+# at least 6 ps at sign-off for a top that times it flat, which reads hold
+# inside a block 4 to 6 ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -51,17 +51,21 @@ if {[llength $leaves] == 0} {
 
 # MACRO CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own next to the pin, fed from the
-# branch of the nearest ungated leaf. The buffer hangs from the level of that
-# branch whose arrival at the slow corner comes closest to macro_advance ahead
-# of the registers' mean. An early macro clock meets the SRAMs' 50 ps of hold
-# with fewer buffers and gives the paths out of the SRAMs more time, at the
-# cost of setup into them, which has more to spare.
-set macro_advance 30.0
+# branch of the nearest ungated leaf. The buffer hangs from the latest level of
+# that branch that arrives at least macro_advance ahead of the earliest
+# register that launches into the macro. Those registers sit behind clock gates
+# and arrive up to 20 ps before the mean of all registers. The shortest of
+# their paths (one inverter, about 60 ps at the fast corner) is shorter than
+# the SRAMs' 50 ps of hold with 8 ps of uncertainty, the 10 ps repair margin
+# and about 6 ps of derate, so the macro clock must lead by about 14 ps at the
+# fast corner, which is 25 ps at the slow one. Setup into the SRAMs has more
+# than 100 ps to spare at the slow corner, and the levels of a branch lie 20 to
+# 40 ps apart.
+set macro_advance 25.0
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set target [expr {[mean_clock_arrival clk slow] - $macro_advance}]
 
 proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
@@ -80,9 +84,39 @@ proc driver_of {net} {
   return NULL
 }
 
+# The earliest clk arrival at the slow corner among the registers that launch into a macro's other inputs.
+proc earliest_launch {inst_name} {
+  set inputs {}
+  foreach pin [get_pins $inst_name/*] {
+    if {[get_property $pin direction] eq "input" && ![string match *clk [get_property $pin lib_pin_name]]} {
+      lappend inputs $pin
+    }
+  }
+  set earliest {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq "" || ![string match SDF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [clock_arrival [get_full_name $clock_pin] slow]
+    if {$earliest eq {} || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq {}} {
+    error "no register launches into $inst_name"
+  }
+  return $earliest
+}
+
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set launch_arrivals [dict create]
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name
+  if {![dict exists $launch_arrivals $inst_name]} {
+    dict set launch_arrivals $inst_name [earliest_launch $inst_name]
+  }
+  set target [expr {[dict get $launch_arrivals $inst_name] - $macro_advance}]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
   set best {}
@@ -119,10 +153,8 @@ foreach pin $::macro_clock_pins {
     $input connect $branch
     estimate_parasitics -placement
     set arrival [clock_arrival "$inst_name/$pin_name" slow]
-    if {$choice eq {} || abs($arrival - $target) < abs([lindex $choice 1] - $target)} {
-      set choice [list $branch $arrival]
-    }
-    if {$arrival < $target} {
+    set choice [list $branch $arrival]
+    if {$arrival <= $target} {
       break
     }
   }
@@ -142,6 +174,14 @@ foreach pin $::macro_clock_pins {
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains stitched by place hop between leaves at random, and a hop from an
+# early leaf into a late one needs hold buffers. They are stitched again now
+# that the leaves are known, and the longer hops get their buffers for slew.
+source $::env(SCAN_RESTITCH_TCL)
+estimate_parasitics -placement
+repair_design
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
