@@ -58,7 +58,7 @@ $(FLOW_RESULTS)/.place_hooks: flow/scan_stitch.tcl
 	rm -f $(FLOW_RESULTS)/3_[345]_*.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/[456]_*.odb
 	touch $@
 
-$(FLOW_RESULTS)/.cts_hooks: flow/cts_prepare.tcl flow/cts_repair.tcl flow/flow.sdc constraints/func.sdc
+$(FLOW_RESULTS)/.cts_hooks: flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/flow.sdc constraints/func.sdc
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/[456]_*.odb
 	touch $@
