@@ -86,9 +86,12 @@ flow-grt: flow-cts
 flow-route: flow-grt
 	$(ORFS) route
 
-# The final stage writes 6_final.def, which sign-off reads, and the GDS.
+# The final stage writes 6_final.def and the GDS, and the ECO stage repairs
+# what timing they leave for sign-off.
 flow-final: flow-route
 	$(ORFS) finish
+
+include tools/eco.mk
 
 $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) \
@@ -130,7 +133,7 @@ layout-picture: $(FLOW_RESULTS)/3_5_place_dp.def
 	DEF_FILE=$< IMAGE_FILE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
 
-layout-picture-routed: $(FLOW_RESULTS)/6_final.def
+layout-picture-routed: $(ECO_RESULTS)/6_final.def
 	mkdir -p doc
 	DEF_FILE=$< IMAGE_FILE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture_routed.log 2>&1
