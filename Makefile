@@ -64,9 +64,10 @@ early:
 # The whole sign-off rebuilds the layout from synthesis to GDS, runs every check in both modes and at every
 # corner, and then the project's own checks on the final layout. A failing check does not stop the others.
 SIGNOFF_DIR := $(BUILD)/signoff/full
-FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_DEF = $(ECO_RESULTS)/6_final.def
 
 signoff: flow-final
+	$(MAKE) --no-print-directory flow-eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
@@ -83,25 +84,49 @@ include tools/own_checks.mk
 OWN_CHECK_TARGETS := scan-shift netlist-x
 endif
 
-.PHONY: project-checks placed-check placed-check-test
+.PHONY: project-checks vt-share clock-tree hold-buffers own-checks-test placed-check placed-check-test
+OWN_CHECKS_DEF ?= $(FINAL_DEF)
+OWN_CHECKS_DIR ?= $(BUILD)/own_checks
+CLOCK_TREE_SPEF ?= $(ECO_RESULTS)/6_final.spef
+
 project-checks: $(FINAL_DEF)
 	mkdir -p $(PROJECT_CHECK_DIR)
 	status=0; \
-	for target in $(OWN_CHECK_TARGETS); do \
+	for target in $(OWN_CHECK_TARGETS) vt-share clock-tree hold-buffers; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	if [[ -f scripts/clock_tree.tcl ]]; then \
-	    for corner in slow fast; do \
-	        CORNER=$$corner DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
-	            $(OPENROAD_SCRIPT) scripts/clock_tree.tcl > $(PROJECT_CHECK_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
-	        tail -1 $(PROJECT_CHECK_DIR)/clock_tree_$$corner.log; \
-	    done; \
-	fi; \
-	if [[ -f scripts/vt_share.tcl ]]; then \
-	    tclsh scripts/vt_share.tcl $(FINAL_DEF) > $(PROJECT_CHECK_DIR)/vt_share.log 2>&1 || status=1; \
-	    tail -1 $(PROJECT_CHECK_DIR)/vt_share.log; \
-	fi; \
 	exit $$status
+
+# Vt share of the cells, from the DEF alone.
+vt-share:
+	mkdir -p $(OWN_CHECKS_DIR)
+	tclsh scripts/vt_share.tcl $(OWN_CHECKS_DEF) > $(OWN_CHECKS_DIR)/vt_share.log 2>&1 \
+	    || { tail -3 $(OWN_CHECKS_DIR)/vt_share.log; exit 1; }
+	@tail -1 $(OWN_CHECKS_DIR)/vt_share.log
+
+# Insertion and skew of the clk tree at both corners. A {corner} in CLOCK_TREE_SPEF stands for SS or FF.
+clock-tree:
+	mkdir -p $(OWN_CHECKS_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	    spef='$(CLOCK_TREE_SPEF)'; \
+	    [[ $$corner == slow ]] && spef=$${spef//\{corner\}/SS} || spef=$${spef//\{corner\}/FF}; \
+	    CORNER=$$corner DEF_FILE=$(OWN_CHECKS_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE=$$spef \
+	        $(OPENROAD_SCRIPT) scripts/clock_tree.tcl > $(OWN_CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    tail -1 $(OWN_CHECKS_DIR)/clock_tree_$$corner.log; \
+	done; \
+	exit $$status
+
+# Hold buffers by the kind of endpoint that they protect.
+hold-buffers:
+	mkdir -p $(OWN_CHECKS_DIR)
+	DEF_FILE=$(OWN_CHECKS_DEF) $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl > $(OWN_CHECKS_DIR)/hold_buffers.log 2>&1 \
+	    || { tail -3 $(OWN_CHECKS_DIR)/hold_buffers.log; exit 1; }
+	@tail -2 $(OWN_CHECKS_DIR)/hold_buffers.log
+
+# Each own check must fail on a copy of the final layout that breaks it.
+own-checks-test: $(FINAL_DEF)
+	CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) tests/own_checks/run.sh $(FINAL_DEF) $(BUILD)/own_checks_bad
 
 # PLACED CHECK
 # Legal cells and macros and connected supplies on the detailed placement; placed-check-test shows each

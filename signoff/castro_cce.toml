@@ -3,8 +3,28 @@ design = "design.json"
 
 [files]
 synth = "build/synth/castro_cce.v"
-def = "build/flow/results/asap7/castro_cce/base/6_final.def"
-gds = "build/flow/results/asap7/castro_cce/base/6_final.gds"
+def = "build/flow/results/asap7/castro_cce/eco/6_final.def"
+gds = "build/flow/results/asap7/castro_cce/eco/6_final.gds"
+
+# ECO
+# The ECO stage repairs hold and setup on the routed layout with buffers alone. Locked during its
+# legalization, the routed layout's cells keep their places, and the stage writes no database that still
+# misses its margins.
+[frozen]
+start = "build/flow/results/asap7/castro_cce/base/6_final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the ECO stage adds buffers to the routed layout and moves, resizes or removes none of its cells"
+
+# TIMING MARGINS
+# A top that times the block flat reads hold inside it 4 to 6 ps worse than the block alone, so the block
+# keeps 6 ps of hold, and 25 ps of setup at the slow corner.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
 
 # MODES
 [[mode]]

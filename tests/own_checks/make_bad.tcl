@@ -169,6 +169,26 @@ switch $case {
     }
     puts "$count clock buffers swapped to BUFx2"
   }
+  hold_dangling {
+    # One hold buffer loses its load, as a repair that was undone halfway would leave it.
+    set buffer NULL
+    foreach inst [$block getInsts] {
+      if {[string match hold* [$inst getName]]} {
+        set buffer $inst
+        break
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "no hold buffer found"
+    }
+    set output [driven_net $buffer]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        reconnect $iterm NULL
+      }
+    }
+    puts "loads of [$buffer getName] disconnected"
+  }
   default {
     error "no case $case"
   }

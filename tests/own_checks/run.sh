@@ -3,7 +3,7 @@ set -uo pipefail
 good=$1
 out=$2
 shift 2
-checks=${*:-scan-shift netlist-x vt-share clock-tree}
+checks=${*:-scan-shift netlist-x vt-share clock-tree hold-buffers}
 make_command=${OWN_CHECKS_MAKE:-make}
 mkdir -p "$out"
 
@@ -16,9 +16,10 @@ cases=(
   "reset_open netlist-x NETLIST X FAIL"
   "vt_slvt vt-share is over the limit"
   "vt_truncated vt-share components of"
-  "clock_leaf_weak clock-tree over the limit of 80 ps"
-  "clock_tree_weak clock-tree over the limit of 350 ps"
+  "clock_leaf_weak clock-tree CLOCK TREE FAIL at fast"
+  "clock_tree_weak clock-tree CLOCK TREE FAIL at slow"
   "clock_spef_partial clock-tree have no parasitics"
+  "hold_dangling hold-buffers HOLD BUFFERS FAIL"
 )
 
 run_check() {
