@@ -43,6 +43,12 @@ else
 flow-place floorplan-check:
 	@echo "tools/flow.mk is missing, so the layout flow can't run" >&2; exit 1
 endif
+# The hand-off views are written from the ECO stage's final layout.
+ifneq ($(wildcard tools/views.mk),)
+VIEWS_RESULTS = $(ECO_RESULTS)
+include tools/views.mk
+endif
+
 PLACED_DEF ?= $(FLOW_RESULTS)/3_4_place_resized.def
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_4_place_resized.v
 
@@ -68,6 +74,7 @@ FINAL_DEF = $(ECO_RESULTS)/6_final.def
 
 signoff: flow-final
 	$(MAKE) --no-print-directory flow-eco
+	$(MAKE) --no-print-directory views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
