@@ -47,8 +47,9 @@ $(VIEWS_LOGS):
 	mkdir -p $@
 
 # LAYOUT AND NETLISTS
-$(VIEW_GDS): $(VIEWS_GDS) | $(VIEWS_LOGS)
-	cp $< $@
+# The flow's GDS stamps every record with the time it was written, so the view is written again without.
+$(VIEW_GDS): $(VIEWS_GDS) flow/views_gds.py | $(VIEWS_LOGS)
+	python3 flow/views_gds.py $< $@ > $(VIEWS_LOGS)/gds.log 2>&1 || { tail -5 $(VIEWS_LOGS)/gds.log; exit 1; }
 
 $(VIEW_LEF): $(VIEWS_ODB) flow/views_abstract.tcl | $(VIEWS_LOGS)
 	ODB_FILE=$< LEF_FILE=$@ $(VIEW_LAYPNR) flow/views_abstract.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 \
