@@ -62,10 +62,7 @@ proc leaf_arrival {pin} {
   return $late
 }
 
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 proc hop_length {from to} {
   lassign [location $from] x0 y0
@@ -137,25 +134,6 @@ proc nearest_first {items position} {
   return [list $order $position]
 }
 
-proc drives_port {flop} {
-  set nets [list [[$flop findITerm QN] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return 0
-}
 
 proc chain_order {leaves start} {
   set latest [tcl::mathfunc::max {*}[lmap leaf [dict keys $leaves] {dict get $::arrivals $leaf}]]

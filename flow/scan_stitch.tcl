@@ -4,10 +4,7 @@ set core_chains 16
 set chain_limit 1000
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 # Follows a clock pin back through buffers, inverters and clock gates to its port.
 proc clock_port {iterm} {
@@ -76,29 +73,9 @@ dict for {name inst} $flops {
 # CHAIN ORDER
 # The clk flops are cut into vertical strips of equal count, one a chain. Each
 # chain runs north up the west half of its strip and back south down the east
-# half, so that both ends lie near the scan ports on the south edge.
-proc drives_port {flop} {
-  set nets [list [[$flop findITerm QN] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return 0
-}
-
-# The last flop of a chain must not drive a port of its own, because the
-# scan output would then load a timed port path across the die.
+# half, so that both ends lie near the scan ports on the south edge. The last
+# flop of a chain must not drive a port of its own, because the scan output
+# would then load a timed port path across the die.
 proc strip_order {units} {
   set units [lsort -real -index 0 $units]
   set half [expr {([llength $units] + 1) / 2}]
