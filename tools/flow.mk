@@ -53,12 +53,12 @@ $(FLOW_RESULTS)/.settings: flow/config.mk flow/scan_swap.tcl
 	rm -f $(FLOW_RESULTS)/[23456]_*.odb
 	touch $@
 
-$(FLOW_RESULTS)/.place_hooks: flow/scan_stitch.tcl
+$(FLOW_RESULTS)/.place_hooks: flow/scan_stitch.tcl flow/scan_procs.tcl
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/3_[345]_*.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/[456]_*.odb
 	touch $@
 
-$(FLOW_RESULTS)/.cts_hooks: flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/flow.sdc constraints/func.sdc
+$(FLOW_RESULTS)/.cts_hooks: flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_procs.tcl flow/flow.sdc constraints/func.sdc
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/[456]_*.odb
 	touch $@
