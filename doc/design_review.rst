@@ -4,7 +4,9 @@ Castro-CCE design review
 The plan was reviewed twice before design work, each time by reviewers who had
 only the requirements and the plan. The first review gave DR-1 to DR-13, the
 second R2-1 and R2-2. The plan, and with it the specification, was corrected
-for every finding. Bench runs are named by their ``+test`` argument.
+for every finding. Bench runs are named by their ``+test`` argument. L-1 to L-3
+were found in the sign-off runs of the routed layout (r04 to r08) and are
+fixed in the layout scripts, each shown by the run named in its row.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +137,41 @@ for every finding. Bench runs are named by their ``+test`` argument.
        effective map, the block uses plan entry 3, and ``STATUS.map_breach`` is
        set.
      - ``map_rules``, and the model's self-check
+   * - L-1 thin hold margin
+     - Sign-off read hold at +2.4 ps at the fast corner, on a flop through one
+       inverter into a partial-buffer ``wd_in`` pin, against a repair margin
+       of 5 ps. The SRAM clocks led the mean of all registers by 30 ps, but the
+       registers that launch into them sit behind clock gates and arrive up to
+       20 ps earlier. 4,819 of the 8,440 hold buffers sat on scan hops, because
+       the chains were stitched by place before the tree, across leaves at
+       random. A top that times the block flat reads 4 to 6 ps less.
+     - serious
+     - Each SRAM clock leads the earliest register that launches into it by
+       25 ps at the slow corner. The chains are stitched again by clock leaf
+       after the tree, from the latest leaf to the earliest. Hold is repaired
+       to 10 ps in the flow and to 13 ps by the ECO stage.
+     - run r09: hold +11.9 ps, 2,989 hold buffers (337 on scan hops);
+       sign-off goal hold at least 6 ps
+   * - L-2 no ECO stage
+     - The deliverable names ECO scripts, and a timing miss found after
+       routing could only be mended by a new run from the tree.
+     - minor
+     - ``make flow-eco`` repairs setup and hold on the routed database with
+       buffers alone, every routed cell locked, and writes no database that
+       still misses. Sign-off's ``[frozen]`` table compares its result with
+       the routed layout.
+     - ``make eco-planted-test`` (a hold miss of 24.5 ps planted and
+       repaired); run r09: 107 buffers added, frozen passes
+   * - L-3 global-route overflow at the output buffer
+     - Every routed run ended global route with 1 to 3 M6 gcell edges over the
+       adjusted capacity at the output buffer's pin edge, where 256 write-data
+       pins lie in 12.2 um and only M6 crosses the macro. Detailed routing
+       cleaned them.
+     - minor
+     - With the earlier SRAM clocks of L-1 the output buffer's write data
+       carries 244 hold buffers against 997, and the reroute after timing
+       repair ends without overflow. The first route still ends 5 edges
+       over, and none of the floorplan and placement variants tried against
+       the band (run record r09) cleared that.
+     - run r09 global route; pictures ``congestion_obuf_before.png`` (run r08)
+       and ``congestion_obuf_after.png`` (run r09) in ``doc/``

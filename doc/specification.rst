@@ -301,9 +301,10 @@ Latency
 -------
 
 Counting from the handshake of a block's last span as cycle 0, at 8 lanes and
-without contention, the RTL takes these steps (spans sent in order, traced once in
-a simulation of the RTL at commit 85bd0d0 that is not kept in the
-repository, so the steps are a record and only the total is tested):
+without contention, the RTL takes the steps below with its spans sent in order.
+They were traced once in a simulation of the RTL at commit 85bd0d0 that is not
+kept in the repository, so the steps are a record and only the total is
+tested. The RTL has not changed since that commit.
 
 ===========================================  =========
 step                                         cycle
@@ -320,11 +321,29 @@ beats                                        27 to 30
 ===========================================  =========
 
 The last beat leaves at cycle 30, against the limit of 24 + 64/``LANES`` = 32
-cycles. The testbench's latency run (test=latency, commit 85bd0d0) measures 30
-cycles over its 32 blocks. The architecture counted 27 to 29 (Castro-CCE
-architecture, section Pipeline). The RTL's first read goes out two cycles
-after the pop, because the block enters a window entry before its first span
-is picked.
+cycles. The architecture counted 27 to 29 (Castro-CCE architecture, section
+Pipeline). The RTL's first read goes out two cycles after the pop, because the
+block enters a window entry before its first span is picked. The throughput
+model gives no latency, because it ends at the lanes.
+
+The testbench's latency run (``test=latency``) sends 32 blocks one at a time,
+each with its spans in random order, and lets each drain before the next. It
+reports the longest of the 32 latencies and fails above the limit. In the
+whole sign-off run r09 at commit cc36e1e it measured the traced figure on the
+RTL and on both netlists:
+
+==============================  ======  ===========================
+source                          cycles  run
+==============================  ======  ===========================
+step table above                30      trace, commit 85bd0d0
+RTL                             30      r09, testbench
+synthesized netlist             30      r09, gate simulation
+final netlist                   30      r09, gate simulation
+limit                           32
+==============================  ======  ===========================
+
+Gate simulation runs each netlist without cell delays, four times (from three
+random initial states and from all ones), and every run gave 30.
 
 At 4 lanes the reads take 16 cycles, and a single trace of the RTL built at 4
 lanes (not kept, and not run by the testbench) gave 38 cycles against the
@@ -354,33 +373,43 @@ at a time. Neither has output backpressure. As in the testbench, the figure
 is the rate over the last three quarters of the accepted spans, in spans per
 1,000 cycles.
 
-=========  =====  ==================  ===================  ====================
-load       lanes  model, seed 1       model, 10 seeds      testbench
-=========  =====  ==================  ===================  ====================
-workload   8      938.9 (0.939)       933.7 to 942.3       940 (0.940),
-                                                           test=workload,
-                                                           commit 85bd0d0
-stress16   8      963.9 (0.964)       944.1 to 970.9       953 (0.953),
-                                                           test=stress16,
-                                                           commit 85bd0d0
-workload   4      496.7 (0.993)       \-                   not run
-stress16   4      494.0 (0.988)       \-                   not run
-=========  =====  ==================  ===================  ====================
+=========  =====  =============  ===============  ===========  ===========
+load       lanes  model, seed 1  model, seeds     RTL          both
+                                 1 to 10                       netlists
+=========  =====  =============  ===============  ===========  ===========
+workload   8      938.9 (0.939)  933.7 to 942.3   940 (0.940)  940 (0.940)
+stress16   8      963.9 (0.964)  944.1 to 970.9   953 (0.953)  953 (0.953)
+workload   4      496.7 (0.993)  \-               not run      not run
+stress16   4      494.0 (0.988)  \-               not run      not run
+=========  =====  =============  ===============  ===========  ===========
 
 The fraction in parentheses is of the lanes' rate, 125 x ``LANES`` spans per
-1,000 cycles. The limit for the workload is 0.875 of it. The model and the
-testbench shuffle spans with different generators, so their figures agree
-only to within the spread between seeds. Fed the same span streams (seeds 1
-and 3 of both loads, at 8, 6 and 4 lanes), a simulation of the RTL at commit
-85bd0d0 accepted every span in the same cycle as the model and counted the
-same stalls. That comparison of the random loads was run once and is not part
-of the repository. One directed load is compared by the testbench instead: the
-run ``test=conflicts`` begins with four rounds of one block in span order
-followed by the bank 1 spans and then the bank 0 spans of four more blocks, and
-checks each span's accept cycle and the rise of ``STALL_COUNT`` (28) against
-the model's figures in ``tests/cases/steering.hex``. The load makes the
-scheduler read span 1 of a block into the bank that ingest writes, which a slip
-in the read mask turns into repeated reads and late accepts.
+1,000 cycles. The limit for the workload is 0.875 of it.
+
+The model figures are printed by ``python3 model/cce_throughput.py --lanes 8``
+and ``--lanes 4`` at its default seed of 1, and the spread by ``--seed 1`` to
+``--seed 10`` at 8 lanes. The RTL and netlist figures come from the whole
+sign-off run r09 at commit cc36e1e. The RTL column is the testbench's runs
+``test=workload`` and ``test=stress16``. The netlist column is the same runs in
+gate simulation of the synthesized and the final netlist, four times each
+without cell delays (from three random initial states and from all ones), and
+all eight runs of a load printed the same figure. The testbench truncates its
+figure to a whole span. Below 8 lanes only the model has been run.
+
+The model and the testbench shuffle spans with different generators, so their
+figures agree only to within the spread between seeds. Fed the same span
+streams (seeds 1 and 3 of both loads, at 8, 6 and 4 lanes), a simulation of the
+RTL at commit 85bd0d0 accepted every span in the same cycle as the model and
+counted the same stalls. That comparison of the random loads was run once and
+is not part of the repository. One directed load is compared by the testbench
+instead: the run ``test=conflicts`` begins with four rounds of one block in
+span order followed by the bank 1 spans and then the bank 0 spans of four more
+blocks, and checks each span's accept cycle and the rise of ``STALL_COUNT``
+(28) against the model's figures in ``tests/cases/steering.hex``. The load
+makes the scheduler read span 1 of a block into the bank that ingest writes,
+which a slip in the read mask turns into repeated reads and late accepts. In
+run r09 it passed on the RTL and in all eight netlist runs, with the last span
+accepted 185 cycles after the first.
 
 The model leaves out the following:
 
@@ -458,50 +487,51 @@ so timing derates them by 10% and their 218 ps clock-to-output counts as
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wider than tall, fixed at RTL freeze.
-Utilization is standard-cell area (without fill, taps and decap) plus macro
-area over core area, measured after global placement and design repair. We
-size the outline for 46% from estimates:
+The outline is a 3:2 rectangle, wider than tall, fixed at RTL freeze. The die
+is 237.33 x 158.22 um (37,550 um2) and the core 234.09 x 156.06 um (36,532
+um2), 1.62 um in from the west and east edges and 1.08 um from the south and
+north. Utilization is standard-cell area (without fill, taps and decap) plus
+macro area over core area, measured after global placement and design repair:
+7,625 um2 of cells and 9,198 um2 of macros give 46.05% (run r05, commit
+75638f7, and every CI run since). Growth from the clock tree, hold repair and
+routing is recorded, not judged.
 
-* standard cells, placed: about 8,600 um2 (7,400 um2 synthesized plus 16% for
-  placement, hold buffers at the macro inputs and repair);
-* macros: 9,198 um2;
-* core area: (8,600 + 9,198) / 0.46 = 38,690 um2;
-* with width = 1.5 x height: height = sqrt(38,690 / 1.5) = 160.6 um and width
-  240.9 um, which we round to 241 x 161 um.
-
-The outline is set at freeze so that the measured figure is 46%. Growth from
-the clock tree, hold repair and routing is recorded, not judged.
+We planned the outline from an estimate of about 48,000 standard cells. The
+first synthesis at 8 lanes, the most that the design allows and so the setting
+nearest that estimate, gave 42,904 cells in 6,286 um2 (run r01, commit
+f34e545), and the outline was sized from its first placement. The routed
+layout holds 49,793 cells in 8,076 um2 (taps, fill and decap apart), of which
+2,989 are hold buffers (run r09, commit cc36e1e).
 
 The floorplan follows the data flow from west to east:
 
-* The four partial-buffer macros stand in one row, centred vertically (84 um
-  of the 161 um height, 38.5 um above and below), starting about 20 um from
-  the west edge. Each bank is a facing pair of macros around a channel of at
-  least 12 um that holds that bank's address, write and read registers. The
-  row is 4 x 16.72 + 2 x 12 = 91 um wide and ends near x = 111 um.
-* Ingest fills the 20 um strip between the west edge and the row. The tag
-  table, planner and both register files sit above the row.
-* The output-buffer macros are stacked (93.6 um of the 161 um east edge,
-  about 34 um above and below) with their west edge at 241 - 20 - 33.25 =
-  187.75 um and their pins facing east. The 20 um strip to the east edge holds
-  the four-beat output register, the output flops and the pins.
-* The scheduler, lanes and packer fill the centre, about 187.75 - 111 = 77 um
-  wide. Lanes are placed in index order from north to south, and the packer's
-  assembly registers lie between the lanes and the output buffer. The packer's
-  writes cross the output macros on M5 to M7.
+* The four partial-buffer macros stand in one row, centred vertically,
+  starting about 18 um from the west edge. Each bank is a facing pair of macros
+  around a channel of 12 um that holds that bank's address, write and read
+  registers. The row is 4 x 16.72 + 2 x 12 = 91 um wide.
+* Ingest fills the strip between the west edge and the row. The tag table,
+  planner and both register files sit above the row.
+* The output-buffer macros are stacked (93.6 um of the 158 um east edge) with
+  their east edge 20 um in from the core's and their pins facing east. The
+  strip to the east edge holds the four-beat output register, the output flops
+  and the pins.
+* The scheduler, lanes and packer fill the centre. Lanes are placed in index
+  order from north to south, and the packer's assembly registers lie between
+  the lanes and the output buffer. The packer's writes cross the output macros
+  on M6, the only layer that runs east-west over them.
 * Fragment pins are on the west edge and output-stream pins on the east, both
   in bus order. The register port, clocks, resets and scan pins are at the
   middle of the south edge.
-* Signals route on M1 to M7. M8 and M9 carry the power mesh over M1 and M2
+* Signals route on M2 to M7. M8 and M9 carry the power mesh over M1 and M2
   rails, and the supply pins are on M9.
 
-These sizes rest on the synthesis estimate and on abstract macro views. The
-first synthesis at 8 lanes (run r01, commit f34e545) gave 42,904 standard
-cells in 6,286 um2, against the estimate of about 48,000 cells. Its first
-placement (run r02, commit 44c45e4) took 7,610 um2 of standard cells at 46.65%
-utilization on a trial die of 235.71 x 157.14 um. The placed picture is kept
-in the run records.
+Each output-buffer macro takes its 256 write-data bits on M4 pins in 12.2 um of
+its pin edge, 21 a micron, while M6 over the macro gives the global route 10.5
+tracks a micron. The router spreads the write nets over about 20 um of the edge
+and brings the rest in from the east strip on M4. Its first route ends 5
+gcell edges over the adjusted capacity there, all with free tracks. The reroute
+after timing repair ends with none, so detailed routing starts from a global
+route without overflow (run r09).
 
 Clocking and timing budgets
 ---------------------------
@@ -540,6 +570,22 @@ check. After global placement and repair, run r02 (commit 44c45e4) has a worst
 setup slack of +71.7 ps at the slow corner, on the path from the core copy of
 ``SURF_PITCH`` into the scheduler's address adder. It is an estimate, because
 the macro views are typical only.
+
+Hold is repaired to 10 ps at both corners in the flow and to 13 ps by the ECO
+stage on its own extraction, which reads hold up to 3 ps better than
+sign-off's. The block keeps at least 6 ps at sign-off, because a top that times
+it flat reads hold inside it 4 to 6 ps worse than the block alone. Each SRAM
+clock pin hangs from the latest level of its branch that leads the earliest
+register launching into that SRAM by 25 ps at the slow corner. The shortest
+path into an SRAM pin (a flop and one inverter, about 60 ps at the fast corner)
+is shorter than the macros' 50 ps of hold with 8 ps of uncertainty, the repair
+margin and about 6 ps of derate, so the SRAM clock must lead by about 14 ps at
+the fast corner. Setup into the SRAMs keeps more than 100 ps at the slow
+corner. In run r09 (commit cc36e1e) sign-off reads hold at +11.9 ps at the
+worst over both modes and corners and setup at +56.0 ps at the slow corner,
+against +2.4 and +42.3 ps in run r08, where the SRAM clocks led the mean of all
+registers by 30 ps and the registers that launch into them arrive up to 20 ps
+before that mean.
 
 Port budgets: fragment inputs have 380 ps of input delay and are registered in
 I0, and ``frag_ready`` leaves a flop next to its pin against 380 ps of output
@@ -585,10 +631,20 @@ Scan
 
 Every flop is scanned. There are 17 chains: 16 in ``clk`` and one (chain 16) in
 ``reg_clk``, each at most 1,000 flops, and no chain ends on the first stage of a
-synchronizer. Chains are stitched after placement, so the RTL ties
-``scan_out`` low and leaves ``scan_in`` unread. ``scan_en`` drives every clock
-gate's test enable and holds every macro enable low. Shift runs at 100 MHz on
-both clocks.
+synchronizer. Chains are stitched in the layout, so the RTL ties ``scan_out``
+low and leaves ``scan_in`` unread. ``scan_en`` drives every clock gate's test
+enable and holds every macro enable low. Shift runs at 100 MHz on both clocks.
+
+The chains are stitched twice. After global placement they are cut by place
+into 16 vertical strips, so that placement and CI see them. Once the clock tree
+is built they are stitched again by clock leaf: the 16 ``clk`` chains are cut
+from whole leaves in order of their x, and each chain runs from its latest leaf
+to its earliest in bins of 3 ps, nearest leaf and flop first. A hop then never
+launches from an earlier leaf into a later one by more than a bin, so scan hops
+need hold buffers only where a leaf's own wire spreads its flops. In run r09
+(commit cc36e1e) the ``clk`` chains hold 685 to 727 flops and chain 16 holds
+421, and 337 of the 2,989 hold buffers sit on scan hops, against 4,819 of 8,440
+when the chains were stitched by place alone (run r08, commit 402a197).
 
 Resets
 ------
@@ -659,3 +715,7 @@ any fails:
 The random checks share the decoder with the model, so a fault common to both
 would pass them. The worked examples, which we computed by hand, guard the
 field order and the rounding against that.
+
+The throughput model has no checks of its own. It is held to the RTL only by
+the testbench's ``test=conflicts`` run and by the one comparison of random
+loads described under Throughput.

@@ -1,0 +1,462 @@
+Castro-CCE integration notes
+============================
+
+Castro-CCE is one flat ASAP7 hard macro, ``castro_cce``, that sits beside the
+tile buffer of a render output unit. It takes 4x2-pixel spans on its west edge,
+writes each compressed 8x8 block as four 256-bit beats to the L2 write port on
+its east edge, and is configured through a register port on the south edge. It
+runs on the core clock ``clk`` at 943 ps and on the register clock ``reg_clk``
+at 5 ns, which is asynchronous to ``clk``. The ports, registers, resets and
+their cycle bounds are specified in the interface document (Castro-CCE
+interface), and the function in the specification (Castro-CCE specification).
+
+We give here what chip integration needs to place, connect, time and test the
+block. Every figure was measured on the final layout of commit cc36e1e, which
+the whole sign-off run r09 built from a clean checkout, and is cited as run r09.
+
+Outline and layers
+------------------
+
+The abstract is a ``CLASS BLOCK`` macro of 237.33 x 158.22 um (37,550 um2),
+with its origin at the lower-left corner (run r09, commit cc36e1e). The
+render output unit abuts the west edge, and the L2 write port lies across the
+core to the east. The block routes its signals on M1 to M7 and its power mesh
+on M8 and M9. The abstract obstructs M1 to M8 over the whole outline, so the
+top must route nothing over the block on those layers. On M9 the top may only
+lay straps of the same net on the block's straps, or put bumps on them.
+
+Note that the ``area`` attribute of the timing models (17,072.8 um2) is not
+the outline. Floorplanning must take the size from the abstract.
+
+Pins
+----
+
+Each signal pin is 0.084 um deep from the die edge and 0.024 um wide, on a
+pitch of 0.48 um. Buses are in bit order, bit 0 first in the direction given.
+The positions are pin centres from the abstract (run r09, commit cc36e1e).
+
+=====  =====  ==========================================  ====================
+edge   layer  pins, in order                              position (um)
+=====  =====  ==========================================  ====================
+west   M4     ``frag_valid``, ``frag_ready``,             y = 9.516 to 148.716,
+              ``frag_span[2:0]``, ``frag_rate[5:0]``,     south to north
+              ``frag_addr[23:0]``, ``frag_data[255:0]``
+east   M4     ``out_valid``, ``out_ready``,               y = 9.756 to 148.476,
+              ``out_addr[31:0]``, ``out_data[255:0]``     south to north
+south  M5     ``scan_in[16:0]``                           x = 88.668 to 96.348
+south  M5     ``scan_en``, ``rst_n``, ``reg_rst_n``,      x = 96.828 to 98.748
+              ``reg_req``, ``reg_write``
+south  M5     ``reg_addr[7:0]``                           x = 99.228 to 102.588
+south  M5     ``reg_wdata[31:0]``                         x = 103.068 to 117.948
+south  M5     ``clk``                                     x = 118.428
+south  M5     ``reg_clk``                                 x = 118.908
+south  M5     ``reg_ack``, ``reg_rdata[31:0]``            x = 119.388 to 134.748
+south  M5     ``scan_out[16:0]``                          x = 135.228 to 142.908
+=====  =====  ==========================================  ====================
+
+On the south edge the pins run west to east in the order of the rows.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are each 28 straps on M9, 1.2 um wide on a pitch of
+8.4 um. The ``VSS`` straps have their left edges at x = 3.02 + 8.4k um and the
+``VDD`` straps at x = 7.22 + 8.4k um (k = 0 to 27), so the nets alternate at
+4.2 um. The straps run from y = 1.04 um (``VSS``) and 1.071 um (``VDD``) to
+about y = 157.15 um (run r09, commit cc36e1e). The rails are on M1 and M2 and
+reach the straps through via stacks.
+
+The sign-off configuration names no power sources, so the IR check feeds each
+net over its 28 M9 straps, held at the ideal supply along their whole length.
+It runs in the functional mode at the typical corner, with the activity of the
+testbench's sustained workload (``test=workload``) and the SRAM power of the
+specification's estimates (3 mW per ``fakeram_256x128``, 2 mW per
+``fakeram7_64x256``, 1 mW per ``fakeregfile_64x64``).
+
+In run r09 (commit cc36e1e) the block's own static drop was 2.65% on ``VDD``
+(18.6 mV) and 2.76% on ``VSS`` (19.3 mV), both at the register-file macros,
+with 71.85 mW in total.
+
+These are estimates, because the SRAM power is. The drop in the top's grid down
+to the block's straps adds to them. If the chip holds the specification's 3% per
+rail as a total, that leaves the top 0.35% on ``VDD`` and 0.24% on ``VSS``.
+
+Clocks
+------
+
+The two clocks have their own trees, each built from its pin at the middle of
+the south edge. The table gives the clock arrivals at the block's registers,
+from a flat timing of the hand-off netlist and parasitics in the views check
+(run r09, commit cc36e1e). Arrivals count from an ideal edge at the pin,
+because the views leave the clock pins undriven, and carry the 5% derate
+(early 0.95, late 1.05). The mean register arrival is the one that the
+hand-off constraints resolve, midway between early and late. The insertion rows
+are what the timing models carry, without derate.
+
+==============================================  ================  ================
+figure (ps)                                     SS                FF
+==============================================  ================  ================
+``clk`` mean register arrival                   242.1             146.2
+``clk`` flops (11,327), early                   198.8 to 253.2    120.3 to 155.9
+``clk`` flops, late                             229.8 to 293.4    138.4 to 179.4
+``clk`` SRAM clock pins, early                  161.6 to 194.8    106.0 to 121.8
+``clk`` SRAM clock pins, late                   182.6 to 222.0    119.7 to 138.8
+``clk`` insertion in the model, no derate       170.1 to 279.4    111.6 to 170.9
+``reg_clk`` mean register arrival               77.3              47.4
+``reg_clk`` flops (421), early                  69.1 to 71.3      41.4 to 44.6
+``reg_clk`` flops, late                         82.8 to 85.7      48.7 to 52.9
+``reg_clk`` insertion in the model, no derate   72.7 to 81.6      43.6 to 50.4
+==============================================  ================  ================
+
+The SRAM clock pins are early on purpose. Each one hangs from a level of the
+tree that leads the earliest register launching into its SRAM by at least 25 ps
+at SS, because the SRAM inputs need about 50 ps of hold.
+The models give the insertion against the slew at ``clk``. At SS it grows from
+170.1 to 279.4 ps at 0 ps to 181.4 to 290.7 ps at 40 ps. The pin loads are
+8.24 fF on ``clk`` and 3.55 fF on ``reg_clk`` at SS.
+
+The project's own clock-tree check drives ``clk`` with a ``BUFx4_ASAP7_75t_L``
+as the functional constraints do, so its figures include 14.6 ps at SS from the
+clock edge to the first cells on the ``clk`` net. It measures an
+insertion of 311.5 ps and a skew of 63.1 ps at SS, and 186.0 ps and 40.1 ps at
+FF, against the specification's 350 ps and 80 ps (run r09, commit cc36e1e).
+The sign-off command reads a skew of 59.0 ps, and holds the 1,428 port
+registers on ``clk`` within 29.0 ps of their mean at SS (limit 47.2 ps) and the
+107 on ``reg_clk`` within 1.1 ps (run r09).
+
+The top should balance its registers at the block's ports to the block's mean
+register arrival, 242.1 ps at SS and 146.2 ps at FF behind the ``clk`` pin,
+because the port budgets count from it.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, counted from the mean arrival of
+the port's clock at the block's registers, late (``-max``) and early (``-min``).
+The early budget is 0 on all ports. The hand-off constraints resolve the mean
+arrival into numbers, taking the late bounds from the SS mean (242.1 ps on
+``clk``, 77.3 ps on ``reg_clk``) and the early bounds from the FF mean
+(146.2 ps and 47.4 ps). An input delay is then the budget plus the mean and an
+output delay the budget less the mean. The figures below are those of
+``castro_cce_func.sdc`` (run r09, commit cc36e1e).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 16 16
+
+   * - ports
+     - clock
+     - budget (ps)
+     - ``-max`` (ps)
+     - ``-min`` (ps)
+   * - ``frag_valid``, ``frag_data``, ``frag_addr``, ``frag_span``, ``frag_rate``
+     - ``clk``
+     - 380 in
+     - 622.1
+     - 146.2
+   * - ``frag_ready``
+     - ``clk``
+     - 380 out
+     - 137.9
+     - -146.2
+   * - ``out_valid``, ``out_data``, ``out_addr``
+     - ``clk``
+     - 470 out
+     - 227.9
+     - -146.2
+   * - ``out_ready``
+     - ``clk``
+     - 470 in
+     - 712.1
+     - 146.2
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 2,200 in
+     - 2,277.3
+     - 47.4
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 2,200 out
+     - 2,122.7
+     - -47.4
+   * - ``scan_en``, ``scan_in[15:0]``
+     - ``clk``
+     - 471.5 in
+     - 713.6
+     - 146.2
+   * - ``scan_out[15:0]``
+     - ``clk``
+     - 471.5 out
+     - 229.4
+     - -146.2
+   * - ``scan_in[16]``
+     - ``reg_clk``
+     - 2,500 in
+     - 2,577.3
+     - 47.4
+   * - ``scan_out[16]``
+     - ``reg_clk``
+     - 2,500 out
+     - 2,422.7
+     - -47.4
+
+In the shift mode both clocks run at 10 ns and each port has half the period,
+5,000 ps, outside the block. ``castro_cce_shift.sdc`` gives inputs on ``clk``
+5,242.1 ps and 146.2 ps, outputs on ``clk`` 4,757.9 ps and -146.2 ps, and on
+``reg_clk`` (the register port and chain 16) 5,077.3 ps and 47.4 ps for inputs
+and 4,922.7 ps and -47.4 ps for outputs.
+
+The reset pins are asynchronous. Each is bounded by one period of its own clock
+from the pin (943 ps for ``rst_n``, 5,000 ps for ``reg_rst_n``, 10,000 ps for
+both in the shift mode), and has no hold check. Paths between ``clk`` and
+``reg_clk`` inside the block are bounded by 943 ps without clock latency and
+have no hold check. The reason for each exception is written beside it in the
+functional constraints.
+
+Margins at the top
+------------------
+
+The views check puts a flop of the top (``DFFHQNx1_ASAP7_75t_L``) on every
+port, clocks it so that the neighbour takes its whole budget, and times the
+block flat. The table gives the worst slack by port group (run r09, commit
+cc36e1e). The top flop's own timing comes on top of the budget, so the slack
+is what is left after both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ports
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``frag_valid``
+     - 96.6
+     - 103.3
+   * - ``frag_data``, ``frag_addr``, ``frag_span``, ``frag_rate``
+     - 294.4
+     - 51.3
+   * - ``frag_ready``
+     - 234.8
+     - 102.9
+   * - ``out_valid``
+     - 219.9
+     - 56.0
+   * - ``out_data``, ``out_addr``
+     - 219.0
+     - 20.5
+   * - ``out_ready``
+     - 22.7
+     - 68.0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - 2,237.1
+     - 42.2
+   * - ``reg_ack``, ``reg_rdata``
+     - 361.0
+     - 35.3
+   * - ``scan_in``
+     - 160.7
+     - 51.3
+   * - ``scan_out``
+     - 207.0
+     - 18.1
+
+``out_ready`` has the least setup margin. Inside the block it only moves the
+four-beat output register, through that register's clock gates, and the worst
+setup path of the block at SS (+56.0 ps, run r09) runs from ``out_ready`` to
+the gate of beat 2. The L2 side must keep ``out_ready`` within its 470 ps.
+
+Sign-off's worst hold slack is +11.9 ps at FF, from ``u_ingest.i2_data[170]``
+to the write data of a partial-buffer SRAM (run r09). It is an estimate,
+because the SRAM views are typical only. The worst hold between flops is
++12.0 ps at FF, on a scan hop between two synchronizer flops, and the worst at
+SS is +28.8 ps. A top that times the block flat reads hold inside it 4 to 6 ps
+worse than the block alone, which leaves about 6 ps. The block's flat timing
+uses 28 ps of setup and 8 ps of hold uncertainty, and the top should keep them
+when it times the block flat.
+
+Resets, enable and programming
+------------------------------
+
+Both resets are asynchronous at their pins and synchronized inside, each in its
+own domain. As soon as a reset pin is low, the handshake outputs of its port
+fall (``frag_ready`` and ``out_valid`` with ``rst_n``, ``reg_ack`` and
+``reg_rdata`` with ``reg_rst_n``), so no port completes a transfer while its
+logic is in reset. Each reset, alone or with the other, must be at least 20 ns
+long with both clocks running, which is 4 ``reg_clk`` and 21 ``clk`` cycles.
+What a reset of one domain alone does, and the cycle bounds seen at the ports
+after each edge of a reset, are given in the interface document (Castro-CCE
+interface, section Resets). The points that matter most to the top are these:
+
+* After ``rst_n`` rises with ``CTRL.enable`` set, ``frag_ready`` rises after
+  the third ``clk`` edge, without a register access.
+* After ``reg_rst_n`` rises, a request held high is sampled at the third
+  ``reg_clk`` edge and acknowledged at the fourth.
+* A reset of the register port alone clears ``CTRL.enable``, so the core stops
+  taking spans and drains its complete blocks.
+
+Each of these bounds is one edge later when a synchronizer's first stage
+resolves late.
+
+Software runs a surface in this order (Castro-CCE interface, section
+Surfaces):
+
+#. Write ``SURF_BASE`` and ``SURF_PITCH`` while ``CTRL.enable`` is low and
+   ``STATUS.idle`` is set.
+#. Set ``CTRL.enable``. The core takes both surface registers when its
+   synchronized enable rises, and ``frag_ready`` follows at the third ``clk``
+   edge after ``reg_ack`` rises.
+#. Once the render output unit has sent the last pixel of the surface, clear
+   ``CTRL.enable`` and wait for ``STATUS.idle`` before the next surface.
+
+The surface registers reach the core without a synchronizer. A write while the
+enable is set is stored and taken at the next enable rise, but it is not
+allowed while the core is in reset, because the core then takes them in each
+cycle (Castro-CCE interface, section Requests that meet). The register map and
+the four-phase handshake are in the interface document (Castro-CCE interface,
+section Register port).
+
+Scan
+----
+
+Every flop is a scan flop. There are 17 chains, 16 on ``clk`` and chain 16 on
+``reg_clk``, with chain i from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at
+100 MHz on both clocks with ``scan_en`` high. While ``scan_en`` is high every
+clock gate is open and every SRAM enable is held low, so shifting leaves the
+memory contents alone (Castro-CCE specification, section Scan). Functional
+operation after a shift starts from a reset.
+
+The chains are first stitched after placement and then stitched again by clock
+leaf after the clock tree. Within a chain the leaves are taken from the latest
+clock arrival to the earliest, so that few shift hops need hold buffers.
+No chain ends on the first stage of a synchronizer. The scan trace of the final
+layout gives these lengths (run r09, commit cc36e1e). A chain that inverts
+delivers at ``scan_out`` the complement of what entered ``scan_in`` as many
+cycles earlier as the chain is long.
+
+=====  ===========  =====  ========
+chain  clock        flops  inverts
+=====  ===========  =====  ========
+0      ``clk``      709    yes
+1      ``clk``      707    yes
+2      ``clk``      705    yes
+3      ``clk``      705    yes
+4      ``clk``      727    yes
+5      ``clk``      685    yes
+6      ``clk``      709    yes
+7      ``clk``      726    no
+8      ``clk``      709    yes
+9      ``clk``      704    no
+10     ``clk``      713    yes
+11     ``clk``      714    no
+12     ``clk``      698    no
+13     ``clk``      701    yes
+14     ``clk``      695    yes
+15     ``clk``      720    no
+16     ``reg_clk``  421    yes
+=====  ===========  =====  ========
+
+The chains hold 11,748 scan flops. The longest is chain 4 with 727 flops. The
+scan shift simulation of the final netlist shifted all chains through in 2,181
+cycles of 10 ns without a wrong bit (run r09, commit cc36e1e).
+
+``scan_en`` is a constant in both modes of the block's constraints (0 in
+``func``, 1 in ``shift``), so no check of the block times its own spread. We
+timed it once on the hand-off netlist and parasitics of commit cc36e1e, without
+derate. It reaches the 11,844 scan-enable pins of the flops and clock gates
+68.8 to 250.2 ps after its pin at SS and 42.4 to 153.5 ps at FF. No project
+check repeats that figure. A test controller must allow for this spread when
+``scan_en`` changes between shift and capture.
+
+Hand-off views
+--------------
+
+The views are written from the final layout of the ECO stage. The abstract,
+the timing models and the constraints are committed in ``views/``. They are
+what a top reads, and the sign-off command checks that they match the ones
+rebuilt from the layout. The netlists, parasitics and GDS are built into
+``build/views/`` and never committed.
+
+============================  ============================  =========  ==============================
+view                          file                          kept       written by
+============================  ============================  =========  ==============================
+abstract                      ``castro_cce.lef``            committed  ``flow/views_abstract.tcl``
+timing models at SS and FF    ``castro_cce_SS.lib``,        committed  ``tools/views_timing.tcl``
+                              ``castro_cce_FF.lib``
+constraints, func and shift   ``castro_cce_func.sdc``,      committed  ``flow/views_sdc.tcl``, from
+                              ``castro_cce_shift.sdc``                 ``tools/views_arrival.tcl``
+netlist                       ``castro_cce.v``              built      ``flow/views_netlist.tcl``
+netlist with supply pins      ``castro_cce_pg.v``           built      ``flow/views_netlist.tcl``
+parasitics at SS and FF       ``castro_cce_SS.spef``,       built      ``flow/views_parasitics.tcl``
+                              ``castro_cce_FF.spef``
+layout                        ``castro_cce.gds``            built      copy of the final GDS
+============================  ============================  =========  ==============================
+
+The timing models are written in the functional mode from
+``castro_cce_func.sdc``. ASAP7 has one set of extraction rules, so the SS and
+FF parasitics are the same file, as in sign-off, and the corners differ only in
+the cells' Liberty. The constraints take their late bounds from the SS mean
+clock arrival and their early bounds from the FF mean, as given under Port
+budgets.
+
+From a clean checkout, the views are built and checked as follows:
+
+.. code-block:: sh
+
+   make flow-final      # synthesis and the layout flow to the routed GDS
+   make flow-eco        # the ECO stage on the routed database
+   make views           # all views into build/views, with build/views/SHA256SUMS
+   make views-check     # the models and the abstract against flat timing
+   make views-update    # copy the abstract, models and constraints into views/
+
+Each view is also a target of its own, named by its path (for example
+``make build/views/castro_cce_SS.lib``), and is rebuilt from the final layout
+with what it depends on. ``make signoff`` runs the first three commands, the
+sign-off command and the project's own checks. The views check times a top
+with a flop on each port, at SS and FF, once on the models and the abstract and once flat on the netlist and
+parasitics. It compares 2,764 figures and fails on a difference above 5 ps.
+It passed with a worst difference of 4.61 ps (run r09, commit cc36e1e).
+
+The release record in ``runs/`` gives the SHA-256 of the built GDS, netlists
+and parasitics of the released layout. The view GDS is written again without
+the time stamps that the flow's GDS keeps in every structure header, so two
+builds of one commit give the same sums.
+
+Known limits
+------------
+
+* The SRAM and register-file views exist at the typical corner only. Timing
+  derates them by 10% instead of 5%, and each figure on a path through an
+  SRAM, the worst hold path included, is an estimate. So are the power and
+  the IR drop.
+* The block is built at 8 lanes. ``LANES`` from 5 to 7 would run at the
+  4-lane rate of one block every 16 cycles (Castro-CCE specification,
+  section Throughput).
+* The timing models carry an attribute of their own, ``ways_through``, on 37
+  pins. It is declared with ``define`` so that a standard reader accepts it,
+  but it is not a standard attribute and a top flow must not depend on it.
+* The models hold each clock-to-output arc, and each arc from a reset pin to
+  an output, twice. The late times stand in a plain group and the early times
+  in a group with ``sdf_cond : "1'b1"``. A top timer must take the smallest of
+  parallel arcs for hold, or it reads the late times and hold becomes
+  optimistic.
+* The timing models leave out the exceptions with ``-through`` or ``-to``,
+  which are the bounds and hold exceptions between ``clk`` and ``reg_clk``.
+  Those paths lie inside the block, so they matter only when the top times the
+  block flat, which it must then do with the hand-off constraints.
+* In the views check, ``scan_in[15]`` agrees within 4.61 ps at FF setup, close
+  to the bound of 5 ps. No port is left out of the check.
+* Each bound of the hand-off constraints is exact at its own corner and about
+  96 ps off at the other (242.1 against 146.2 ps on ``clk``). That is
+  optimistic for output setup at FF and output hold at SS. A top that checks
+  those must use the mean arrival of the corner that it times.
+* The timing models cover the functional mode only. The shift mode can be
+  timed on the netlist and parasitics with ``castro_cce_shift.sdc``, and
+  ``scan_en`` is timed in neither mode (see Scan).
+* The views leave ``clk`` and ``reg_clk`` undriven, so the model's clock
+  figures start at the pin. The project's own clock-tree check includes the
+  driving cell of the functional constraints, which is why its insertion is
+  higher.
+* The GDS places the three SRAM macros (``fakeram_256x128``,
+  ``fakeregfile_64x64``, ``fakeram7_64x256``) by reference only and holds no
+  layout for them, because the PDK ships only their abstracts. A chip GDS
+  merge must supply them.
