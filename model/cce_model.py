@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+"""Bit-exact reference model of the Castro-CCE block, which fixes every field width, the round-half-up
+residual quantization and the saturation. Run its checks with `python3 model/cce_model.py selftest`."""
+import argparse
 import random
 import sys
 
@@ -520,8 +523,13 @@ def selftest():
     return 1 if failed else 0
 
 
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    commands.add_parser("selftest", help="run the model's checks, exit 1 if any fails")
+    parser.parse_args()
+    return selftest()
+
+
 if __name__ == "__main__":
-    if sys.argv[1:] == ["selftest"]:
-        sys.exit(selftest())
-    print("usage: cce_model.py selftest", file=sys.stderr)
-    sys.exit(2)
+    sys.exit(main())

@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+"""Cycle model of the Castro-CCE ingest and scheduler, which fixes the cycle in which every span of the
+testbench's workload and stress16 loads is accepted. Run it with `python3 model/cce_throughput.py --lanes 8`.
+"""
 import argparse
 import random
 
@@ -219,9 +222,9 @@ def rate(accepts, first):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=8, choices=range(4, 9))
-    parser.add_argument("--seed", type=int, default=1)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lanes", type=int, default=8, choices=range(4, 9), help="encoder lanes, 4 to 8")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the span shuffle")
     parser.add_argument("--scale", type=int, default=1, help="multiply the testbench's tile counts")
     args = parser.parse_args()
 
