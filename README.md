@@ -9,17 +9,29 @@ lanes and encodes one block every eight cycles.
 
 ![Routed layout](doc/layout_routed.png)
 
-The block is signed off: a whole `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit cc36e1e
-ended in `SIGNOFF PASS castro_cce: 29 passed`, with the ECO stage's layout judged against the routed one
-(`frozen`) and the goals met, and the project's own checks passed after it (run r09,
-`runs/r09_hold_eco_global_route.rst`, which also records `runs/signoff.csv`). Its RTL is frozen at commit
-f34e545 (see `runs/r05_rtl_freeze.rst`). There is one level and no hardened partition, so sign-off's timing
-is already flat. `signoff/pending` is empty. The hand-off views are in `views/` and `build/views/`, and the
-integration notes are in `doc/integration.rst`.
+## Release 1.0
+
+Release 1.0 is commit cf1cb16 (tag `v1.0`). A `make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean
+checkout of it, with an empty build folder and an empty `HOME`, ended in `SIGNOFF PASS castro_cce` with
+`lock`, `rebuilt`, `faults`, `frozen`, `goals` and `record` judged and nothing pending (run r10,
+`runs/r10_release_1_0.rst`, which also gives the SHA-256 of the built GDS, netlists and parasitics). The
+whole sign-off that recorded `runs/signoff.csv` is run r09 at commit cc36e1e, whose layout r10 rebuilt byte
+for byte. The RTL is frozen at commit f34e545 (`runs/r05_rtl_freeze.rst`). There is one level and no hardened
+partition, so sign-off's timing is already flat. The hand-off views are in `views/` (LEF, Liberty, SDC) and
+`build/views/` (GDS, netlists, SPEF, after `make views`), and the integration notes are in
+`doc/integration.rst`.
+
+Closed: every target of the specification's limits, hold at its cause (+11.9 ps, 2,989 hold buffers against
+8,440), the ECO stage with its planted test, the hand-off views with their check, and the frozen outline in
+the limits. Open, each written down where it is measured: the global route's first pass ends 5 gcell edges
+over at the output buffer's write-data band (the reroute after timing repair ends with none), the SRAM
+figures rest on typical-only views and are estimates, DRC judges 77 of 384 windows, `LANES` 5 to 7 run at the
+4-lane rate, and the view SDCs are exact only at the corner that binds each bound.
 
 ## Targets and results
 
-Each figure names the commit whose files produced it and its run record in `runs/`.
+Each figure names the commit whose files produced it and its run record in `runs/`. Run r10 (release 1.0,
+commit cf1cb16) rebuilt r09's layout byte for byte and read every sign-off figure below as r09 did.
 
 | target | limit | measured | commit, run |
 |---|---|---|---|
@@ -44,6 +56,7 @@ Each figure names the commit whose files produced it and its run record in `runs
 | ECO stage | changes only what it claims | 107 buffers added, no cell moved, removed or resized (`frozen`) | cc36e1e, r09 |
 | hand-off views | equal to the committed ones, agree with flat timing | rebuilt 5 of 5; views check within 4.61 ps (bound 5 ps) | cc36e1e, r09 |
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | cc36e1e, r09 |
+| release sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS, 32 passed (lock, rebuilt, faults, frozen, goals and record among them), 2 not applicable | cf1cb16, r10 |
 
 ## Layout of the repository
 
