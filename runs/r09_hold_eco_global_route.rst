@@ -131,9 +131,11 @@ bench, gatesim, coverage         16/16, 24/24, 100/100        16/16, 24/24, 100/
 mutants                          30 of 30, 20 of 20           30 of 30, 20 of 20
 ===============================  ===========================  ===========================
 
-The skews of the project's clock script count the SRAM clock pins with the flops. Those pins now lead the
-flops' mean by 39.8 to 82.5 ps at SS, by design, and the flops alone spread from 248.4 to 311.5 ps. The SLVT
-share doubled with the setup and hold repairs of the wider hold margin and stays far under its 32%.
+The flops' spread in the project's clock script grew from 44.0 to 63.1 ps at SS. The latest flop,
+``u_scheduler.prep2_map[44]``, lies under the mid-level branch ``clknet_3_3__f_clk``, which now feeds six
+SRAM clock buffers (the map, plan and bank 0 macros) beside its four tree children, and their load and wires
+slow its whole subtree. The SRAM clock pins lead the flops' mean by 39.8 to 82.5 ps. The SLVT
+share doubled and stays far under its 32%; which repairs took the SLVT cells was not traced.
 
 Lines from the run::
 

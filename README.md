@@ -41,7 +41,7 @@ commit cf1cb16) rebuilt r09's layout byte for byte and read every sign-off figur
 | throughput, sustained workload | at least 0.875 of the lanes' rate | 940 spans per kcycle = 0.940 at 8 lanes, on the RTL and both netlists | cc36e1e, r09 |
 | latency without contention | at most 24 + 64/lanes = 32 cycles | 30 cycles | cc36e1e, r09 |
 | clock tree insertion on `clk` | at most 350 ps | 311.5 ps at SS, 186.0 ps at FF | cc36e1e, r09 (own script) |
-| clock skew on `clk` | at most 80 ps | 63.1 ps at SS, 40.1 ps at FF, SRAM clock pins included | cc36e1e, r09 (own script) |
+| clock skew on `clk` | at most 80 ps | 63.1 ps at SS, 40.1 ps at FF (flops) | cc36e1e, r09 (own script) |
 | SLVT share | at most 32% of cells | 5.19% | cc36e1e, r09 (own script) |
 | IR drop | 3% per rail | VDD 2.65%, VSS 2.76% (estimate: typical-only memory views) | cc36e1e, r09 |
 | DRC, routing markers | none | 0 and 0 (DRC on 77 of 384 windows) | cc36e1e, r09 |
