@@ -39,7 +39,7 @@ class Report:
         self.seen.add(key)
         if passed and key in self.pending:
             status = "FAIL"
-            text += "; it passes, so its row in signoff/pending must go"
+            text += "; it passes, so its row in tb/pending must go"
             self.failed = True
         elif passed:
             status = "PASS"
@@ -53,7 +53,7 @@ class Report:
     def close(self):
         for key in sorted(self.pending - self.seen):
             if key.startswith("floorplan_"):
-                print(f"FAIL {key}: stands in signoff/pending but is no check of this script")
+                print(f"FAIL {key}: stands in tb/pending but is no check of this script")
                 self.failed = True
         open_items = self.pending & self.seen
         verdict = "FAIL" if self.failed else "OPEN" if open_items else "PASS"
@@ -439,7 +439,7 @@ def main():
     parser.add_argument("--repaired", help="placement after design repair, for utilization")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--limits", default="signoff/castro_cce.limits.toml")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
     report = Report(read_pending(Path(args.pending)))

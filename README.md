@@ -66,12 +66,12 @@ commit cf1cb16) rebuilt r09's layout byte for byte and read every sign-off figur
 | `model/` | the bit-exact reference model and the throughput model |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/macros/` | simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | the top-level testbench (`tb/castro_cce_tb.sv`) and unit benches (`tb/unit/`) |
-| `tests/` | generated test vectors (`tests/cases/`, from `tests/gen_cases.py`), and the bad inputs that the project's own checks, the ECO stage and the views check must fail on |
+| `tb/` | the top-level testbench (`tb/castro_cce_tb.sv`) and the pending list (`tb/pending`), both locked by the specification after release 1.0, and the unit benches (`tb/unit/`) |
+| `tests/` | generated test vectors (`tests/cases/`, from `tests/gen_cases.py`, under the lock with the bench), and the bad inputs that the project's own checks, the ECO stage and the views check must fail on |
 | `constraints/` | functional and scan-shift constraints |
 | `flow/` | the layout settings and hooks: floorplan, macros, pins, power grid, scan |
 | `scripts/` | the project's own checks (floorplan, placement, scan shift, netlist reset, clock tree, Vt share) and the layout picture |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configuration and the specification's limits |
 | `views/` | the hand-off views that a top reads: LEF, SS and FF Liberty, func and shift SDC |
 | `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, simulation, equivalence and place-and-route tools |
