@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 # Follows a clock net back through buffers to its port. Nets behind a clock
 # gate give an empty name.
@@ -75,15 +76,6 @@ proc clock_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # The earliest clk arrival at the slow corner among the registers that launch into a macro's other inputs.
 proc earliest_launch {inst_name} {
   set inputs {}
@@ -130,7 +122,7 @@ foreach pin $::macro_clock_pins {
   set branches {}
   set net [lindex $best 0]
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver [driver_of $net]
+    set driver [net_driver $net]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }

@@ -4,6 +4,15 @@ proc location {inst} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # Whether a flop drives an output port, through buffers and inverters only.
 proc drives_port {flop} {
   set nets [list [[$flop findITerm QN] getNet]]

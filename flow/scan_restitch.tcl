@@ -2,15 +2,6 @@ set block [ord::get_db_block]
 set ::arrival_bin 3.0
 
 # Follows a net forward through buffers to the scan inputs and buffers that it feeds.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
