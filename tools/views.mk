@@ -95,7 +95,9 @@ views-update: $(VIEW_COMMITTED)
 # A small top with a flop on every port of the block is timed at each corner
 # on the model and the abstract (openroad, which reads the LEF), and flat on
 # the block's netlist and parasitics (sta, which keeps the hierarchy). The
-# check reads the views as they lie in VIEWS_DIR and rebuilds none of them.
+# port budgets of each view SDC are then compared with its source constraints
+# moved by the flat run's mean clock arrivals. The check reads the views as
+# they lie in VIEWS_DIR and rebuilds none of them.
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
 STA ?= sta
 VIEW_STA = FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -no_splash -threads $(THREADS) -exit
@@ -113,4 +115,4 @@ views-check:
 	      $(VIEW_OPENROAD) scripts/check_views_timing.tcl > $(VIEWS_CHECK_DIR)/abstract_$$corner.log 2>&1 \
 	      || { echo "VIEWS CHECK FAIL: the abstract run at $$corner stopped, see $(VIEWS_CHECK_DIR)/abstract_$$corner.log"; exit 1; }; \
 	done
-	tclsh scripts/check_views.tcl $(VIEWS_CHECK_DIR) $(VIEWS_DIR)
+	tclsh scripts/check_views.tcl $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(VIEW_MODES:%=constraints/%.sdc)
