@@ -135,6 +135,11 @@ hold-buffers:
 own-checks-test: $(FINAL_DEF)
 	CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) tests/own_checks/run.sh $(FINAL_DEF) $(BUILD)/own_checks_bad
 
+# Each bad input of the views check, planted in a copy of the built views, must fail it.
+.PHONY: views-check-test
+views-check-test:
+	tests/views_bad/run.sh $(VIEWS_DIR) $(BUILD)/views_bad $(THREADS)
+
 # PLACED CHECK
 # Legal cells and macros and connected supplies on the detailed placement; placed-check-test shows each
 # item fail on a broken copy.

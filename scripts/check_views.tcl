@@ -1,5 +1,6 @@
 set tolerance 5.0
 lassign $argv results_dir views_dir
+set sources [lrange $argv 2 end]
 
 proc fail {message} {
   puts "VIEWS CHECK FAIL: $message"
@@ -21,7 +22,13 @@ proc read_results {file_name} {
       insertion {
         dict set found insertion [lindex $words 1] [lrange $words 2 3]
       }
-      mean - tree {
+      mean {
+        if {[llength $words] != 3 || ![string is double -strict [lindex $words 2]]} {
+          fail "can't read '$line' in $file_name"
+        }
+        dict set found mean [lindex $words 1] [lindex $words 2]
+      }
+      tree {
       }
       default {
         fail "can't read '$line' in $file_name"
@@ -58,12 +65,80 @@ proc model_insertion {file_name clock} {
   return $found
 }
 
+proc read_lines {file_name} {
+  if {![file readable $file_name]} {
+    fail "no constraints $file_name"
+  }
+  set input [open $file_name r]
+  set lines [split [read -nonewline $input] \n]
+  close $input
+  return $lines
+}
+
+proc port_label {ports port_names} {
+  if {[regexp {^\$(\w+)$} $ports - name] && [dict exists $port_names $name]} {
+    return [dict get $port_names $name]
+  }
+  regexp {^\[get_ports \{?([^{}]+)\}?\]$} $ports - ports
+  return $ports
+}
+
+# Port delays of the source constraints that count from a clock's mean
+# register arrival, each with the ports it names.
+proc source_delays {file_name} {
+  set clock_of {}
+  set port_names {}
+  set delays {}
+  foreach line [read_lines $file_name] {
+    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line - name clock]} {
+      dict set clock_of $name $clock
+    } elseif {[regexp {^set (\w+) \[get_ports \{([^{}]+)\}\]$} $line - name patterns]} {
+      dict set port_names $name $patterns
+    } elseif {[regexp {^(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) (-?[0-9]+(?:\.[0-9]+)?) (.+)$} $line - command name bound budget ports]} {
+      if {![dict exists $clock_of $name]} {
+        fail "no clock for \$$name in '$line' of $file_name"
+      }
+      lappend delays [list $command $bound [dict get $clock_of $name] $budget $ports [port_label $ports $port_names]]
+    } elseif {[regexp {set_(input|output)_delay} $line]} {
+      fail "can't read '$line' in $file_name"
+    }
+  }
+  if {![llength $delays]} {
+    fail "$file_name holds no port delay"
+  }
+  return $delays
+}
+
+# Mean arrivals of the header and the resolved port delays of a view SDC.
+proc view_delays {file_name} {
+  set means {}
+  set delays {}
+  foreach line [read_lines $file_name] {
+    if {[string match {# Mean register arrival*} $line]} {
+      if {![regexp {^# Mean register arrival of (\w+): (-?[0-9]+(?:\.[0-9]+)?) ps at SS, (-?[0-9]+(?:\.[0-9]+)?) ps at FF\.$} $line - clock slow fast]} {
+        fail "can't read '$line' in $file_name"
+      }
+      dict set means $clock [dict create SS $slow FF $fast]
+    } elseif {[regexp {^(set_(?:input|output)_delay) -clock (\w+) -(max|min) (-?[0-9]+(?:\.[0-9]+)?) (.+)$} $line - command clock bound value ports]} {
+      lappend delays [list $command $bound $clock $value $ports]
+    } elseif {[regexp {set_(input|output)_delay} $line]} {
+      fail "can't read '$line' in $file_name"
+    }
+  }
+  return [list $means $delays]
+}
+
 set misses {}
 set compared 0
 set worst 0.0
+set flat_means {}
 foreach corner {SS FF} {
   set abstract [read_results [file join $results_dir abstract_$corner.txt]]
   set flat [read_results [file join $results_dir flat_$corner.txt]]
+  if {![dict exists $flat mean]} {
+    fail "flat_$corner.txt gives no mean clock arrival"
+  }
+  dict set flat_means $corner [dict get $flat mean]
 
   # PORTS
   dict for {port values} [dict get $flat port] {
@@ -103,6 +178,106 @@ foreach corner {SS FF} {
         lappend misses [format "%s %s %s insertion: %.2f ps in the model, %.2f ps in the routed tree" $corner $clock $bound $model $measured]
       }
     }
+  }
+}
+
+# PORT BUDGETS
+# A view SDC turns each budget of its source into a plain delay: the budget
+# plus the mean register arrival of its clock for an input, less it for an
+# output, with the slow corner's mean in the late bound (-max) and the fast
+# corner's in the early bound (-min). Each delay and each mean of the header
+# is compared with the one that the flat run's mean gives. The flat run holds
+# scan_en at 0, and its means serve the shift SDC too, because scan_en
+# reaches the clock paths only at the clock gates' enables.
+if {![llength $sources]} {
+  fail "no source constraints given for the view SDCs"
+}
+set modes [lmap source $sources { file rootname [file tail $source] }]
+foreach view [glob -nocomplain -directory $views_dir castro_cce_*.sdc] {
+  if {[regsub {^castro_cce_(.*)\.sdc$} [file tail $view] {\1}] ni $modes} {
+    fail "no source constraints given for $view"
+  }
+}
+
+proc flat_mean {clock corner} {
+  if {![dict exists $::flat_means $corner $clock]} {
+    fail "the flat run at $corner gives no mean arrival of $clock"
+  }
+  return [dict get $::flat_means $corner $clock]
+}
+
+proc compare_budget {kind label stated measured} {
+  set difference [expr {abs($stated - $measured)}]
+  incr ::compared
+  set ::worst [expr {max($::worst, $difference)}]
+  lassign [dict get $::budget_worst $kind] count largest where
+  if {$difference > $largest} {
+    set largest $difference
+    set where $label
+  }
+  dict set ::budget_worst $kind [list [incr count] $largest $where]
+  if {$difference > $::tolerance} {
+    lappend ::misses [format "%s: %.2f ps in the view SDC, %.2f ps from the flat run" $label $stated $measured]
+  }
+}
+
+foreach source $sources mode $modes {
+  set view [file join $views_dir castro_cce_$mode.sdc]
+  set budgets [source_delays $source]
+  lassign [view_delays $view] header resolved
+  set budget_worst {means {0 -1 none} delays {0 -1 none}}
+
+  # HEADER
+  foreach clock [lsort -unique [lmap budget $budgets { lindex $budget 2 }]] {
+    if {![dict exists $header $clock]} {
+      lappend misses "$mode header: no mean arrival of $clock"
+      continue
+    }
+    foreach corner {SS FF} {
+      compare_budget means "$mode mean arrival of $clock at $corner" [dict get $header $clock $corner] [flat_mean $clock $corner]
+    }
+  }
+
+  # DELAYS
+  set view_of {}
+  foreach delay $resolved {
+    lassign $delay command bound clock value ports
+    set key [list $command $bound $ports]
+    if {[dict exists $view_of $key]} {
+      lappend misses "$mode: $command -$bound $ports twice in $view"
+    }
+    dict set view_of $key [list $clock $value]
+  }
+  foreach budget $budgets {
+    lassign $budget command bound clock value ports label
+    set key [list $command $bound $ports]
+    set label "$mode $command -$bound $label"
+    if {![dict exists $view_of $key]} {
+      lappend misses "$label: not in $view"
+      continue
+    }
+    lassign [dict get $view_of $key] view_clock view_value
+    dict unset view_of $key
+    if {$view_clock ne $clock} {
+      lappend misses "$label: on $view_clock in $view, on $clock in $source"
+      continue
+    }
+    set mean [flat_mean $clock [expr {$bound eq "max" ? "SS" : "FF"}]]
+    set expected [expr {$command eq "set_input_delay" ? $value + $mean : $value - $mean}]
+    compare_budget delays $label $view_value $expected
+  }
+  foreach key [dict keys $view_of] {
+    lassign $key command bound ports
+    lappend misses "$mode $command -$bound $ports: in $view, not in $source"
+  }
+
+  foreach kind {means delays} {
+    lassign [dict get $budget_worst $kind] count difference label
+    if {$count == 0} {
+      lappend misses "$mode: no $kind of $view compared"
+      continue
+    }
+    puts [format "%s budgets, %d %s: worst %.2f ps at %s" [file tail $view] $count $kind $difference $label]
   }
 }
 

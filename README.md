@@ -89,7 +89,9 @@ hold buffers). `make signoff SIGNOFF_ARGS=--release` is the release run.
 Other targets: `make synth`, `make bench` (every bench run in the four-state simulator),
 `make bench-verilator`, `make equivalence`, `make flow-place`, `make floorplan-check`, `make flow-final`,
 `make flow-eco`, `make eco-planted-test`, `make views`, `make views-check`, `make own-checks-test`.
-Results go to `build/`, which is never committed.
+Results go to `build/`, which is never committed. Besides the models' timing, `make views-check` compares
+every port delay and mean clock arrival in the view SDCs with the ones that the flat run's mean arrivals
+give, and `make views-check-test` shows it failing on a moved model arc and on a moved SDC budget.
 
 The project needs the machine's tools: the `signoff` command (sign-off is only what its `SIGNOFF PASS`
 says), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3, and the team's
