@@ -149,6 +149,32 @@ placed-check: $(FLOW_RESULTS)/3_5_place_dp.def
 placed-check-test: $(FLOW_RESULTS)/3_5_place_dp.def
 	tests/placed_bad/run.sh $< $(BUILD)/placed_bad
 
+# ACTIVITY
+# Access rates of the macros in the bench's workload, counted by monitors bound into the macro wrappers and set
+# against the activity and power of the sign-off run in ACTIVITY_SIGNOFF, and the ungated registers that hold,
+# from that run and the final netlist. Each script must then fail on its bad inputs.
+ACTIVITY_DIR ?= $(BUILD)/activity
+ACTIVITY_SIGNOFF ?= $(SIGNOFF_DIR)
+ACTIVITY_NETLIST ?= $(ECO_RESULTS)/6_final.v
+ACTIVITY_RUN ?=
+ACTIVITY_FILES = $(ACTIVITY_SIGNOFF)/activity/activity.tcl $(ACTIVITY_SIGNOFF)/power/instances.tsv
+PINNED_THREADS = OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS)
+
+.PHONY: macro-access register-activity
+
+macro-access:
+	THREADS=$(THREADS) ACCESS_RUN='$(ACTIVITY_RUN)' tests/activity/macro_access.sh $(ACTIVITY_DIR)/workload \
+	    $(ACTIVITY_SIGNOFF)
+	THREADS=$(THREADS) tests/activity/access_bad.sh $(ACTIVITY_DIR)/access_bad $(ACTIVITY_SIGNOFF) \
+	    $(ACTIVITY_DIR)/workload/verilator
+
+register-activity:
+	mkdir -p $(ACTIVITY_DIR)
+	$(PINNED_THREADS) python3 scripts/register_activity.py --netlist $(ACTIVITY_NETLIST) \
+	    --activity $(word 1,$(ACTIVITY_FILES)) --instances $(word 2,$(ACTIVITY_FILES)) --run '$(ACTIVITY_RUN)' \
+	    --tsv $(ACTIVITY_DIR)/register_groups.tsv
+	$(PINNED_THREADS) tests/activity/register_bad.sh $(ACTIVITY_DIR)/register_bad $(ACTIVITY_NETLIST) $(ACTIVITY_FILES)
+
 # CI
 # Each step must pass before the next starts.
 CI_STEPS := tools-check signoff-bench synth flow-place equivalence early placed-check floorplan-check
