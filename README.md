@@ -89,6 +89,8 @@ hold buffers). `make signoff SIGNOFF_ARGS=--release` is the release run.
 Other targets: `make synth`, `make bench` (every bench run in the four-state simulator),
 `make bench-verilator`, `make equivalence`, `make flow-place`, `make floorplan-check`, `make flow-final`,
 `make flow-eco`, `make eco-planted-test`, `make views`, `make views-check`, `make own-checks-test`.
+`make macro-access` and `make register-activity` measure the SRAM access rates in the workload and the
+ungated registers that hold, against a sign-off run's activity and power (`tests/activity/README.rst`).
 Results go to `build/`, which is never committed. Besides the models' timing, `make views-check` compares
 every port delay and mean clock arrival in the view SDCs with the ones that the flat run's mean arrivals
 give, and `make views-check-test` shows it failing on a moved model arc and on a moved SDC budget.
