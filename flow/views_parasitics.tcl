@@ -1,14 +1,6 @@
-set platform [file join $::env(FLOW_HOME) platforms asap7]
-
 # LAYOUT
-read_lef [file join $platform lef asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  read_lef [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
-  read_lef [file join $platform lef $macro.lef]
-}
-read_def $::env(DEF_FILE)
+source [file join [file dirname [info script]] .. scripts read_layout.tcl]
+read_layout -def $::env(DEF_FILE)
 
 # VIA RESISTANCE
 # The technology LEF gives the cuts no resistance, so each cut takes the
@@ -20,6 +12,7 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # EXTRACTION
 # ASAP7 has a single set of extraction rules, so the slow corner's maximum RC
 # and the fast corner's minimum RC are the same model.
+set platform [file join $::env(FLOW_HOME) platforms asap7]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
 set raw $::env(SPEF_FILE).raw

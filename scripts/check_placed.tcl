@@ -1,14 +1,8 @@
 # Legal placement, legal macros and connected supplies on a placed DEF.
 # Usage: openroad -no_init -exit scripts/check_placed.tcl with DEF_FILE set.
 
-set platform $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $platform/asap7_tech_1x_201209.lef
-read_lef $platform/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
-    read_lef $platform/$macro.lef
-}
-read_def $::env(DEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout -def $::env(DEF_FILE)
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

@@ -1,13 +1,13 @@
 set style $::env(STYLE)
 set views $::env(VIEWS_DIR)
 set work $::env(WORK_DIR)
-set platform [file join $::env(FLOW_HOME) platforms asap7]
 if {$style ni {abstract flat}} {
   error "STYLE must be abstract or flat, not $style"
 }
 file mkdir $work
 
 source [file join [file dirname [info script]] .. flow views_corner.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # PORT BUDGETS
 # The specification's budgets in ps, counted from the mean register arrival of
@@ -104,11 +104,7 @@ close $top
 # the block's LEF or Liberty stops it. The flat run keeps the hierarchy, so
 # that the block's parasitics are read under its instance, port nets included.
 if {$style eq "abstract"} {
-  read_lef [file join $platform lef asap7_tech_1x_201209.lef]
-  foreach vt {R L SL} {
-    read_lef [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
-  }
-  read_lef [file join $views castro_cce.lef]
+  read_layout -macros [list [file join $views castro_cce.lef]]
   read_liberty [file join $views castro_cce_$corner.lib]
 } else {
   read_verilog [file join $views castro_cce.v]

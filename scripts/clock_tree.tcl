@@ -10,13 +10,8 @@ switch $corner {
 }
 
 # LAYOUT
-read_lef [file join $platform lef asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  read_lef [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
-  read_lef [file join $platform lef $macro.lef]
-}
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout -def $::env(DEF_FILE)
 
 # LIBRARIES
 set nldm [file join $platform lib NLDM]
@@ -30,8 +25,6 @@ foreach vt {LVT SLVT RVT} {
 foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
   read_liberty [file join $nldm $macro.lib]
 }
-
-read_def $::env(DEF_FILE)
 
 # Every cell with a function must have a timing view, or the tree would stop at it unseen.
 set untimed {}

@@ -1,15 +1,8 @@
 # Counts the hold buffers of a layout by the kind of endpoint that each one protects.
 # Usage: openroad -no_init -exit scripts/hold_buffers.tcl with DEF_FILE set.
 
-set platform $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $platform/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
-  read_lef $platform/$macro.lef
-}
-read_def $::env(DEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout -def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
 # ENDPOINTS

@@ -1,12 +1,5 @@
-set platform [file join $::env(FLOW_HOME) platforms asap7]
-read_lef [file join $platform lef asap7_tech_1x_201209.lef]
-foreach vt {L SL} {
-  read_lef [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
-  read_lef [file join $platform lef $macro.lef]
-}
-read_def $::env(DEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout -def $::env(DEF_FILE)
 
 # Display controls work only inside the viewer, which gui::show opens
 # offscreen and closes again after the drawing.

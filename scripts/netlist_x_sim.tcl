@@ -3,14 +3,8 @@ set out_dir [file normalize $::env(OUT_DIR)]
 file mkdir $out_dir
 
 # LAYOUT
-read_lef [file join $platform lef asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  read_lef [file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
-  read_lef [file join $platform lef $macro.lef]
-}
-read_def $::env(DEF_FILE)
+source [file join [file dirname [info script]] read_layout.tcl]
+read_layout -def $::env(DEF_FILE)
 
 # NETLIST
 # Taps, fill and decap have no function and no model, so they stay out of the netlist.

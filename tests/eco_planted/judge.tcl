@@ -1,15 +1,11 @@
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+source [file join [file dirname [info script]] .. .. scripts read_layout.tcl]
+read_layout -def $::env(JUDGE_DEF)
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $library
   }
 }
-read_def $::env(JUDGE_DEF)
 
 # PARASITICS
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
