@@ -61,7 +61,7 @@ $(VIEW_NETLIST) $(VIEW_SUPPLY_NETLIST) &: $(VIEWS_ODB) flow/views_netlist.tcl | 
 	  || { tail -20 $(VIEWS_LOGS)/netlist.log; exit 1; }
 
 # PARASITICS
-$(VIEWS_DIR)/castro_cce_%.spef: $(VIEWS_DEF) flow/views_parasitics.tcl | $(VIEWS_LOGS)
+$(VIEWS_DIR)/castro_cce_%.spef: $(VIEWS_DEF) flow/views_parasitics.tcl scripts/read_layout.tcl | $(VIEWS_LOGS)
 	CORNER=$* DEF_FILE=$< SPEF_FILE=$@ $(VIEW_OPENROAD) flow/views_parasitics.tcl > $(VIEWS_LOGS)/parasitics_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/parasitics_$*.log; exit 1; }
 
