@@ -124,12 +124,16 @@ clock-tree:
 	done; \
 	exit $$status
 
-# Hold buffers by the kind of endpoint that they protect.
+# Hold buffers by the kind of endpoint that they protect, and the rest by the launch and capture of their
+# paths, as a table from the summary line on.
+HOLD_BUFFERS_LOG = $(OWN_CHECKS_DIR)/hold_buffers.log
+
 hold-buffers:
 	mkdir -p $(OWN_CHECKS_DIR)
-	DEF_FILE=$(OWN_CHECKS_DEF) $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl > $(OWN_CHECKS_DIR)/hold_buffers.log 2>&1 \
-	    || { tail -3 $(OWN_CHECKS_DIR)/hold_buffers.log; exit 1; }
-	@tail -2 $(OWN_CHECKS_DIR)/hold_buffers.log
+	DEF_FILE=$(OWN_CHECKS_DEF) $(OPENROAD_SCRIPT) scripts/hold_buffers.tcl > $(HOLD_BUFFERS_LOG) 2>&1 \
+	    || { grep -q '^hold buffers' $(HOLD_BUFFERS_LOG) && sed -n '/^hold buffers/,$$p' $(HOLD_BUFFERS_LOG) \
+	         || tail -5 $(HOLD_BUFFERS_LOG); exit 1; }
+	@sed -n '/^hold buffers/,$$p' $(HOLD_BUFFERS_LOG)
 
 # Each own check must fail on a copy of the final layout that breaks it.
 own-checks-test: $(FINAL_DEF)

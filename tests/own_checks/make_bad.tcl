@@ -97,6 +97,22 @@ proc sinks_of {inst} {
   return $count
 }
 
+# The first hold buffer that drives a flop's D pin, and that flop.
+proc hold_into_flop {} {
+  foreach inst [$::block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[driven_net $inst] getITerms] {
+      set load [$iterm getInst]
+      if {[string match SDF* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+        return [list $inst $load]
+      }
+    }
+  }
+  error "no hold buffer drives a flop's D pin"
+}
+
 # CASES
 set case $::env(CASE)
 switch $case {
@@ -181,6 +197,25 @@ switch $case {
       }
     }
     puts "loads of [$buffer getName] disconnected"
+  }
+  hold_constant {
+    # A hold buffer in front of a flop's D pin takes a constant, so that nothing launches through it.
+    lassign [hold_into_flop] buffer flop
+    reconnect [$buffer findITerm A] [tie_low]
+    puts "input of [$buffer getName] tied low"
+  }
+  hold_crossing {
+    # The flop behind a hold buffer moves to the other clock port, so that its path crosses between clocks.
+    lassign [hold_into_flop] buffer flop
+    set net [[$flop findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+      set driver [[$net getFirstOutput] getInst]
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      set net [[$driver findITerm $input] getNet]
+    }
+    set port [expr {[[lindex [$net getBTerms] 0] getName] eq "clk" ? "reg_clk" : "clk"}]
+    reconnect [$flop findITerm CLK] [[$block findBTerm $port] getNet]
+    puts "CLK of [$flop getName] moved to $port"
   }
   default {
     error "no case $case"

@@ -20,6 +20,8 @@ cases=(
   "clock_tree_weak clock-tree CLOCK TREE FAIL at slow"
   "clock_spef_partial clock-tree have no parasitics"
   "hold_dangling hold-buffers HOLD BUFFERS FAIL"
+  "hold_constant hold-buffers nothing launches into it"
+  "hold_crossing hold-buffers launched on"
 )
 
 run_check() {
