@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Run r10 is the release run of commit cf1cb16, which is release 1.0 (tag ``v1.0``). It started from a fresh
+Run r10 is the release run of commit cf1cb16, which is release 1.0. Releases are named by commit. It started from a fresh
 clone beside the locked limits, with an empty build folder and an empty ``HOME``::
 
    make signoff SIGNOFF_ARGS=--release THREADS=8

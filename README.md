@@ -11,7 +11,7 @@ lanes and encodes one block every eight cycles.
 
 ## Release 1.0
 
-Release 1.0 is commit cf1cb16 (tag `v1.0`). A `make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean
+Release 1.0 is commit cf1cb16. A `make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean
 checkout of it, with an empty build folder and an empty `HOME`, ended in `SIGNOFF PASS castro_cce` with
 `lock`, `rebuilt`, `faults`, `frozen`, `goals` and `record` judged and nothing pending (run r10,
 `runs/r10_release_1_0.rst`, which also gives the SHA-256 of the built GDS, netlists and parasitics). The
