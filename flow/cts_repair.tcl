@@ -51,17 +51,16 @@ if {[llength $leaves] == 0} {
 }
 
 # MACRO CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own next to the pin, fed from the
-# branch of the nearest ungated leaf. The buffer hangs from the latest level of
-# that branch that arrives at least macro_advance ahead of the earliest
-# register that launches into the macro. Those registers sit behind clock gates
-# and arrive up to 20 ps before the mean of all registers. The shortest of
-# their paths (one inverter, about 60 ps at the fast corner) is shorter than
-# the SRAMs' 50 ps of hold with 8 ps of uncertainty, the 10 ps repair margin
-# and about 6 ps of derate, so the macro clock must lead by about 14 ps at the
-# fast corner, which is 25 ps at the slow one. Setup into the SRAMs has more
-# than 100 ps to spare at the slow corner, and the levels of a branch lie 20 to
-# 40 ps apart.
+# Each SRAM clock pin gets a buffer of its own next to the pin. The buffer
+# hangs from the latest level of the nearest ungated leaf's branch that arrives
+# at least macro_advance ahead of the earliest register that launches into the
+# macro. Those registers sit behind clock gates and arrive up to 20 ps before
+# the mean of all registers. The shortest of their paths (one inverter, about
+# 60 ps at the fast corner) is shorter than the SRAMs' 50 ps of hold with 8 ps
+# of uncertainty, the 10 ps repair margin and about 6 ps of derate, so the
+# macro clock must lead by about 14 ps at the fast corner, which is 25 ps at
+# the slow one. Setup into the SRAMs has more than 100 ps to spare at the slow
+# corner, and the levels of a branch lie 20 to 40 ps apart.
 set macro_advance 25.0
 set ::clock_tree_built 1
 source $::env(TIMING_SDC)
@@ -101,16 +100,51 @@ proc earliest_launch {inst_name} {
   return $earliest
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# A branch feeds the macro buffers through one tap buffer beside the branch's
+# driver. Hung on the branch directly, the buffers' long wires slowed the
+# registers of that branch by up to 20 ps, and flop skew grew from 44 to 63 ps.
+set ::clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::macro_taps [dict create]
+
+proc branch_tap {branch} {
+  if {[dict exists $::macro_taps [$branch getName]]} {
+    return [dict get $::macro_taps [$branch getName]]
+  }
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block $::clock_buffer "macro_clock_tap_[dict size $::macro_taps]"]
+  $tap setLocation {*}[[net_driver $branch] getLocation]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $branch
+  set output [odb::dbNet_create $block "[$tap getName]_out"]
+  $output setSigType CLOCK
+  [$tap findITerm Y] connect $output
+  dict set ::macro_taps [$branch getName] $tap
+  return $tap
+}
+
+# Each gate moves to its macro's clock pin and gets a buffer there, because
+# the pin's 25 fF is more than the gate can drive within the clock slew.
 set launch_arrivals [dict create]
 foreach pin $::macro_clock_pins {
-  lassign $pin inst_name pin_name
+  lassign $pin gate_name gate_pin inst_name pin_name
   if {![dict exists $launch_arrivals $inst_name]} {
     dict set launch_arrivals $inst_name [earliest_launch $inst_name]
   }
   set target [expr {[dict get $launch_arrivals $inst_name] - $macro_advance}]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
+  set gate [$block findInst $gate_name]
+  $gate setLocation $x $y
+  set gated_net [$iterm getNet]
+  $iterm disconnect
+  set buffer [odb::dbInst_create $block $::clock_buffer "macro_clock_buffer_[llength [$block getInsts]]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
+  set output [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+
   set best {}
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
@@ -130,19 +164,13 @@ foreach pin $::macro_clock_pins {
     lappend branches $net
   }
 
-  set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_[llength [$block getInsts]]"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "[$buffer getName]_out"]
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
+  set input [$gate findITerm $gate_pin]
   set choice {}
   foreach branch $branches {
-    set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
-    $input connect $branch
+    $input connect [[[branch_tap $branch] findITerm Y] getNet]
     estimate_parasitics -placement
     set arrival [clock_arrival "$inst_name/$pin_name" slow]
     set choice [list $branch $arrival]
@@ -154,10 +182,25 @@ foreach pin $::macro_clock_pins {
     error "no branch of the clk tree above [$net getName] for $inst_name/$pin_name"
   }
   lassign $choice branch arrival
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $branch
-  puts [format "Macro clock %s/%s from %s, %.1f ps at the slow corner, aim %.1f ps" \
-    $inst_name $pin_name [$branch getName] $arrival $target]
+  $input disconnect
+  $input connect [[[branch_tap $branch] findITerm Y] getNet]
+  puts [format "Macro clock %s/%s through %s from %s, %.1f ps at the slow corner, aim %.1f ps" \
+    $inst_name $pin_name $gate_name [$branch getName] $arrival $target]
+}
+
+# Taps of the branches that were tried and not taken go again.
+dict for {name tap} $::macro_taps {
+  set output [[$tap findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $output
+  }
+}
+estimate_parasitics -placement
+foreach pin $::macro_clock_pins {
+  lassign $pin gate_name gate_pin inst_name pin_name
+  puts [format "Macro clock %s/%s at %.1f ps at the slow corner after the taps" \
+    $inst_name $pin_name [clock_arrival "$inst_name/$pin_name" slow]]
 }
 
 # TIMING WITH THE TREE

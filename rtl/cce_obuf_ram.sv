@@ -20,13 +20,33 @@ module cce_obuf_ram (
   assign macro_select = (wr_en | rd_en) & ~scan_en;
   assign macro_addr = wr_en ? wr_addr : rd_addr;
 
+  // CLOCK GATES
+  // The macros draw their clock energy on every edge, selected or not, so
+  // each is clocked only in the cycles that select it.
+  logic even_clk;
+  logic odd_clk;
+
+  cce_clock_gate u_gate_even (
+    .clk         (clk),
+    .enable      (macro_select),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  cce_clock_gate u_gate_odd (
+    .clk         (clk),
+    .enable      (macro_select),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
   // MACROS
   fakeram7_64x256 u_macro_even (
     .rd_out  (rd_data[255:0]),
     .addr_in (macro_addr),
     .we_in   (macro_write),
     .wd_in   (wr_data[255:0]),
-    .clk     (clk),
+    .clk     (even_clk),
     .ce_in   (macro_select)
   );
 
@@ -35,7 +55,7 @@ module cce_obuf_ram (
     .addr_in (macro_addr),
     .we_in   (macro_write),
     .wd_in   (wr_data[511:256]),
-    .clk     (clk),
+    .clk     (odd_clk),
     .ce_in   (macro_select)
   );
 

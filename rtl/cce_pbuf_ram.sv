@@ -25,13 +25,36 @@ module cce_pbuf_ram (
     assign bank_addr[b] = bank_write[b] ? wr_addr : rd_addr;
   end
 
+  // CLOCK GATES
+  // The macros draw their clock energy on every edge, selected or not, so
+  // each is clocked only in the cycles that select its bank. Each macro has a
+  // gate of its own, placed at its clock pin.
+  logic [1:0] low_clk;
+  logic [1:0] high_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_gate
+    cce_clock_gate u_gate_low (
+      .clk         (clk),
+      .enable      (bank_select[b]),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk[b])
+    );
+
+    cce_clock_gate u_gate_high (
+      .clk         (clk),
+      .enable      (bank_select[b]),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk[b])
+    );
+  end
+
   // MACROS
   fakeram_256x128 u_bank0_low (
     .rd_out  (bank_data[0][127:0]),
     .addr_in (bank_addr[0]),
     .we_in   (bank_write[0]),
     .wd_in   (wr_data[127:0]),
-    .clk     (clk),
+    .clk     (low_clk[0]),
     .ce_in   (bank_select[0])
   );
 
@@ -40,7 +63,7 @@ module cce_pbuf_ram (
     .addr_in (bank_addr[0]),
     .we_in   (bank_write[0]),
     .wd_in   (wr_data[255:128]),
-    .clk     (clk),
+    .clk     (high_clk[0]),
     .ce_in   (bank_select[0])
   );
 
@@ -49,7 +72,7 @@ module cce_pbuf_ram (
     .addr_in (bank_addr[1]),
     .we_in   (bank_write[1]),
     .wd_in   (wr_data[127:0]),
-    .clk     (clk),
+    .clk     (low_clk[1]),
     .ce_in   (bank_select[1])
   );
 
@@ -58,7 +81,7 @@ module cce_pbuf_ram (
     .addr_in (bank_addr[1]),
     .we_in   (bank_write[1]),
     .wd_in   (wr_data[255:128]),
-    .clk     (clk),
+    .clk     (high_clk[1]),
     .ce_in   (bank_select[1])
   );
 

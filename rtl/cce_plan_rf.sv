@@ -18,9 +18,29 @@ module cce_plan_rf (
   assign read_enable = rd_en & ~scan_en;
   assign write_enable = wr_en & ~scan_en;
 
+  // CLOCK GATES
+  // The macro draws its clock energy on every edge of a port's clock, enabled
+  // or not, so each port is clocked only in the cycles that use it.
+  logic read_clk;
+  logic write_clk;
+
+  cce_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  cce_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data),
