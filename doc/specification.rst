@@ -440,8 +440,9 @@ cycle every stage from I0 to the packer holds, ingest writes nothing and the
 lost read is issued again, so every conflict costs exactly one cycle and no two
 consecutive cycles are stalled by a conflict. The stall holds neither the
 output buffer's read side nor ``cce_output`` nor ``cce_regs``, so a full buffer
-drains. Macro clocks are never gated and their outputs are not held, so any
-read whose data would land in a stalled cycle is issued again.
+drains. A macro's clock runs only in cycles that access it, and its outputs
+are not held, so any read whose data would land in a stalled cycle is issued
+again.
 
 The stall register is replicated in every unit and lane, one copy per about 64
 clock-gate enables. Every copy is computed from the same registered
@@ -573,10 +574,14 @@ the macro views are typical only.
 
 Hold is repaired to 10 ps at both corners in the flow and to 13 ps by the ECO
 stage on its own extraction, which reads hold up to 3 ps better than
-sign-off's. The block keeps at least 6 ps at sign-off, because a top that times
-it flat reads hold inside it 4 to 6 ps worse than the block alone. Each SRAM
-clock pin hangs from the latest level of its branch that leads the earliest
-register launching into that SRAM by 25 ps at the slow corner. The shortest
+sign-off's. The ECO stage accepts 12 ps once the repaired nets are routed. The
+block keeps at least 6 ps at sign-off, because a top that times it flat reads
+hold inside it 4 to 6 ps worse than the block alone. Each SRAM clock gate
+stands at its macro clock pin with a BUFx12 after it, and hangs from a tap
+buffer beside the driver of the latest level of its branch that leads the
+earliest register launching into that SRAM by 25 ps at the slow corner. The
+tap gives the branch one buffer input in place of the long wires to the
+macros, which had delayed that branch's registers by up to 20 ps. The shortest
 path into an SRAM pin (a flop and one inverter, about 60 ps at the fast corner)
 is shorter than the macros' 50 ps of hold with 8 ps of uncertainty, the repair
 margin and about 6 ps of derate, so the SRAM clock must lead by about 14 ps at
@@ -625,6 +630,16 @@ Every pipeline register is clock-gated through ``cce_clock_gate``, one gate per
 stage per unit or lane. The gate is the ASAP7 ICG cell with its test enable on
 ``scan_en``. A stage's gate is enabled when the stage advances (not stalled, and
 for I0 to I2 not held by ingest) and it has valid data to take.
+
+Two more kinds of register are gated through the same wrapper:
+
+* Each macro clock pin has a gate of its own, enabled by that pin's accesses:
+  the read enable on a register file's ``rclk``, the write enable on its
+  ``wclk``, and the macro select on an SRAM's ``clk``. The macro views charge
+  their clock energy on every edge, enabled or not.
+* Each ingest slot has one gate for its tag and one for its span mask, enabled
+  when a span allocates or lands in that slot. The 2,048 slot flops otherwise
+  hold in more than 97% of cycles.
 
 Scan
 ----

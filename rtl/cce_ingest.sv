@@ -348,15 +348,44 @@ module cce_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SLOTS; k++) begin
-      if (alloc_now && sel_onehot[k]) begin
-        tag[k] <= i2_addr;
-      end
-      if (i2_fire && !drop_overflow && sel_onehot[k]) begin
-        span_mask[k] <= new_mask;
-      end
+  // SLOT REGISTERS
+  // Each slot's tag and span mask have clock gates of their own. A slot is
+  // written only by the spans that land in it, so a free-running clock would
+  // toggle all 2,048 of these flops every cycle for nothing.
+  logic mask_write;
+
+  assign mask_write = i2_fire & ~drop_overflow;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic        tag_clk;
+    logic        mask_clk;
+    logic [23:0] tag_bits;
+    logic [7:0]  mask_bits;
+
+    cce_clock_gate u_gate_tag (
+      .clk         (clk),
+      .enable      (alloc_now & sel_onehot[k]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    cce_clock_gate u_gate_mask (
+      .clk         (clk),
+      .enable      (mask_write & sel_onehot[k]),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_bits <= i2_addr;
     end
+
+    always_ff @(posedge mask_clk) begin
+      mask_bits <= new_mask;
+    end
+
+    assign tag[k] = tag_bits;
+    assign span_mask[k] = mask_bits;
   end
 
   always_ff @(posedge clk) begin

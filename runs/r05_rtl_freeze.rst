@@ -35,3 +35,25 @@ Known weaknesses carried into the freeze
 - One mutant survives in the scheduler's read pick (``cce_scheduler.sv``, the lowest-candidate select).
   It changes only the read order, which the ports do not show, and the throughput by about 0.3%.
 - The counter and flag crossings' guard cycles against metastability are not reached by any simulation.
+
+Changes after the freeze
+------------------------
+
+Release 1.1 changed the RTL twice, each for a reason from the power report and the workload's activity
+(run record r11). Neither changes a port, a cycle of the pipeline or the function at the ports.
+
+=======================================  ==================================================================
+change                                   reason
+=======================================  ==================================================================
+a clock gate on each of the ten macro    The macro views charge their clock energy on every edge, and the
+clock pins (``cce_map_rf``,              macros idle in 9% (map file reads) to 55% (output buffer) of the
+``cce_plan_rf``, ``cce_obuf_ram``,       workload's cycles. Estimated at 8.4 mW of 30.3 mW.
+``cce_pbuf_ram``)
+a clock gate for each ingest slot's tag  ``u_ingest.tag`` (1,536 flops, 1.98 mW) and ``u_ingest.span_mask``
+and one for its span mask               (512 flops, 0.65 mW) ran on the free clock and held in more than
+(``cce_ingest``)                         97% of cycles.
+=======================================  ==================================================================
+
+The locked bench passes all 12 runs on the changed RTL, and coverage (100% of lines and branches), the
+mutant bars (30 of 30 and 20 of 20 caught), gate simulation (24 of 24), the equivalence of the synthesized
+netlist and sign-off's rtl, structure and crossings checks passed on it.
