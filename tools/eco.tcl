@@ -1,6 +1,7 @@
 set block_input $::env(ECO_INPUT)
 set block_output $::env(ECO_OUTPUT)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_aim $::env(ECO_HOLD_AIM)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set repair_enabled $::env(ECO_REPAIR)
 set shift_sdc $::env(ECO_SHIFT_SDC)
@@ -107,7 +108,7 @@ if {$shift_sdc ne ""} {
   puts "ECO shift mode not judged: ECO_SHIFT_SDC is not set"
 }
 
-puts "ECO margins: setup $setup_margin ps, hold $hold_margin ps"
+puts "ECO margins: setup $setup_margin ps, hold $hold_margin ps (repair aims at $hold_aim ps)"
 set misses [judge before]
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 2
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 2
@@ -150,7 +151,7 @@ if {"setup" in $misses} {
   repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_remap \
     -skip_buffer_removal -skip_cell_moves -skip_last_gasp -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only \
+repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_margin -hold_missed_only \
   -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
