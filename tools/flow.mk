@@ -45,12 +45,13 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) constraints/func.sdc
 
 # The flow's own dependencies restart it at the stage whose hook changed, but
 # they leave out the settings and most hooks. A change of the settings or the
-# scan swap restarts the flow at the floorplan, one of the scan stitching at
+# scan swap restarts the flow at the database that synthesis hands over, which
+# holds the cell libraries that the settings name, one of the scan stitching at
 # global placement, and one of the tree's hooks or the timing constraints at
 # the tree.
 $(FLOW_RESULTS)/.settings: flow/config.mk flow/scan_swap.tcl
 	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/[23456]_*.odb
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[23456]_*.odb
 	touch $@
 
 $(FLOW_RESULTS)/.place_hooks: flow/scan_stitch.tcl flow/scan_procs.tcl
