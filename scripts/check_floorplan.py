@@ -7,6 +7,8 @@ from pathlib import Path
 
 import odb
 
+# The die was sized at the RTL freeze for 46% after placement and repair, and stays frozen, so the same die
+# may hold less logic since then, never more than half a point above the target.
 TARGET_UTILIZATION_PCT = 46.0
 UTILIZATION_TOLERANCE_PCT = 0.5
 ASPECT_RATIO = 1.5
@@ -17,6 +19,7 @@ CHAIN_DOMAINS = {**{chain: "clk" for chain in range(16)}, 16: "reg_clk"}
 MIDDLE_SHARE = 0.25
 
 MACRO_LEFS = ["fakeram_256x128", "fakeregfile_64x64", "fakeram7_64x256"]
+CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a" for vt in ("L", "SL", "R")]
 SIDES = [
     (re.compile(r"^frag_"), "west"),
     (re.compile(r"^out_"), "east"),
@@ -136,11 +139,11 @@ def check_utilization(report, block):
             cell_area += area
             cells += 1
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    near = abs(utilization - TARGET_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    limit = TARGET_UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
     text = (f"{utilization:.2f}% ({cells} cells {cell_area:.0f} um2 + macros {macro_area:.0f} um2 "
-            f"over core {core_area:.0f} um2), target {TARGET_UTILIZATION_PCT:.0f} +/- "
-            f"{UTILIZATION_TOLERANCE_PCT}%")
-    report.item("floorplan_utilization", near, text)
+            f"over core {core_area:.0f} um2), at most {limit}% in the die sized for "
+            f"{TARGET_UTILIZATION_PCT:.0f}%")
+    report.item("floorplan_utilization", utilization <= limit, text)
 
 
 def macros_of(block, master_name):
@@ -423,14 +426,18 @@ def check_layers(report, block, settings, limits):
                 f"signals M2 to {top} in the settings, supply pins on {supply}")
 
 
-def read_block(lef_dir, def_file):
+def read_database(lef_dir, def_file):
     db = odb.dbDatabase.create()
     odb.read_lef(db, str(lef_dir / "asap7_tech_1x_201209.lef"))
-    for name in ["asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a"] + MACRO_LEFS:
+    for name in CELL_LEFS + MACRO_LEFS:
         odb.read_lef(db, str(lef_dir / f"{name}.lef"))
     if odb.read_def(db.getTech(), def_file) is None or db.getChip() is None:
         raise RuntimeError(f"{def_file} could not be read")
-    return db.getChip().getBlock()
+    return db
+
+
+def read_block(lef_dir, def_file):
+    return read_database(lef_dir, def_file).getChip().getBlock()
 
 
 def main():

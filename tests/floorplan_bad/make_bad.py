@@ -5,17 +5,13 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from check_floorplan import MACRO_LEFS, REGISTER, SYNC_FIRST_STAGE, trace_chains  # noqa: E402
+from check_floorplan import REGISTER, SYNC_FIRST_STAGE, read_database, trace_chains  # noqa: E402
 
 LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
 
 def load(def_file):
-    db = odb.dbDatabase.create()
-    odb.read_lef(db, str(LEF_DIR / "asap7_tech_1x_201209.lef"))
-    for name in ["asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a"] + MACRO_LEFS:
-        odb.read_lef(db, str(LEF_DIR / f"{name}.lef"))
-    odb.read_def(db.getTech(), def_file)
+    db = read_database(LEF_DIR, def_file)
     return db, db.getChip().getBlock()
 
 
@@ -106,12 +102,14 @@ def main():
         block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + um(block, 10), die.yMax()))
     case("outline_die", "floorplan_outline", widen_die)
 
-    def drop_cells(block):
+    def add_cells(block):
         cells = [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"
                  and not REGISTER.match(inst.getMaster().getName())]
-        for inst in cells[::3]:
-            odb.dbInst_destroy(inst)
-    case("utilization_low", "floorplan_utilization", drop_cells)
+        for number, inst in enumerate(cells[::4]):
+            copy = odb.dbInst_create(block, inst.getMaster(), f"extra_cell_{number}")
+            copy.setLocation(*inst.getLocation())
+            copy.setPlacementStatus("PLACED")
+    case("utilization_high", "floorplan_utilization", add_cells)
 
     def into_halo(block):
         ram = macro(block, "u_macro_even")
