@@ -13,9 +13,9 @@ tools-check:
 	@laypnr -version
 
 # LIBRARIES
-# Slow corner, LVT ahead of SLVT and RVT, the macros last. The same set serves the reference and the proof.
+# Slow corner, LVT ahead of SLVT, the macros last. The same set serves the reference and the proof.
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-LIBERTY := $(foreach vt,LVT SLVT RVT,\
+LIBERTY := $(foreach vt,LVT SLVT,\
     $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
