@@ -26,8 +26,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # The platform assigns DONT_USE_CELLS after this file is read, so it is
 # overridden here. DFFHQx4 has no scan twin. The platform's SDF* is left out,
 # so that repair can size the scan flops once they are swapped in. Clock gates
-# stay as synthesized.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+# stay as synthesized. The platform's *xp* bar is kept for every family but the
+# HB delay cells, so that hold repair can use them in place of chains of
+# buffers.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # FLOORPLAN
 # The die is 3:2 and the core 4335 sites by 578 rows, so that the cells after
