@@ -11,8 +11,10 @@ their cycle bounds are specified in the interface document (Castro-CCE
 interface), and the function in the specification (Castro-CCE specification).
 
 We give here what chip integration needs to place, connect, time and test the
-block. Every figure was measured on the final layout of commit cc36e1e, which
-the whole sign-off run r09 built from a clean checkout, and is cited as run r09.
+block. The outline, pins and power grid were measured on the final layout of
+commit cc36e1e (release 1.0, run r09), and release 1.1 keeps them. The clocks,
+the port budgets and the power were measured on the release 1.1 layout (run
+r13), and say so.
 
 Outline and layers
 ------------------
@@ -87,7 +89,7 @@ Clocks
 The two clocks have their own trees, each built from its pin at the middle of
 the south edge. The table gives the clock arrivals at the block's registers,
 from a flat timing of the hand-off netlist and parasitics in the views check
-(run r09, commit cc36e1e). Arrivals count from an ideal edge at the pin,
+(release 1.1 layout, run r13). Arrivals count from an ideal edge at the pin,
 because the views leave the clock pins undriven, and carry the 5% derate
 (early 0.95, late 1.05). The mean register arrival is the one that the
 hand-off constraints resolve, midway between early and late. The insertion rows
@@ -96,36 +98,41 @@ are what the timing models carry, without derate.
 ==============================================  ================  ================
 figure (ps)                                     SS                FF
 ==============================================  ================  ================
-``clk`` mean register arrival                   242.1             146.2
-``clk`` flops (11,327), early                   198.8 to 253.2    120.3 to 155.9
-``clk`` flops, late                             229.8 to 293.4    138.4 to 179.4
-``clk`` SRAM clock pins, early                  161.6 to 194.8    106.0 to 121.8
-``clk`` SRAM clock pins, late                   182.6 to 222.0    119.7 to 138.8
-``clk`` insertion in the model, no derate       170.1 to 279.4    111.6 to 170.9
-``reg_clk`` mean register arrival               77.3              47.4
-``reg_clk`` flops (421), early                  69.1 to 71.3      41.4 to 44.6
-``reg_clk`` flops, late                         82.8 to 85.7      48.7 to 52.9
-``reg_clk`` insertion in the model, no derate   72.7 to 81.6      43.6 to 50.4
+``clk`` mean register arrival                   231.7             139.1
+``clk`` flops (11,327), early                   204.3 to 225.5    120.1 to 137.4
+``clk`` flops, late                             238.2 to 261.2    137.8 to 158.2
+``clk`` SRAM clock pins, early                  166.7 to 187.2    102.6 to 115.3
+``clk`` SRAM clock pins, late                   192.1 to 214.0    118.0 to 131.8
+``clk`` insertion in the model, no derate       175.6 to 248.7    108.0 to 150.7
+``reg_clk`` mean register arrival               77.1              47.5
+``reg_clk`` flops (421), early                  68.8 to 71.2      42.0 to 44.9
+``reg_clk`` flops, late                         82.2 to 85.5      49.2 to 53.1
+``reg_clk`` insertion in the model, no derate   72.4 to 81.4      44.2 to 50.6
 ==============================================  ================  ================
 
-The SRAM clock pins are early on purpose. Each one hangs from a level of the
-tree that leads the earliest register launching into its SRAM by at least 25 ps
-at SS, because the SRAM inputs need about 50 ps of hold.
+The SRAM clock pins are early on purpose. Each pin has a clock gate of its own,
+enabled by that pin's accesses, with a BUFx12 after it at the pin. The gate
+hangs from a tap buffer on a level of the tree that leads the earliest register
+launching into its SRAM by at least 25 ps at SS, because the SRAM inputs need
+about 50 ps of hold. A gated macro clock pin toggles only in the cycles that
+access it, so a top that estimates power from the block's clock pin alone
+overstates the macros.
 The models give the insertion against the slew at ``clk``. At SS it grows from
-170.1 to 279.4 ps at 0 ps to 181.4 to 290.7 ps at 40 ps. The pin loads are
-8.24 fF on ``clk`` and 3.55 fF on ``reg_clk`` at SS.
+175.6 to 248.7 ps at 0 ps to 186.9 to 260.1 ps at 40 ps. The pin loads are
+6.77 fF on ``clk`` and 5.44 fF on ``reg_clk`` at SS.
 
 The project's own clock-tree check drives ``clk`` with a ``BUFx4_ASAP7_75t_L``
-as the functional constraints do, so its figures include 14.6 ps at SS from the
+as the functional constraints do, so its figures include 13.1 ps at SS from the
 clock edge to the first cells on the ``clk`` net. It measures an
-insertion of 311.5 ps and a skew of 63.1 ps at SS, and 186.0 ps and 40.1 ps at
-FF, against the specification's 350 ps and 80 ps (run r09, commit cc36e1e).
-The sign-off command reads a skew of 59.0 ps, and holds the 1,428 port
-registers on ``clk`` within 29.0 ps of their mean at SS (limit 47.2 ps) and the
-107 on ``reg_clk`` within 1.1 ps (run r09).
+insertion of 280.1 ps and a skew of 25.0 ps at SS, and 165.0 ps and 18.9 ps at
+FF, against the specification's 350 ps and 80 ps (release 1.1, run r13). In
+release 1.0 it measured 311.5 ps and 63.1 ps at SS, because six macro clock
+buffers hung directly on one branch of the tree. The sign-off command reads a
+skew of 21.8 ps, and holds the port registers within 10.0 ps of their mean at
+SS (limit 47.2 ps), against 59.0 ps and 29.0 ps in release 1.0.
 
 The top should balance its registers at the block's ports to the block's mean
-register arrival, 242.1 ps at SS and 146.2 ps at FF behind the ``clk`` pin,
+register arrival, 231.7 ps at SS and 139.1 ps at FF behind the ``clk`` pin,
 because the port budgets count from it.
 
 Port budgets
@@ -134,11 +141,11 @@ Port budgets
 Each budget is the time outside the block, counted from the mean arrival of
 the port's clock at the block's registers, late (``-max``) and early (``-min``).
 The early budget is 0 on all ports. The hand-off constraints resolve the mean
-arrival into numbers, taking the late bounds from the SS mean (242.1 ps on
-``clk``, 77.3 ps on ``reg_clk``) and the early bounds from the FF mean
-(146.2 ps and 47.4 ps). An input delay is then the budget plus the mean and an
+arrival into numbers, taking the late bounds from the SS mean (231.7 ps on
+``clk``, 77.1 ps on ``reg_clk``) and the early bounds from the FF mean
+(139.1 ps and 47.5 ps). An input delay is then the budget plus the mean and an
 output delay the budget less the mean. The figures below are those of
-``castro_cce_func.sdc`` (run r09, commit cc36e1e).
+``castro_cce_func.sdc`` (release 1.1, run r13).
 
 .. list-table::
    :header-rows: 1
@@ -152,59 +159,59 @@ output delay the budget less the mean. The figures below are those of
    * - ``frag_valid``, ``frag_data``, ``frag_addr``, ``frag_span``, ``frag_rate``
      - ``clk``
      - 380 in
-     - 622.1
-     - 146.2
+     - 611.7
+     - 139.1
    * - ``frag_ready``
      - ``clk``
      - 380 out
-     - 137.9
-     - -146.2
+     - 148.3
+     - -139.1
    * - ``out_valid``, ``out_data``, ``out_addr``
      - ``clk``
      - 470 out
-     - 227.9
-     - -146.2
+     - 238.3
+     - -139.1
    * - ``out_ready``
      - ``clk``
      - 470 in
-     - 712.1
-     - 146.2
+     - 701.7
+     - 139.1
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2,200 in
-     - 2,277.3
-     - 47.4
+     - 2,277.1
+     - 47.5
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2,200 out
-     - 2,122.7
-     - -47.4
+     - 2,122.9
+     - -47.5
    * - ``scan_en``, ``scan_in[15:0]``
      - ``clk``
      - 471.5 in
-     - 713.6
-     - 146.2
+     - 703.2
+     - 139.1
    * - ``scan_out[15:0]``
      - ``clk``
      - 471.5 out
-     - 229.4
-     - -146.2
+     - 239.8
+     - -139.1
    * - ``scan_in[16]``
      - ``reg_clk``
      - 2,500 in
-     - 2,577.3
-     - 47.4
+     - 2,577.1
+     - 47.5
    * - ``scan_out[16]``
      - ``reg_clk``
      - 2,500 out
-     - 2,422.7
-     - -47.4
+     - 2,422.9
+     - -47.5
 
 In the shift mode both clocks run at 10 ns and each port has half the period,
 5,000 ps, outside the block. ``castro_cce_shift.sdc`` gives inputs on ``clk``
-5,242.1 ps and 146.2 ps, outputs on ``clk`` 4,757.9 ps and -146.2 ps, and on
-``reg_clk`` (the register port and chain 16) 5,077.3 ps and 47.4 ps for inputs
-and 4,922.7 ps and -47.4 ps for outputs.
+5,231.7 ps and 139.1 ps, outputs on ``clk`` 4,768.3 ps and -139.1 ps, and on
+``reg_clk`` (the register port and chain 16) 5,077.1 ps and 47.5 ps for inputs
+and 4,922.9 ps and -47.5 ps for outputs.
 
 The reset pins are asynchronous. Each is bounded by one period of its own clock
 from the pin (943 ps for ``rst_n``, 5,000 ps for ``reg_rst_n``, 10,000 ps for
@@ -413,8 +420,11 @@ Each view is also a target of its own, named by its path (for example
 with what it depends on. ``make signoff`` runs the first three commands, the
 sign-off command and the project's own checks. The views check times a top
 with a flop on each port, at SS and FF, once on the models and the abstract and once flat on the netlist and
-parasitics. It compares 2,764 figures and fails on a difference above 5 ps.
-It passed with a worst difference of 4.61 ps (run r09, commit cc36e1e).
+parasitics. It also compares every port delay and mean clock arrival in the
+view constraints with the ones that the flat run's mean arrivals give. It
+compares 2,800 figures and fails on a difference above 5 ps. It passed with a
+worst difference of 2.19 ps on the release 1.1 layout (run r13), and 4.61 ps
+in release 1.0 (run r09).
 
 The release record in ``runs/`` gives the SHA-256 of the built GDS, netlists
 and parasitics of the released layout. The view GDS is written again without
@@ -443,10 +453,10 @@ Known limits
   which are the bounds and hold exceptions between ``clk`` and ``reg_clk``.
   Those paths lie inside the block, so they matter only when the top times the
   block flat, which it must then do with the hand-off constraints.
-* In the views check, ``scan_in[15]`` agrees within 4.61 ps at FF setup, close
-  to the bound of 5 ps. No port is left out of the check.
+* In release 1.0, ``scan_in[15]`` agreed within 4.61 ps at FF setup, close to
+  the bound of 5 ps. No port is left out of the check.
 * Each bound of the hand-off constraints is exact at its own corner and about
-  96 ps off at the other (242.1 against 146.2 ps on ``clk``). That is
+  93 ps off at the other (231.7 against 139.1 ps on ``clk``). That is
   optimistic for output setup at FF and output hold at SS. A top that checks
   those must use the mean arrival of the corner that it times.
 * The timing models cover the functional mode only. The shift mode can be
