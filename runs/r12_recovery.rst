@@ -128,7 +128,7 @@ Sign-off on E and F
 -------------------
 
 ``signoff run --only`` on the routed layouts, in the working tree, gave these figures (E: power, slack
-and clocks; F: every layout and timing group but DRC and LVS, which passed).
+and clocks; F: every layout and timing group but DRC and LVS).
 
 ===================================  ==========  ==========  ==========
 figure                               r10         E           F
