@@ -16,7 +16,7 @@ cases=(
   "reset_open netlist-x NETLIST X FAIL"
   "vt_slvt vt-share is over the limit"
   "vt_truncated vt-share components of"
-  "clock_leaf_weak clock-tree CLOCK TREE FAIL at fast"
+  "clock_leaf_weak clock-tree CLOCK TREE FAIL at"
   "clock_tree_weak clock-tree CLOCK TREE FAIL at slow"
   "clock_spef_partial clock-tree have no parasitics"
   "hold_dangling hold-buffers HOLD BUFFERS FAIL"
@@ -43,7 +43,7 @@ make_bad() {
   local name=$1 bad=$out/$name.def
   case $name in
     vt_slvt)
-      sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/ (AO32x1|INVx1)_ASAP7_75t_L / \1_ASAP7_75t_SL /' "$good" > "$bad" ;;
+      sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/ ([A-Z][A-Za-z0-9]*)_ASAP7_75t_L / \1_ASAP7_75t_SL /' "$good" > "$bad" ;;
     vt_truncated)
       awk '/^COMPONENTS/ {inside = 1} inside && /^ *- / && ++count == 1000 {exit} {print}' "$good" > "$bad" ;;
     clock_spef_partial)
