@@ -494,15 +494,19 @@ um2), 1.62 um in from the west and east edges and 1.08 um from the south and
 north. Utilization is standard-cell area (without fill, taps and decap) plus
 macro area over core area, measured after global placement and design repair:
 7,625 um2 of cells and 9,198 um2 of macros give 46.05% (run r05, commit
-75638f7, and every CI run since). Growth from the clock tree, hold repair and
-routing is recorded, not judged.
+75638f7). Growth from the clock tree, hold repair and routing is recorded, not
+judged. Release 1.1 keeps the die, and its gated RTL fills it to 45.38% (7,378
+um2 of cells, run r13), so the floorplan check holds utilization to at most
+46.5% and no longer from below.
 
 We planned the outline from an estimate of about 48,000 standard cells. The
 first synthesis at 8 lanes, the most that the design allows and so the setting
 nearest that estimate, gave 42,904 cells in 6,286 um2 (run r01, commit
 f34e545), and the outline was sized from its first placement. The routed
-layout holds 49,793 cells in 8,076 um2 (taps, fill and decap apart), of which
-2,989 are hold buffers (run r09, commit cc36e1e).
+layout of release 1.0 held 49,793 cells in 8,076 um2 (taps, fill and decap
+apart), of which 2,989 were hold buffers (run r09, commit cc36e1e). With the
+clock gates of release 1.1 synthesis gives 39,235 cells, and the routed layout
+holds 45,901 cells in 7,756 um2, of which 2,295 are hold buffers (run r13).
 
 The floorplan follows the data flow from west to east:
 
@@ -532,7 +536,9 @@ tracks a micron. The router spreads the write nets over about 20 um of the edge
 and brings the rest in from the east strip on M4. Its first route ends 5
 gcell edges over the adjusted capacity there, all with free tracks. The reroute
 after timing repair ends with none, so detailed routing starts from a global
-route without overflow (run r09).
+route without overflow (run r09). In release 1.1 the first route again ends 5
+edges over, and 5 edges at the output buffer's pin edge (x = 215 um) stay over
+after timing repair. Detailed routing ends without a violation (run r13).
 
 Clocking and timing budgets
 ---------------------------
@@ -586,8 +592,9 @@ path into an SRAM pin (a flop and one inverter, about 60 ps at the fast corner)
 is shorter than the macros' 50 ps of hold with 8 ps of uncertainty, the repair
 margin and about 6 ps of derate, so the SRAM clock must lead by about 14 ps at
 the fast corner. Setup into the SRAMs keeps more than 100 ps at the slow
-corner. In run r09 (commit cc36e1e) sign-off reads hold at +11.9 ps at the
-worst over both modes and corners and setup at +56.0 ps at the slow corner,
+corner. In release 1.1 (run r13) sign-off reads hold at +9.5 ps at the worst
+over both modes and corners and setup at +48.7 ps at the slow corner. In run
+r09 (commit cc36e1e) it read hold at +11.9 ps and setup at +56.0 ps,
 against +2.4 and +42.3 ps in run r08, where the SRAM clocks led the mean of all
 registers by 30 ps and the registers that launch into them arrive up to 20 ps
 before that mean.

@@ -8,3 +8,5 @@ r07,4bcd779,routed; whole make signoff from a clean checkout,8,55407,42.3,0.0,2.
 r08,402a197,routed; whole make signoff with the steering test,8,55407,42.3,0.0,2.4,3,0,37550,48.97,r08_whole_signoff_steering.rst
 r09,cc36e1e,routed with ECO; whole make signoff with --record,8,49793,56.0,0.0,11.9,0,0,37550,47.73,r09_hold_eco_global_route.rst
 r10,cf1cb16,release run: make signoff --release from a clean checkout,8,49793,56.0,0.0,11.9,0,0,37550,47.73,r10_release_1_0.rst
+r12,b0bb659,routed with ECO; run E of the recovery (macro and slot clock gates; HB cells); partial sign-off,8,45901,48.7,0.0,9.5,5,,37550,45.38,r12_recovery.rst
+r13,adb0bfd,routed with ECO; whole make signoff with --record,8,45901,48.7,0.0,9.5,5,0,37550,45.38,r13_whole_signoff_1_1.rst

@@ -8,18 +8,18 @@ castro_cce,bench_steady_to_ns,16380
 castro_cce,bench_steering_last_accept,185
 castro_cce,bench_steering_stalls,28
 castro_cce,bench_stress_spans_per_kcycle,953
-castro_cce,cell_area_um2,8075.58
+castro_cce,cell_area_um2,7755.66
 castro_cce,core_area_um2,36532.1
 castro_cce,die_area_um2,37550.4
 castro_cce,excepted_endpoints,828
 castro_cce,exceptions,18
-castro_cce,hold_slack_ns,0.01192
+castro_cce,hold_slack_ns,0.009485
 castro_cce,latency_over_limit_cycles,-2
 castro_cce,max_delays_ns,15.943
 castro_cce,period_ns,0.943
-castro_cce,power_mw,71.8454
-castro_cce,setup_slack_ns,0.055989
-castro_cce,synth_cells,42904
+castro_cce,power_mw,59.5266
+castro_cce,setup_slack_ns,0.048723
+castro_cce,synth_cells,39235
 castro_cce,throughput_of_lane_rate,0.94
-castro_cce,timed_endpoints,50264
-castro_cce,wire_length_um,403709
+castro_cce,timed_endpoints,49246
+castro_cce,wire_length_um,389818
