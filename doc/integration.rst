@@ -75,13 +75,13 @@ testbench's sustained workload (``test=workload``) and the SRAM power of the
 specification's estimates (3 mW per ``fakeram_256x128``, 2 mW per
 ``fakeram7_64x256``, 1 mW per ``fakeregfile_64x64``).
 
-In run r09 (commit cc36e1e) the block's own static drop was 2.65% on ``VDD``
-(18.6 mV) and 2.76% on ``VSS`` (19.3 mV), both at the register-file macros,
-with 71.85 mW in total.
+In release 1.1 (run r13) the block's own static drop was 1.59% on ``VDD``
+(11.1 mV) and 2.21% on ``VSS`` (15.4 mV), with 59.53 mW in total. Release 1.0
+read 2.65% and 2.76% at 71.85 mW (run r09).
 
 These are estimates, because the SRAM power is. The drop in the top's grid down
 to the block's straps adds to them. If the chip holds the specification's 3% per
-rail as a total, that leaves the top 0.35% on ``VDD`` and 0.24% on ``VSS``.
+rail as a total, that leaves the top 1.41% on ``VDD`` and 0.79% on ``VSS``.
 
 Clocks
 ------
