@@ -175,3 +175,20 @@ fixed in the layout scripts, each shown by the run named in its row.
        the band (run record r09) cleared that.
      - run r09 global route; pictures ``congestion_obuf_before.png`` (run r08)
        and ``congestion_obuf_after.png`` (run r09) in ``doc/``
+   * - L-4 macro clocks on one branch
+     - The SRAM clock buffers of L-1 hung directly on tree branches, and one
+       branch drove six of them over long wires. Its registers arrived up to
+       20 ps late, and flop skew grew from 44 to 63 ps at SS.
+     - minor
+     - Each branch feeds its macro clock buffers through one tap buffer
+       beside its driver.
+     - run r13: flop skew 25.0 ps at SS, ``clk`` port skew 10.0 ps
+   * - L-5 ungated macro and slot clocks
+     - The macro views charge their clock energy on every edge, and the
+       macros idle in 9% to 55% of the workload's cycles. Ingest's 2,048 slot
+       flops held in more than 97% of cycles on the free clock.
+     - minor
+     - A clock gate on each macro clock pin, enabled by that pin's accesses,
+       and one on each ingest slot's tag and span mask (run record r11 gives
+       the reasons, the RTL freeze record the changes).
+     - run r13: 59.53 mW at the workload against 71.85 mW in run r09
