@@ -10,3 +10,4 @@ r09,cc36e1e,routed with ECO; whole make signoff with --record,8,49793,56.0,0.0,1
 r10,cf1cb16,release run: make signoff --release from a clean checkout,8,49793,56.0,0.0,11.9,0,0,37550,47.73,r10_release_1_0.rst
 r12,b0bb659,routed with ECO; run E of the recovery (macro and slot clock gates; HB cells); partial sign-off,8,45901,48.7,0.0,9.5,5,,37550,45.38,r12_recovery.rst
 r13,adb0bfd,routed with ECO; whole make signoff with --record,8,45901,48.7,0.0,9.5,5,0,37550,45.38,r13_whole_signoff_1_1.rst
+r14,f0a6b52,release run: make signoff --release from a clean checkout,8,45901,48.7,0.0,9.5,5,0,37550,45.38,r14_release_1_1.rst
