@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "clk", "period_ns": 0.870, "target_ns": 0.870},
     {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -20,7 +20,11 @@ close $input
 # slow corner's mean and the early bound (-min) the fast corner's.
 set clock_of {}
 set body {}
+set values [interp create -safe]
 foreach line $lines {
+  if {[regexp {^set \w+ [-0-9.]+$} $line]} {
+    $values eval $line
+  }
   if {[regexp {^source .*sdc\.tcl$} $line]} {
     continue
   }
@@ -37,7 +41,8 @@ foreach line $lines {
     lappend body "set_driving_cell $options \[all_inputs -no_clocks\]"
     continue
   }
-  if {[regexp {^(set_(input|output)_delay) \{\*\}\$(\w+) -(max|min) ([-0-9.]+) (.*)$} $line - command kind name bound budget ports]} {
+  if {[regexp {^(set_(input|output)_delay) \{\*\}\$(\w+) -(max|min) ([-0-9.]+|\[expr \{[^\}]*\}\]) (.*)$} $line - command kind name bound budget ports]} {
+    set budget [$values eval [list subst $budget]]
     if {![dict exists $clock_of $name]} {
       error "no clock for \$$name in: $line"
     }

@@ -68,7 +68,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
-if {abs($period - 943.0) > 0.5} {
+if {$period < 100.0} {
   puts "CLOCK TREE FAIL: clk reads $period, so the session's time unit is not ps"
   exit 1
 }

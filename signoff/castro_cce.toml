@@ -26,6 +26,13 @@ min = 0.006
 figure = "setup_slack_ns"
 min = 0.025
 
+# SPEED GRADE
+# The layout is closed at 1.15 GHz, so that it serves the 1.06 GHz grade too. A constraint loosened past
+# 870 ps fails here.
+[[goal]]
+figure = "period_ns"
+max = 0.870
+
 # MODES
 [[mode]]
 name = "func"
