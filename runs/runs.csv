@@ -11,3 +11,5 @@ r10,cf1cb16,release run: make signoff --release from a clean checkout,8,49793,56
 r12,b0bb659,routed with ECO; run E of the recovery (macro and slot clock gates; HB cells); partial sign-off,8,45901,48.7,0.0,9.5,5,,37550,45.38,r12_recovery.rst
 r13,adb0bfd,routed with ECO; whole make signoff with --record,8,45901,48.7,0.0,9.5,5,0,37550,45.38,r13_whole_signoff_1_1.rst
 r14,f0a6b52,release run: make signoff --release from a clean checkout,8,45901,48.7,0.0,9.5,5,0,37550,45.38,r14_release_1_1.rst
+r15a,9631201,release 1.1 layout (r14) timed at 870 ps; sign-off timing groups only,8,45901,-24.3,-255.8,9.5,5,,37550,45.38,r15_baseline_870.rst
+r15b,9631201,release 1.1 RTL routed with ECO at 870 ps; sign-off timing groups only,8,46670,28.2,0.0,11.6,5,,37550,,r15_baseline_870.rst
