@@ -14,7 +14,7 @@ Ports
 ===============  =====  =========  =========  ===========================================
 name             width  direction  clock      meaning
 ===============  =====  =========  =========  ===========================================
-``clk``          1      in         \-         core clock, 943 ps
+``clk``          1      in         \-         core clock, 870 ps
 ``rst_n``        1      in         async      core reset, active low
 ``reg_clk``      1      in         \-         register clock, 5 ns, asynchronous to clk
 ``reg_rst_n``    1      in         async      register-port reset, active low

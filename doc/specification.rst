@@ -10,8 +10,9 @@ or full-rate quad with quantized residuals for every other pixel. The output
 depends only on the block's final pixels and map, never on the order of
 arrival.
 
-The design is one flat ASAP7 hard macro, ``castro_cce``, closed at 943 ps on
-the core clock. Its one sizing parameter is the number of encoder lanes,
+The design is one flat ASAP7 hard macro, ``castro_cce``, closed at 870 ps
+(1.15 GHz) on the core clock. The same layout serves the 1.06 GHz grade
+(943 ps) of releases 1.0 and 1.1. Its one sizing parameter is the number of encoder lanes,
 ``LANES`` (4 to 8, planned 8). At 8 lanes the block encodes one 8x8 block
 every 8 cycles. Below 8 lanes the scheduler holds each span for two cycles,
 so every ``LANES`` from 4 to 7 encodes a block every 16 cycles. Only 8 and 4
@@ -546,9 +547,19 @@ Clocking and timing budgets
 ==========  ===========  ========  ========
 clock       port         func      shift
 ==========  ===========  ========  ========
-core        ``clk``      943 ps    10 ns
+core        ``clk``      870 ps    10 ns
 register    ``reg_clk``  5 ns      10 ns
 ==========  ===========  ========  ========
+
+Release 1.2 is a speed grade of release 1.1: the same function, ``LANES`` of
+8, macros and die, closed at 870 ps (1.15 GHz) instead of 943 ps (1.06 GHz).
+One layout is signed off at 870 ps and so also serves the slower grade. The
+constraints set each period once, and the reset and crossing bounds and the
+scan ports' budgets in functional mode follow it. The port budgets below are
+absolute and do not shrink with the period, because they stand for the
+neighbours' own logic and wires, which a faster clock in this block does not
+shorten. ``out_ready`` therefore keeps 470 ps outside the block and has 400 ps
+inside it, where it had 473 ps at 943 ps.
 
 The clocks are asynchronous to each other. The core tree is built from the
 south-centre pin with at most 350 ps insertion and 80 ps skew, and the macro
@@ -559,21 +570,22 @@ Per stage at the slow corner we budget the logic and wire between launch and
 capture as follows (5% derate on data and clock paths, 17 ps being 5% of the
 350 ps clock path):
 
-==========================  =======  =======  =========  ======  ========
-stage                       launch   setup    early      derate  budget
-                                              capture
-==========================  =======  =======  =========  ======  ========
-flop to flop                69 ps    25 ps    \-         5%      755 ps
-macro output to flop        240 ps   25 ps    \-         5%      595 ps
-flop to clock-gate enable   69 ps    50 ps    100 ps     5%      635 ps
-==========================  =======  =======  =========  ======  ========
+==========================  =======  =======  =========  ======  ========  ========
+stage                       launch   setup    early      derate  budget    budget
+                                              capture                      (943 ps)
+==========================  =======  =======  =========  ======  ========  ========  ========
+flop to flop                69 ps    25 ps    \-         5%      690 ps    755 ps
+macro output to flop        240 ps   25 ps    \-         5%      520 ps    595 ps
+flop to clock-gate enable   69 ps    50 ps    100 ps     5%      570 ps    635 ps
+==========================  =======  =======  =========  ======  ========  ========
 
-For a flop-to-flop stage, 943 - 28 (uncertainty) - 25 - 17 leaves 873 ps for
-the launch path, and (69 + L) x 1.05 <= 873 gives L of about 760 ps, of which
-we budget 755 ps. The same sum gives about 590 to 600 ps from a macro output
-and about 640 ps into a clock-gate enable, whose clock arrives about 100 ps
-early. The RTL is pipelined to these estimates, and placed timing is the
-check. After global placement and repair, run r02 (commit 44c45e4) has a worst
+The last two columns are the budgets at 870 ps and, for reference, at the
+943 ps of release 1.1. For a flop-to-flop stage at 870 ps, 870 - 28
+(uncertainty) - 25 - 17 leaves 800 ps for the launch path, and
+(69 + L) x 1.05 <= 800 gives L of about 692 ps, of which we budget 690 ps.
+The same sum gives about 520 ps from a macro output and about 570 ps into a
+clock-gate enable, whose clock arrives about 100 ps early. The RTL was
+pipelined to the 943 ps estimates, and placed timing is the check. After global placement and repair, run r02 (commit 44c45e4) has a worst
 setup slack of +71.7 ps at the slow corner, on the path from the core copy of
 ``SURF_PITCH`` into the scheduler's address adder. It is an estimate, because
 the macro views are typical only.
@@ -612,7 +624,7 @@ The clock-domain crossings have these timing rules:
 * Single-bit synchronizers (resets, enable, toggles) have two flops and no
   logic between them.
 * Each Gray-coded counter bus is constrained to a skew of less than one core
-  period (943 ps) between its bits, so a sample in ``reg_clk`` sees either the
+  period (870 ps) between its bits, so a sample in ``reg_clk`` sees either the
   old or the new count.
 * ``SURF_BASE`` and ``SURF_PITCH`` reach the core unsynchronized. The core
   takes them at the first edge where its synchronized enable is high and its
