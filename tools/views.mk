@@ -28,7 +28,7 @@ VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/castro_cce_%.lib)
 VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/castro_cce_%.sdc)
 VIEW_NETLIST = $(VIEWS_DIR)/castro_cce.v
 VIEW_SUPPLY_NETLIST = $(VIEWS_DIR)/castro_cce_pg.v
-VIEW_SPEF = $(VIEW_CORNERS:%=$(VIEWS_DIR)/castro_cce_%.spef)
+VIEW_SPEF = $(VIEWS_DIR)/castro_cce.spef
 VIEW_GDS = $(VIEWS_DIR)/castro_cce.gds
 VIEW_ARRIVALS = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS_DIR)/arrival_$(mode)_%.txt))
 VIEW_BUILT = $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_SUPPLY_NETLIST) $(VIEW_SPEF)
@@ -61,16 +61,17 @@ $(VIEW_NETLIST) $(VIEW_SUPPLY_NETLIST) &: $(VIEWS_ODB) flow/views_netlist.tcl | 
 	  || { tail -20 $(VIEWS_LOGS)/netlist.log; exit 1; }
 
 # PARASITICS
-$(VIEWS_DIR)/castro_cce_%.spef: $(VIEWS_DEF) flow/views_parasitics.tcl scripts/read_layout.tcl | $(VIEWS_LOGS)
-	CORNER=$* DEF_FILE=$< SPEF_FILE=$@ $(VIEW_OPENROAD) flow/views_parasitics.tcl > $(VIEWS_LOGS)/parasitics_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_LOGS)/parasitics_$*.log; exit 1; }
+# The kit has one set of extraction rules, so one file serves the slow and the fast corner.
+$(VIEW_SPEF): $(VIEWS_DEF) flow/views_parasitics.tcl scripts/read_layout.tcl | $(VIEWS_LOGS)
+	DEF_FILE=$< SPEF_FILE=$@ $(VIEW_OPENROAD) flow/views_parasitics.tcl > $(VIEWS_LOGS)/parasitics.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/parasitics.log; exit 1; }
 
 # CONSTRAINTS
 # The mean register arrival of each clock, for each mode and corner, turns the port budgets into numbers.
 define view_arrival
-$(VIEWS_DIR)/arrival_$(1)_$(2).txt: $(VIEWS_ODB) $(VIEWS_DIR)/castro_cce_$(2).spef constraints/$(1).sdc \
+$(VIEWS_DIR)/arrival_$(1)_$(2).txt: $(VIEWS_ODB) $(VIEW_SPEF) constraints/$(1).sdc \
   tools/views_arrival.tcl flow/views_corner.tcl | $(VIEWS_LOGS)
-	CORNER=$(2) ODB_FILE=$(VIEWS_ODB) SPEF_FILE=$(VIEWS_DIR)/castro_cce_$(2).spef SDC_FILE=constraints/$(1).sdc \
+	CORNER=$(2) ODB_FILE=$(VIEWS_ODB) SPEF_FILE=$(VIEW_SPEF) SDC_FILE=constraints/$(1).sdc \
 	  ARRIVAL_FILE=$$@ $(VIEW_LAYPNR) tools/views_arrival.tcl > $(VIEWS_LOGS)/arrival_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/arrival_$(1)_$(2).log; exit 1; }
 endef
@@ -80,9 +81,9 @@ $(VIEWS_DIR)/castro_cce_%.sdc: constraints/%.sdc $(VIEWS_DIR)/arrival_%_SS.txt $
 	tclsh flow/views_sdc.tcl $< $(VIEWS_DIR)/arrival_$*_SS.txt $(VIEWS_DIR)/arrival_$*_FF.txt $@
 
 # TIMING MODELS
-$(VIEWS_DIR)/castro_cce_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/castro_cce_%.spef $(VIEWS_DIR)/castro_cce_func.sdc \
+$(VIEWS_DIR)/castro_cce_%.lib: $(VIEWS_ODB) $(VIEW_SPEF) $(VIEWS_DIR)/castro_cce_func.sdc \
   tools/views_timing.tcl flow/views_corner.tcl | $(VIEWS_LOGS)
-	CORNER=$* ODB_FILE=$< SPEF_FILE=$(VIEWS_DIR)/castro_cce_$*.spef SDC_FILE=$(VIEWS_DIR)/castro_cce_func.sdc \
+	CORNER=$* ODB_FILE=$< SPEF_FILE=$(VIEW_SPEF) SDC_FILE=$(VIEWS_DIR)/castro_cce_func.sdc \
 	  LIBERTY_FILE=$@ $(VIEW_LAYPNR) tools/views_timing.tcl > $(VIEWS_LOGS)/timing_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/timing_$*.log; exit 1; }
 
