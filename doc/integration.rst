@@ -393,15 +393,14 @@ constraints, func and shift   ``castro_cce_func.sdc``,      committed  ``flow/vi
                               ``castro_cce_shift.sdc``                 ``tools/views_arrival.tcl``
 netlist                       ``castro_cce.v``              built      ``flow/views_netlist.tcl``
 netlist with supply pins      ``castro_cce_pg.v``           built      ``flow/views_netlist.tcl``
-parasitics at SS and FF       ``castro_cce_SS.spef``,       built      ``flow/views_parasitics.tcl``
-                              ``castro_cce_FF.spef``
+parasitics, SS and FF         ``castro_cce.spef``           built      ``flow/views_parasitics.tcl``
 layout                        ``castro_cce.gds``            built      copy of the final GDS
 ============================  ============================  =========  ==============================
 
 The timing models are written in the functional mode from
-``castro_cce_func.sdc``. ASAP7 has one set of extraction rules, so the SS and
-FF parasitics are the same file, as in sign-off, and the corners differ only in
-the cells' Liberty. The constraints take their late bounds from the SS mean
+``castro_cce_func.sdc``. ASAP7 has one set of extraction rules, so one
+parasitics file serves both corners, as in sign-off, and the corners differ
+only in the cells' Liberty. The constraints take their late bounds from the SS mean
 clock arrival and their early bounds from the FF mean, as given under Port
 budgets.
 

@@ -224,7 +224,7 @@ proc write_port_parasitics {block_file top_file drivers} {
 }
 
 if {$style eq "flat"} {
-  set block_parasitics [file join $views castro_cce_$corner.spef]
+  set block_parasitics [file join $views castro_cce.spef]
   read_spef -path u_block $block_parasitics
   set drivers {}
   foreach entry $flops {

@@ -128,7 +128,7 @@ build = "tclsh tests/views_bad/move_arc.tcl"
 command = "make views-check"
 says = "miss: SS frag_data[0] setup"
 release = true
-needs = ["build/views/castro_cce.v", "build/views/castro_cce_SS.spef", "build/views/castro_cce_FF.spef"]
+needs = ["build/views/castro_cce.v", "build/views/castro_cce.spef"]
 
 # One late output delay of the functional view SDC moved by 20 ps must fail the check of the view SDCs' port
 # budgets against the flat run's mean clock arrivals.
@@ -138,4 +138,4 @@ build = "tclsh tests/views_bad/move_budget.tcl"
 command = "make views-check"
 says = "miss: func set_output_delay -max frag_ready"
 release = true
-needs = ["build/views/castro_cce.v", "build/views/castro_cce_SS.spef", "build/views/castro_cce_FF.spef"]
+needs = ["build/views/castro_cce.v", "build/views/castro_cce.spef"]

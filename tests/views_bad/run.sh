@@ -13,7 +13,7 @@ expect_fail() {
   mkdir -p "$copy"
 
   # The netlist and the parasitics are only read, so the copy links them.
-  ln -s "$views/castro_cce.v" "$views/castro_cce_SS.spef" "$views/castro_cce_FF.spef" "$copy/"
+  ln -s "$views/castro_cce.v" "$views/castro_cce.spef" "$copy/"
   cp "$views"/castro_cce.lef "$views"/castro_cce_*.lib "$views"/castro_cce_*.sdc "$copy/"
   tclsh "$planter" "$copy/$planted" > "$log" 2>&1
 
