@@ -24,7 +24,9 @@ VIEW_CORNERS = SS FF
 VIEW_MODES = func shift
 
 VIEW_LEF = $(VIEWS_DIR)/castro_cce.lef
-VIEW_LIBERTY = $(VIEW_CORNERS:%=$(VIEWS_DIR)/castro_cce_%.lib)
+# The functional models keep the names of release 1.1, and the other modes' models carry the mode.
+view_model = $(VIEWS_DIR)/castro_cce_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(mode),$(corner))))
 VIEW_SDC = $(VIEW_MODES:%=$(VIEWS_DIR)/castro_cce_%.sdc)
 VIEW_NETLIST = $(VIEWS_DIR)/castro_cce.v
 VIEW_SUPPLY_NETLIST = $(VIEWS_DIR)/castro_cce_pg.v
@@ -81,11 +83,15 @@ $(VIEWS_DIR)/castro_cce_%.sdc: constraints/%.sdc $(VIEWS_DIR)/arrival_%_SS.txt $
 	tclsh flow/views_sdc.tcl $< $(VIEWS_DIR)/arrival_$*_SS.txt $(VIEWS_DIR)/arrival_$*_FF.txt $@
 
 # TIMING MODELS
-$(VIEWS_DIR)/castro_cce_%.lib: $(VIEWS_ODB) $(VIEW_SPEF) $(VIEWS_DIR)/castro_cce_func.sdc \
+# One model for each mode and corner, written from the mode's view SDC.
+define view_timing
+$(call view_model,$(1),$(2)): $(VIEWS_ODB) $(VIEW_SPEF) $(VIEWS_DIR)/castro_cce_$(1).sdc \
   tools/views_timing.tcl flow/views_corner.tcl | $(VIEWS_LOGS)
-	CORNER=$* ODB_FILE=$< SPEF_FILE=$(VIEW_SPEF) SDC_FILE=$(VIEWS_DIR)/castro_cce_func.sdc \
-	  LIBERTY_FILE=$@ $(VIEW_LAYPNR) tools/views_timing.tcl > $(VIEWS_LOGS)/timing_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_LOGS)/timing_$*.log; exit 1; }
+	CORNER=$(2) ODB_FILE=$(VIEWS_ODB) SPEF_FILE=$(VIEW_SPEF) SDC_FILE=$(VIEWS_DIR)/castro_cce_$(1).sdc \
+	  LIBERTY_FILE=$$@ $(VIEW_LAYPNR) tools/views_timing.tcl > $(VIEWS_LOGS)/timing_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/timing_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
 
 # COMMITTED COPIES
 views-update: $(VIEW_COMMITTED)
