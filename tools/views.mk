@@ -99,27 +99,31 @@ views-update: $(VIEW_COMMITTED)
 	cp $^ views/
 
 # CHECK OF THE VIEWS
-# A small top with a flop on every port of the block is timed at each corner
-# on the model and the abstract (openroad, which reads the LEF), and flat on
-# the block's netlist and parasitics (sta, which keeps the hierarchy). The
-# port budgets of each view SDC are then compared with its source constraints
-# moved by the flat run's mean clock arrivals. The check reads the views as
-# they lie in VIEWS_DIR and rebuilds none of them.
+# A small top with a flop on every port of the block is timed in each mode at
+# each corner on the model and the abstract (openroad, which reads the LEF),
+# and flat on the block's netlist and parasitics (sta, which keeps the
+# hierarchy), with the periods, budgets and held ports of the mode's
+# constraints. The port budgets of each view SDC are then compared with its
+# source constraints moved by the flat run's mean clock arrivals. The check
+# reads the views as they lie in VIEWS_DIR and rebuilds none of them.
 VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
 STA ?= sta
 VIEW_STA = FLOW_HOME=$(FLOW_HOME) $(STA) -no_init -no_splash -threads $(THREADS) -exit
+VIEW_CHECK_RUNS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner):$(call view_model,$(mode),$(corner))))
 
 views-check:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@rm -f $(VIEWS_CHECK_DIR)/*.txt
-	@for corner in $(VIEW_CORNERS); do \
-	    STYLE=flat CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_CHECK_DIR) \
-	      RESULT_FILE=$(VIEWS_CHECK_DIR)/flat_$$corner.txt \
-	      $(VIEW_STA) scripts/check_views_timing.tcl > $(VIEWS_CHECK_DIR)/flat_$$corner.log 2>&1 \
-	      || { echo "VIEWS CHECK FAIL: the flat run at $$corner stopped, see $(VIEWS_CHECK_DIR)/flat_$$corner.log"; exit 1; }; \
-	    STYLE=abstract CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_CHECK_DIR) \
-	      MEAN_FILE=$(VIEWS_CHECK_DIR)/flat_$$corner.txt RESULT_FILE=$(VIEWS_CHECK_DIR)/abstract_$$corner.txt \
-	      $(VIEW_OPENROAD) scripts/check_views_timing.tcl > $(VIEWS_CHECK_DIR)/abstract_$$corner.log 2>&1 \
-	      || { echo "VIEWS CHECK FAIL: the abstract run at $$corner stopped, see $(VIEWS_CHECK_DIR)/abstract_$$corner.log"; exit 1; }; \
+	@for run in $(VIEW_CHECK_RUNS); do \
+	    IFS=: read -r mode corner model <<< "$$run"; \
+	    STYLE=flat CORNER=$$corner SDC_FILE=constraints/$$mode.sdc VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_CHECK_DIR) \
+	      RESULT_FILE=$(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.txt \
+	      $(VIEW_STA) scripts/check_views_timing.tcl > $(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.log 2>&1 \
+	      || { echo "VIEWS CHECK FAIL: the flat run in $$mode at $$corner stopped, see $(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.log"; exit 1; }; \
+	    STYLE=abstract CORNER=$$corner SDC_FILE=constraints/$$mode.sdc VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_CHECK_DIR) \
+	      MODEL_FILE=$$model MEAN_FILE=$(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.txt \
+	      RESULT_FILE=$(VIEWS_CHECK_DIR)/abstract_$${mode}_$$corner.txt \
+	      $(VIEW_OPENROAD) scripts/check_views_timing.tcl > $(VIEWS_CHECK_DIR)/abstract_$${mode}_$$corner.log 2>&1 \
+	      || { echo "VIEWS CHECK FAIL: the abstract run in $$mode at $$corner stopped, see $(VIEWS_CHECK_DIR)/abstract_$${mode}_$$corner.log"; exit 1; }; \
 	done
 	tclsh scripts/check_views.tcl $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(VIEW_MODES:%=constraints/%.sdc)
