@@ -28,6 +28,18 @@ proc read_results {file_name} {
         }
         dict set found mean [lindex $words 1] [lindex $words 2]
       }
+      model {
+        if {[llength $words] != 2} {
+          fail "can't read '$line' in $file_name"
+        }
+        dict set found model [lindex $words 1]
+      }
+      held {
+        if {[llength $words] != 3} {
+          fail "can't read '$line' in $file_name"
+        }
+        dict set found held [lindex $words 1] [lindex $words 2]
+      }
       tree {
       }
       default {
@@ -84,25 +96,33 @@ proc port_label {ports port_names} {
 }
 
 # Port delays of the source constraints that count from a clock's mean
-# register arrival, each with the ports it names.
+# register arrival, each with the ports it names. A budget may be an
+# expression of the numbers that the file sets, such as half a period.
 proc source_delays {file_name} {
   set clock_of {}
   set port_names {}
   set delays {}
+  set values [interp create -safe]
   foreach line [read_lines $file_name] {
-    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line - name clock]} {
+    if {[regexp {^set \w+ -?[0-9]+(?:\.[0-9]+)?$} $line]} {
+      $values eval $line
+    } elseif {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line - name clock]} {
       dict set clock_of $name $clock
     } elseif {[regexp {^set (\w+) \[get_ports \{([^{}]+)\}\]$} $line - name patterns]} {
       dict set port_names $name $patterns
-    } elseif {[regexp {^(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) (-?[0-9]+(?:\.[0-9]+)?) (.+)$} $line - command name bound budget ports]} {
+    } elseif {[regexp {^(set_(?:input|output)_delay) \{\*\}\$(\w+) -(max|min) (-?[0-9]+(?:\.[0-9]+)?|\[expr \{[^\}]*\}\]) (.+)$} $line - command name bound budget ports]} {
       if {![dict exists $clock_of $name]} {
         fail "no clock for \$$name in '$line' of $file_name"
+      }
+      if {[catch {$values eval [list subst $budget]} budget]} {
+        fail "can't evaluate the budget of '$line' in $file_name: $budget"
       }
       lappend delays [list $command $bound [dict get $clock_of $name] $budget $ports [port_label $ports $port_names]]
     } elseif {[regexp {set_(input|output)_delay} $line]} {
       fail "can't read '$line' in $file_name"
     }
   }
+  interp delete $values
   if {![llength $delays]} {
     fail "$file_name holds no port delay"
   }
@@ -128,54 +148,78 @@ proc view_delays {file_name} {
   return [list $means $delays]
 }
 
+if {![llength $sources]} {
+  fail "no source constraints given for the view SDCs"
+}
+set modes [lmap source $sources { file rootname [file tail $source] }]
+
 set misses {}
 set compared 0
 set worst 0.0
 set flat_means {}
-foreach corner {SS FF} {
-  set abstract [read_results [file join $results_dir abstract_$corner.txt]]
-  set flat [read_results [file join $results_dir flat_$corner.txt]]
-  if {![dict exists $flat mean]} {
-    fail "flat_$corner.txt gives no mean clock arrival"
-  }
-  dict set flat_means $corner [dict get $flat mean]
-
-  # PORTS
-  dict for {port values} [dict get $flat port] {
-    if {![dict exists $abstract port $port]} {
-      lappend misses "$corner $port: not timed on the model"
-      continue
+foreach mode $modes {
+  foreach corner {SS FF} {
+    set abstract [read_results [file join $results_dir abstract_${mode}_$corner.txt]]
+    set flat [read_results [file join $results_dir flat_${mode}_$corner.txt]]
+    if {![dict exists $flat mean]} {
+      fail "flat_${mode}_$corner.txt gives no mean clock arrival"
     }
-    lassign $values direction flat_setup flat_hold
-    lassign [dict get $abstract port $port] - model_setup model_hold
-    foreach check {setup hold} model [list $model_setup $model_hold] measured [list $flat_setup $flat_hold] {
-      if {$model eq "none" && $measured eq "none"} {
-        continue
-      }
-      if {$model eq "none" || $measured eq "none"} {
-        lappend misses "$corner $port $check: $model on the model, $measured flat"
-        continue
-      }
-      incr compared
-      set difference [expr {abs($model - $measured)}]
-      set worst [expr {max($worst, $difference)}]
-      if {$difference > $tolerance} {
-        lappend misses [format "%s %s %s: %.2f ps on the model, %.2f flat" $corner $port $check $model $measured]
+    if {![dict exists $abstract model]} {
+      fail "abstract_${mode}_$corner.txt names no timing model"
+    }
+    dict set flat_means $mode $corner [dict get $flat mean]
+
+    # PORTS
+    # A held port has no flop and no arc. A check that neither run times, such
+    # as hold on the asynchronous resets, is listed and not counted.
+    if {[dict exists $flat held] && $corner eq "SS"} {
+      dict for {port value} [dict get $flat held] {
+        puts "$mode: $port held at $value, not timed"
       }
     }
-  }
+    set untimed {}
+    dict for {port values} [dict get $flat port] {
+      if {![dict exists $abstract port $port]} {
+        lappend misses "$mode $corner $port: not timed on the model"
+        continue
+      }
+      lassign $values direction flat_setup flat_hold
+      lassign [dict get $abstract port $port] - model_setup model_hold
+      foreach check {setup hold} model [list $model_setup $model_hold] measured [list $flat_setup $flat_hold] {
+        if {$model eq "none" && $measured eq "none"} {
+          lappend untimed "$port $check"
+          continue
+        }
+        if {$model eq "none" || $measured eq "none"} {
+          lappend misses "$mode $corner $port $check: $model on the model, $measured flat"
+          continue
+        }
+        incr compared
+        set difference [expr {abs($model - $measured)}]
+        set worst [expr {max($worst, $difference)}]
+        if {$difference > $tolerance} {
+          lappend misses [format "%s %s %s %s: %.2f ps on the model, %.2f flat" $mode $corner $port $check $model $measured]
+        }
+      }
+    }
 
-  # CLOCK INSERTION
-  dict for {clock range} [dict get $flat insertion] {
-    lassign $range flat_min flat_max
-    lassign [model_insertion [file join $views_dir castro_cce_$corner.lib] $clock] model_min model_max
-    foreach bound {earliest latest} model [list $model_min $model_max] measured [list $flat_min $flat_max] {
-      incr compared
-      set difference [expr {abs($model - $measured)}]
-      set worst [expr {max($worst, $difference)}]
-      puts [format "%s %s insertion, %s sink: %.2f ps in the model, %.2f ps in the routed tree" $corner $clock $bound $model $measured]
-      if {$difference > $tolerance} {
-        lappend misses [format "%s %s %s insertion: %.2f ps in the model, %.2f ps in the routed tree" $corner $clock $bound $model $measured]
+    if {[llength $untimed]} {
+      puts "$mode $corner: untimed on the model and flat: [join $untimed {, }]"
+    }
+
+    # CLOCK INSERTION
+    set model_file [file join $views_dir [dict get $abstract model]]
+    dict for {clock range} [dict get $flat insertion] {
+      lassign $range flat_min flat_max
+      lassign [model_insertion $model_file $clock] model_min model_max
+      foreach bound {earliest latest} model [list $model_min $model_max] measured [list $flat_min $flat_max] {
+        incr compared
+        set difference [expr {abs($model - $measured)}]
+        set worst [expr {max($worst, $difference)}]
+        puts [format "%s %s %s insertion, %s sink: %.2f ps in %s, %.2f ps in the routed tree" $mode $corner $clock $bound $model [file tail $model_file] $measured]
+        if {$difference > $tolerance} {
+          lappend misses [format "%s %s %s %s insertion: %.2f ps in the model, %.2f ps in the routed tree" $mode $corner $clock $bound $model $measured]
+        }
       }
     }
   }
@@ -186,24 +230,18 @@ foreach corner {SS FF} {
 # plus the mean register arrival of its clock for an input, less it for an
 # output, with the slow corner's mean in the late bound (-max) and the fast
 # corner's in the early bound (-min). Each delay and each mean of the header
-# is compared with the one that the flat run's mean gives. The flat run holds
-# scan_en at 0, and its means serve the shift SDC too, because scan_en
-# reaches the clock paths only at the clock gates' enables.
-if {![llength $sources]} {
-  fail "no source constraints given for the view SDCs"
-}
-set modes [lmap source $sources { file rootname [file tail $source] }]
+# is compared with the one that the flat run of the same mode gives.
 foreach view [glob -nocomplain -directory $views_dir castro_cce_*.sdc] {
   if {[regsub {^castro_cce_(.*)\.sdc$} [file tail $view] {\1}] ni $modes} {
     fail "no source constraints given for $view"
   }
 }
 
-proc flat_mean {clock corner} {
-  if {![dict exists $::flat_means $corner $clock]} {
-    fail "the flat run at $corner gives no mean arrival of $clock"
+proc flat_mean {mode clock corner} {
+  if {![dict exists $::flat_means $mode $corner $clock]} {
+    fail "the flat run in $mode at $corner gives no mean arrival of $clock"
   }
-  return [dict get $::flat_means $corner $clock]
+  return [dict get $::flat_means $mode $corner $clock]
 }
 
 proc compare_budget {kind label stated measured} {
@@ -234,7 +272,7 @@ foreach source $sources mode $modes {
       continue
     }
     foreach corner {SS FF} {
-      compare_budget means "$mode mean arrival of $clock at $corner" [dict get $header $clock $corner] [flat_mean $clock $corner]
+      compare_budget means "$mode mean arrival of $clock at $corner" [dict get $header $clock $corner] [flat_mean $mode $clock $corner]
     }
   }
 
@@ -262,7 +300,7 @@ foreach source $sources mode $modes {
       lappend misses "$label: on $view_clock in $view, on $clock in $source"
       continue
     }
-    set mean [flat_mean $clock [expr {$bound eq "max" ? "SS" : "FF"}]]
+    set mean [flat_mean $mode $clock [expr {$bound eq "max" ? "SS" : "FF"}]]
     set expected [expr {$command eq "set_input_delay" ? $value + $mean : $value - $mean}]
     compare_budget delays $label $view_value $expected
   }

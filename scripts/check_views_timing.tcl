@@ -9,20 +9,189 @@ file mkdir $work
 source [file join [file dirname [info script]] .. flow views_corner.tcl]
 source [file join [file dirname [info script]] read_layout.tcl]
 
-# PORT BUDGETS
-# The specification's budgets in ps, counted from the mean register arrival of
-# the port's clock: input delay and output delay (late), 0 early. The resets
-# are asynchronous and the scan enable is held at 0 as in the functional mode.
-set budgets {
-  frag_*       {clk 380 380}
-  out_*        {clk 470 470}
-  reg_*        {reg_clk 2200 2200}
-  rst_n        {clk 0 0}
-  scan_*\[16\] {reg_clk 2500 2500}
-  scan_*       {clk 471.5 471.5}
+# CONSTRAINTS OF THE MODE
+# The mode's constraints are read in an interpreter of their own that knows
+# only the commands below, so that a command the check does not take stops it.
+# The drive, the load and the bounds on the resets and between the clocks are
+# left out, because the top's flops stand at the ports and the clocks are
+# asynchronous here.
+proc parse_options {command arguments valued flags} {
+  set options {}
+  set positional {}
+  while {[llength $arguments]} {
+    set arguments [lassign $arguments word]
+    if {$word in $valued} {
+      if {![llength $arguments]} {
+        error "$command: $word without a value"
+      }
+      set arguments [lassign $arguments value]
+      dict set options $word $value
+    } elseif {$word in $flags} {
+      dict set options $word 1
+    } elseif {[string match {-[a-z]*} $word]} {
+      error "$command: the views check does not take $word"
+    } else {
+      lappend positional $word
+    }
+  }
+  return [list $options $positional]
 }
-set clock_ports {clk reg_clk}
-set held_ports {scan_en}
+
+set periods {}
+set clock_port {}
+set uncertainty {}
+set derates {}
+set held {}
+set delays {}
+set hold_free {}
+
+proc sdc_create_clock {args} {
+  lassign [parse_options create_clock $args {-name -period} {}] options objects
+  if {![dict exists $options -name] || ![dict exists $options -period] || [llength [concat {*}$objects]] != 1} {
+    error "create_clock needs -name, -period and one port: $args"
+  }
+  dict set ::periods [dict get $options -name] [dict get $options -period]
+  dict set ::clock_port [dict get $options -name] [concat {*}$objects]
+}
+
+proc sdc_set_clock_uncertainty {args} {
+  lassign [parse_options set_clock_uncertainty $args {} {-setup -hold}] options positional
+  lassign $positional value objects
+  if {[llength $positional] != 2 || [lsort $objects] ne [lsort [dict keys $::periods]]} {
+    error "set_clock_uncertainty is taken on all clocks only: $args"
+  }
+  foreach side {-setup -hold} {
+    if {[dict exists $options $side]} {
+      dict set ::uncertainty $side $value
+    }
+  }
+}
+
+proc sdc_set_timing_derate {args} {
+  lassign [parse_options set_timing_derate $args {} {-early -late -cell_delay -net_delay}] options positional
+  lassign $positional value cells
+  lappend ::derates [list [dict keys $options] $value $cells]
+}
+
+proc sdc_set_case_analysis {value ports} {
+  foreach port [concat {*}$ports] {
+    dict set ::held $port $value
+  }
+}
+
+proc sdc_port_delay {command args} {
+  lassign [parse_options $command $args {-clock} {-max -min}] options positional
+  lassign $positional value ports
+  if {![dict exists $options -clock] || [llength $positional] != 2} {
+    error "$command needs -clock, a value and ports: $args"
+  }
+  foreach bound {-max -min} {
+    if {[dict exists $options $bound]} {
+      lappend ::delays [list $command [dict get $options -clock] $bound $value [concat {*}$ports]]
+    }
+  }
+}
+
+proc sdc_set_false_path {args} {
+  lassign [parse_options set_false_path $args {-from -to -through} {-setup -hold}] options positional
+  if {![dict exists $options -hold] || ![dict exists $options -from] || [llength $positional]} {
+    error "set_false_path is taken for hold alone and with -from: $args"
+  }
+  set from [concat {*}[dict get $options -from]]
+  set clocks 0
+  foreach name $from {
+    incr clocks [dict exists $::periods $name]
+  }
+  if {$clocks == 0 && [dict size $options] == 2} {
+    lappend ::hold_free {*}$from
+  } elseif {$clocks != [llength $from]} {
+    error "set_false_path is taken from ports alone or between clocks: $args"
+  }
+}
+
+proc read_constraints {file_name} {
+  set reader [interp create -safe]
+  foreach command {create_clock set_clock_uncertainty set_timing_derate set_case_analysis set_false_path} {
+    interp alias $reader $command {} sdc_$command
+  }
+  foreach command {set_input_delay set_output_delay} {
+    interp alias $reader $command {} sdc_port_delay $command
+  }
+  foreach command {set_driving_cell set_load set_max_delay} {
+    interp alias $reader $command {} concat
+  }
+  foreach command {get_ports get_clocks get_lib_cells} {
+    interp alias $reader $command {} concat
+  }
+  interp alias $reader all_clocks {} apply {{} { dict keys $::periods }}
+  interp alias $reader all_inputs {} concat all_inputs
+  interp alias $reader all_outputs {} concat all_outputs
+  interp alias $reader at_mean_arrival {} apply {{clock} { list -clock $clock }}
+  # The sign-off helper gives at_mean_arrival, which stands in above.
+  interp alias $reader source {} apply {{name} {
+    if {[file tail $name] ne "sdc.tcl"} {
+      error "the constraints source $name"
+    }
+  }}
+  set input [open $file_name r]
+  set text [read $input]
+  close $input
+  $reader eval $text
+  interp delete $reader
+}
+
+set constraints $::env(SDC_FILE)
+read_constraints $constraints
+foreach side {-setup -hold} {
+  if {![dict exists $uncertainty $side]} {
+    error "$constraints gives no $side uncertainty"
+  }
+}
+
+# PORT BUDGETS
+# Each port's budget on its clock, late and early, counted from the mean
+# register arrival of that clock. The reset pins have no port delay, so the
+# top launches each on its own clock at the clock's mean arrival.
+set reset_clocks {rst_n clk reg_rst_n reg_clk}
+
+proc port_matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc budget_of {name direction} {
+  set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
+  set found {}
+  foreach delay $::delays {
+    lassign $delay kind clock bound value patterns
+    if {$kind ne $command || ![port_matches $patterns $name]} {
+      continue
+    }
+    if {[dict exists $found $bound]} {
+      error "$name has two $bound delays in $::constraints"
+    }
+    dict set found $bound [list $clock $value]
+  }
+  if {![dict size $found] && [dict exists $::reset_clocks $name]} {
+    return [list [dict get $::reset_clocks $name] 0 0]
+  }
+  if {![dict exists $found -max] || ![dict exists $found -min]} {
+    error "$name has no late and early $command in $::constraints"
+  }
+  lassign [dict get $found -max] clock late
+  lassign [dict get $found -min] early_clock early
+  if {$clock ne $early_clock} {
+    error "$name has its late delay on $clock and its early one on $early_clock"
+  }
+  return [list $clock $late $early]
+}
+
+set clock_ports [lmap clock [dict keys $periods] { dict get $clock_port $clock }]
+set held_ports [dict keys $held]
 
 # BLOCK PORTS
 set netlist [open [file join $views castro_cce.v] r]
@@ -43,15 +212,6 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 if {[llength $ports] < 100} {
   error "found only [llength $ports] port bits in the block's netlist"
-}
-
-proc budget_of {name} {
-  foreach {pattern budget} $::budgets {
-    if {[string match $pattern $name]} {
-      return $budget
-    }
-  }
-  error "no budget for port $name"
 }
 
 # TOP
@@ -88,13 +248,14 @@ foreach port $ports {
   }
   set signal [expr {$bit eq "" ? $name : "$name\[$bit\]"}]
   set instance [expr {$direction eq "input" ? "launch" : "capture"}]_[regsub -all {\W} $signal _]
-  set clock [lindex [budget_of $signal] 0]
+  set budget [budget_of $signal $direction]
+  set clock [dict get $clock_port [lindex $budget 0]]
   if {$direction eq "input"} {
     puts $top "  $flop $instance (.CLK($clock), .D(launch_data), .QN($signal));"
   } else {
     puts $top "  $flop $instance (.CLK($clock), .D($signal), .QN());"
   }
-  lappend flops [list $instance $signal $direction]
+  lappend flops [list $instance $signal $direction $budget]
 }
 puts $top "endmodule"
 close $top
@@ -105,7 +266,7 @@ close $top
 # that the block's parasitics are read under its instance, port nets included.
 if {$style eq "abstract"} {
   read_layout -macros [list [file join $views castro_cce.lef]]
-  read_liberty [file join $views castro_cce_$corner.lib]
+  read_liberty $::env(MODEL_FILE)
 } else {
   read_verilog [file join $views castro_cce.v]
 }
@@ -247,24 +408,76 @@ if {$style eq "flat"} {
 }
 
 # CONSTRAINTS
-create_clock -name clk -period 943 [get_ports clk]
-create_clock -name reg_clk -period 5000 [get_ports reg_clk]
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+dict for {clock period} $periods {
+  create_clock -name $clock -period $period [get_ports [dict get $clock_port $clock]]
 }
-set_case_analysis 0 [get_ports scan_en]
 
-# The reset pins are asynchronous, and the block's constraints give them no
-# hold check.
-set_false_path -hold -through [get_pins {u_block/rst_n u_block/reg_rst_n}]
+proc apply_derate {options value cells} {
+  if {$cells eq ""} {
+    set_timing_derate {*}$options $value
+  } else {
+    set_timing_derate {*}$options $value [get_lib_cells $cells]
+  }
+}
+
+foreach derate $derates {
+  apply_derate {*}$derate
+}
+
+# HELD PORTS
+# The timer passes no rising edge through a clock gate whose enable or test
+# enable is constant, which would leave most flops and every macro unclocked
+# in the shift mode. So the flat run puts each held value only on the flops'
+# pins that the port drives through buffers and inverters, and leaves the
+# clock gates and the logic in front of them free. The model holds them all.
+proc held_loads {net value registers} {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin is_hierarchical]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_lib_cells -of_objects $cell]
+    if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+      set next [expr {[get_property $master is_inverter] ? 1 - $value : $value}]
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend loads {*}[held_loads [get_nets -of_objects $output] $next $registers]
+      }
+    } elseif {[dict exists $registers [get_full_name $cell]]} {
+      lappend loads [list $pin $value]
+    }
+  }
+  return $loads
+}
+
+set registers {}
+if {$style eq "flat"} {
+  foreach cell [all_registers -edge_triggered -cells] {
+    dict set registers [get_full_name $cell] 1
+  }
+}
+dict for {port value} $held {
+  if {$style eq "abstract"} {
+    set_case_analysis $value [get_ports $port]
+    continue
+  }
+  set loads [held_loads [get_nets u_block/$port] $value $registers]
+  if {![llength $loads]} {
+    error "$port drives no pin of the block"
+  }
+  foreach load $loads {
+    set_case_analysis [lindex $load 1] [lindex $load 0]
+  }
+  puts "held $port at $value on [llength $loads] pins of the block"
+}
+
+# RESET PINS
+foreach port $hold_free {
+  set_false_path -hold -through [get_pins u_block/$port]
+}
 
 # CLOCK TREE OF THE BLOCK
-set_propagated_clock [get_clocks {clk reg_clk}]
+set_propagated_clock [get_clocks [dict keys $periods]]
 
 # MEAN REGISTER ARRIVAL
 # The flat run measures each clock's mean arrival at the block's flops, and
@@ -287,9 +500,12 @@ proc block_sinks {clock} {
 }
 
 set results [open $::env(RESULT_FILE) w]
+dict for {port value} $held {
+  puts $results "held $port $value"
+}
 set mean {}
 if {$style eq "flat"} {
-  foreach clock $clock_ports {
+  foreach clock [dict keys $periods] {
     set flop_late {}
     set flop_early {}
     set macro_late {}
@@ -298,7 +514,7 @@ if {$style eq "flat"} {
       lassign $sink pin is_macro
       set late [get_property $pin arrival_max_rise]
       set early [get_property $pin arrival_min_rise]
-      if {![string is double -strict $late] || ![string is double -strict $early]} {
+      if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e9 || abs($early) > 1e9} {
         error "no clock arrival at [get_full_name $pin]"
       }
       if {$is_macro} {
@@ -332,49 +548,51 @@ if {$style eq "flat"} {
     }
   }
   close $flat
-  foreach clock $clock_ports {
+  foreach clock [dict keys $periods] {
     if {![dict exists $mean $clock]} {
       error "$::env(MEAN_FILE) gives no mean arrival of $clock"
     }
     puts $results [format "mean %s %.2f" $clock [dict get $mean $clock]]
   }
+  puts $results "model [file tail $::env(MODEL_FILE)]"
 }
 
 # PORT FLOPS
 # The port flops of one clock, direction and budget share a clock on their
 # own clock pins, so that an ideal latency places them. An input's flop is
-# clocked at the mean arrival plus the budget when late and at the mean when
-# early. An output's flop is clocked at the mean less the budget when early
-# and at the mean when late. The flops' own clock-to-output and setup times
-# come on top of the budgets.
+# clocked at the mean arrival plus the late budget when late and plus the
+# early budget when early. An output's flop is clocked at the mean less the
+# late budget when early and less the early budget when late. The flops' own
+# clock-to-output and setup times come on top of the budgets.
 set port_clocks {}
 foreach entry $flops {
-  lassign $entry instance signal direction
-  lassign [budget_of $signal] clock input_budget output_budget
-  set budget [expr {$direction eq "input" ? $input_budget : $output_budget}]
-  dict lappend port_clocks [list $clock $direction $budget] [get_pins $instance/CLK]
+  lassign $entry instance signal direction budget
+  dict lappend port_clocks [list $direction {*}$budget] [get_pins $instance/CLK]
 }
-set groups {clk {clk} reg_clk {reg_clk}}
+set groups {}
+foreach clock [dict keys $periods] {
+  dict set groups $clock [list $clock]
+}
 set index 0
 dict for {key pins} $port_clocks {
-  lassign $key clock direction budget
+  lassign $key direction clock late early
   set name port_[incr index]
-  create_clock -name $name -period [get_property [get_clocks $clock] period] $pins
+  create_clock -name $name -period [dict get $periods $clock] $pins
   set arrival [dict get $mean $clock]
   if {$direction eq "input"} {
-    set_clock_latency -max [expr {$arrival + $budget}] [get_clocks $name]
-    set_clock_latency -min $arrival [get_clocks $name]
+    set_clock_latency -max [expr {$arrival + $late}] [get_clocks $name]
+    set_clock_latency -min [expr {$arrival + $early}] [get_clocks $name]
   } else {
-    set_clock_latency -max $arrival [get_clocks $name]
-    set_clock_latency -min [expr {$arrival - $budget}] [get_clocks $name]
+    set_clock_latency -max [expr {$arrival - $early}] [get_clocks $name]
+    set_clock_latency -min [expr {$arrival - $late}] [get_clocks $name]
   }
   dict lappend groups $clock $name
 }
-set_clock_uncertainty -setup 28 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
-# The two clocks are asynchronous, and every path between them is bounded
-# inside the block.
-set_clock_groups -asynchronous -group [dict get $groups clk] -group [dict get $groups reg_clk]
+set_clock_uncertainty -setup [dict get $uncertainty -setup] [all_clocks]
+set_clock_uncertainty -hold [dict get $uncertainty -hold] [all_clocks]
+# The clocks are asynchronous, and every path between them is bounded inside
+# the block.
+set_clock_groups -asynchronous {*}[concat {*}[lmap clock [dict keys $groups] { list -group [dict get $groups $clock] }]]
 
 # PORT SLACK
 # An input of the model ends its checked paths, so the abstract run times
@@ -409,12 +627,11 @@ foreach entry $flops {
 # The model gives the tree's earliest and latest arrival over the block's
 # flops and macros without derates, so the flat run measures them so too.
 if {$style eq "flat"} {
-  foreach side {-early -late} {
-    set_timing_derate $side -cell_delay 1.0
-    set_timing_derate $side -net_delay 1.0
-    set_timing_derate $side -cell_delay 1.0 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeram7_64x256}]
+  foreach derate $derates {
+    lassign $derate options value cells
+    apply_derate $options 1.0 $cells
   }
-  foreach clock $clock_ports {
+  foreach clock [dict keys $periods] {
     set early {}
     set late {}
     foreach sink [block_sinks $clock] {

@@ -126,7 +126,7 @@ built = "build/views/castro_cce_*.sdc"
 name = "moved_model_arc"
 build = "tclsh tests/views_bad/move_arc.tcl"
 command = "make views-check"
-says = "miss: SS frag_data[0] setup"
+says = "miss: func SS frag_data[0] setup"
 release = true
 needs = ["build/views/castro_cce.v", "build/views/castro_cce.spef"]
 
@@ -139,3 +139,13 @@ command = "make views-check"
 says = "miss: func set_output_delay -max frag_ready"
 release = true
 needs = ["build/views/castro_cce.v", "build/views/castro_cce.spef"]
+
+# The early clock-to-output arc of scan_out[0] in the fast shift model moved 20 ps earlier, which would hide a
+# hold miss of the shift path at the top, must fail the check of the shift models against flat timing.
+[[fault]]
+name = "moved_shift_arc"
+build = "tclsh tests/views_bad/move_shift_arc.tcl"
+command = "make views-check"
+says = "miss: shift FF scan_out[0] hold"
+release = true
+needs = ["build/views/castro_cce.v", "build/views/castro_cce.spef", "build/views/castro_cce_shift_FF.lib"]

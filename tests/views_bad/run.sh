@@ -29,6 +29,7 @@ expect_fail() {
   echo "PASS $name: $(grep -F -m1 "$says" "$log")"
 }
 
-expect_fail moved_model_arc "miss: SS frag_data[0] setup" tests/views_bad/move_arc.tcl castro_cce_SS.lib
+expect_fail moved_model_arc "miss: func SS frag_data[0] setup" tests/views_bad/move_arc.tcl castro_cce_SS.lib
 expect_fail moved_budget "miss: func set_output_delay -max frag_ready" tests/views_bad/move_budget.tcl castro_cce_func.sdc
+expect_fail moved_shift_arc "miss: shift FF scan_out[0] hold" tests/views_bad/move_shift_arc.tcl castro_cce_shift_FF.lib
 echo "VIEWS CHECK TESTS PASS"
