@@ -383,26 +383,52 @@ what a top reads, and the sign-off command checks that they match the ones
 rebuilt from the layout. The netlists, parasitics and GDS are built into
 ``build/views/`` and never committed.
 
-============================  ============================  =========  ==============================
-view                          file                          kept       written by
-============================  ============================  =========  ==============================
-abstract                      ``castro_cce.lef``            committed  ``flow/views_abstract.tcl``
-timing models at SS and FF    ``castro_cce_SS.lib``,        committed  ``tools/views_timing.tcl``
-                              ``castro_cce_FF.lib``
-constraints, func and shift   ``castro_cce_func.sdc``,      committed  ``flow/views_sdc.tcl``, from
-                              ``castro_cce_shift.sdc``                 ``tools/views_arrival.tcl``
-netlist                       ``castro_cce.v``              built      ``flow/views_netlist.tcl``
-netlist with supply pins      ``castro_cce_pg.v``           built      ``flow/views_netlist.tcl``
-parasitics, SS and FF         ``castro_cce.spef``           built      ``flow/views_parasitics.tcl``
-layout                        ``castro_cce.gds``            built      copy of the final GDS
-============================  ============================  =========  ==============================
+========================  =====  =========  ===========================  =========  =============================
+view                      mode   corner     file                         kept       written by
+========================  =====  =========  ===========================  =========  =============================
+abstract                                    ``castro_cce.lef``           committed  ``flow/views_abstract.tcl``
+timing model              func   SS         ``castro_cce_SS.lib``        committed  ``tools/views_timing.tcl``
+timing model              func   FF         ``castro_cce_FF.lib``        committed  ``tools/views_timing.tcl``
+timing model              shift  SS         ``castro_cce_shift_SS.lib``  committed  ``tools/views_timing.tcl``
+timing model              shift  FF         ``castro_cce_shift_FF.lib``  committed  ``tools/views_timing.tcl``
+constraints               func   SS and FF  ``castro_cce_func.sdc``      committed  ``flow/views_sdc.tcl``, from
+                                                                                    ``tools/views_arrival.tcl``
+constraints               shift  SS and FF  ``castro_cce_shift.sdc``     committed  ``flow/views_sdc.tcl``, from
+                                                                                    ``tools/views_arrival.tcl``
+netlist                                     ``castro_cce.v``             built      ``flow/views_netlist.tcl``
+netlist with supply pins                    ``castro_cce_pg.v``          built      ``flow/views_netlist.tcl``
+parasitics                       SS and FF  ``castro_cce.spef``          built      ``flow/views_parasitics.tcl``
+layout                                      ``castro_cce.gds``           built      copy of the final GDS
+========================  =====  =========  ===========================  =========  =============================
 
-The timing models are written in the functional mode from
-``castro_cce_func.sdc``. ASAP7 has one set of extraction rules, so one
-parasitics file serves both corners, as in sign-off, and the corners differ
-only in the cells' Liberty. The constraints take their late bounds from the SS mean
-clock arrival and their early bounds from the FF mean, as given under Port
-budgets.
+A top times each mode with that mode's constraints and models, the
+functional mode with ``castro_cce_func.sdc`` and ``castro_cce_SS.lib`` or
+``castro_cce_FF.lib``, and scan shift with ``castro_cce_shift.sdc`` and
+``castro_cce_shift_SS.lib`` or ``castro_cce_shift_FF.lib``. Each model is
+written from its mode's view constraints with one corner loaded. The
+functional models keep the names that they had in release 1.1, so a top that
+reads them needs no change. The abstract, the netlists and the GDS serve both
+modes.
+
+ASAP7 has one set of extraction rules, so one parasitics file,
+``castro_cce.spef``, serves the slow and the fast corner, as in sign-off. The
+corners differ only in the cells' Liberty. The constraints take their late
+bounds from the SS mean clock arrival and their early bounds from the FF mean,
+as given under Port budgets.
+
+The models and constraints are written for the 1.15 GHz grade, with ``clk`` at
+870 ps, and the same views serve the 1.06 GHz grade (943 ps). The models carry
+no clock period, only the block's own minimum period on ``clk``, and the port
+budgets are fixed times. A top at 943 ps can keep the view constraints, whose
+scan-port budgets and bounds on ``rst_n`` and the clock crossings follow
+870 ps and are then tighter than that grade needs.
+
+``scan_en`` is held in both modes (0 in ``func``, 1 in ``shift``), so no model
+has an arc on it. Note that a top that times the block flat in the shift mode
+must not hold ``scan_en`` at 1 on the clock gates' test enables in OpenSTA.
+That timer passes no rising edge through an ``ICGx1`` whose enable or test
+enable is constant, and most flops and every macro of the block then lose
+their clock.
 
 From a clean checkout, the views are built and checked as follows:
 
@@ -417,13 +443,17 @@ From a clean checkout, the views are built and checked as follows:
 Each view is also a target of its own, named by its path (for example
 ``make build/views/castro_cce_SS.lib``), and is rebuilt from the final layout
 with what it depends on. ``make signoff`` runs the first three commands, the
-sign-off command and the project's own checks. The views check times a top
-with a flop on each port, at SS and FF, once on the models and the abstract and once flat on the netlist and
-parasitics. It also compares every port delay and mean clock arrival in the
-view constraints with the ones that the flat run's mean arrivals give. It
-compares 2,800 figures and fails on a difference above 5 ps. It passed with a
-worst difference of 2.19 ps on the release 1.1 layout (run r13), and 4.61 ps
-in release 1.0 (run r09).
+sign-off command and the project's own checks.
+
+The views check times a top with a flop on each port, in both modes at SS and
+FF, once on that mode's models and the abstract and once flat on the netlist
+and parasitics. It takes the periods, the port budgets and the held ports from
+the mode's constraints, so a new period needs no edit of the check. It also
+compares every port delay and mean clock arrival in the view constraints with
+the ones that the flat run of the same mode gives, and fails on a difference
+above 5 ps. In release 1.1 it compared 2,800 figures in the functional mode
+alone and passed with a worst difference of 2.19 ps (run r13), and 4.61 ps in
+release 1.0 (run r09).
 
 The release record in ``runs/`` gives the SHA-256 of the built GDS, netlists
 and parasitics of the released layout. The view GDS is written again without
