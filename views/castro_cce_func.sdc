@@ -3,8 +3,11 @@
 # Mean register arrival of reg_clk: 77.1 ps at SS, 47.5 ps at FF.
 
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
-create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+# Each period is set here alone: the reset and crossing bounds and the scan ports' budgets follow it.
+set clk_period 870
+set reg_clk_period 5000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -60,9 +63,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay -clock clk -max 703.2 [get_ports $core_scan_in]
+set_input_delay -clock clk -max 666.7 [get_ports $core_scan_in]
 set_input_delay -clock clk -min 139.1 [get_ports $core_scan_in]
-set_output_delay -clock clk -max 239.8 [get_ports $core_scan_out]
+set_output_delay -clock clk -max 203.3 [get_ports $core_scan_out]
 set_output_delay -clock clk -min -139.1 [get_ports $core_scan_out]
 set_input_delay -clock reg_clk -max 2577.1 [get_ports {scan_in[16]}]
 set_input_delay -clock reg_clk -min 47.5 [get_ports {scan_in[16]}]
@@ -73,9 +76,9 @@ set_output_delay -clock reg_clk -min -47.5 [get_ports {scan_out[16]}]
 # Both reset pins are asynchronous and reach only their two-flop synchronizers and the AND gates on frag_ready,
 # out_valid and reg_ack. Each is bounded by one period of its own clock, so that a reset lands in a known cycle
 # and the handshake outputs fall within their output budget. There is no hold check because the pins have no clock.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 5000
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $reg_clk_period
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # CLOCK CROSSINGS
@@ -83,7 +86,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # enable qualifies (Gray counts, toggles, the surface registers taken at the enable rise). Each is bounded by one
 # core period, because a Gray count or a toggle may change every core cycle and its bits must not arrive further
 # apart than that. There is no hold check because the receiving edge has no fixed phase.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 943
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 943
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

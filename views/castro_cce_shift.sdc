@@ -3,8 +3,10 @@
 # Mean register arrival of reg_clk: 77.1 ps at SS, 47.5 ps at FF.
 
 # CLOCKS
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+# Both clocks shift at 100 MHz. The shift period is set here alone: the reset and crossing bounds follow it.
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name reg_clk -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -53,15 +55,16 @@ set_output_delay -clock reg_clk -min -47.5 $register_outputs
 # Both reset pins are asynchronous and reach only their two-flop synchronizers and the AND gates on frag_ready,
 # out_valid and reg_ack. Each is bounded by the shift period, and there is no hold check because the pins have no
 # clock.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $shift_period
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 10000
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $shift_period
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # CLOCK CROSSINGS
-# clk and reg_clk stay asynchronous while shifting, and no chain crosses between them. The functional crossings
-# keep the bound of the functional mode, and have no hold check because the receiving edge has no fixed phase.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 943
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 943
+# clk and reg_clk stay asynchronous while shifting, and no chain crosses between them. Like the resets, the
+# functional crossings are bounded by the shift period, since a Gray count or a toggle changes at most once a
+# shift cycle; they have no hold check because the receiving edge has no fixed phase.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $shift_period
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $shift_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
