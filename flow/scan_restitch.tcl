@@ -1,7 +1,8 @@
 set block [ord::get_db_block]
 set ::arrival_bin 3.0
 
-# Follows a net forward through buffers to the scan inputs and buffers that it feeds.
+# Follows a net forward through buffers, delay cells and inverters to the scan inputs that it feeds. Repair
+# after placement puts any of them on a hop.
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -12,7 +13,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend loads $iterm
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }
@@ -41,6 +42,18 @@ while {[set scan_in [$block findInst "scan_in_buffer_$chain_count"]] ne "NULL"} 
 }
 if {$chain_count != 17} {
   error "found $chain_count scan chains, not 17"
+}
+
+# A flop that the reading misses would keep its old scan input and fork a new chain.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained [llength [concat {*}$chains]]
+if {$chained != $scan_flops} {
+  error "the chains hold $chained of $scan_flops scan flops"
 }
 
 # LEAVES AND THEIR ARRIVALS
@@ -258,7 +271,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
 }
 
 # LEFT OVER
-# Buffers that fed only scan inputs, and nets made only for the old hops, now drive nothing.
+# Cells that fed only scan inputs, and nets made only for the old hops, now drive nothing.
 set removed 0
 while {[llength $old_nets] > 0} {
   set old_nets [lassign $old_nets name]
@@ -273,7 +286,7 @@ while {[llength $old_nets] > 0} {
     continue
   }
   set driver [net_driver $net]
-  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+  if {$driver ne "NULL" && [regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
     set input [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
@@ -283,5 +296,5 @@ while {[llength $old_nets] > 0} {
     odb::dbNet_destroy $net
   }
 }
-puts [format "Scan hops: %.0f um stitched by place, %.0f um by leaf, %d hops into a later leaf (worst %.1f ps), %d buffers removed" \
+puts [format "Scan hops: %.0f um stitched by place, %.0f um by leaf, %d hops into a later leaf (worst %.1f ps), %d cells removed" \
   $stitched_length $restitched_length $adverse $worst_adverse $removed]
