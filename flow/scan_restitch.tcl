@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
-set ::arrival_bin 3.0
+set core_chains 16
+set chain_limit 1000
+
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 # Follows a net forward through buffers, delay cells and inverters to the scan inputs that it feeds. Repair
 # after placement puts any of them on a hop.
@@ -40,8 +43,8 @@ while {[set scan_in [$block findInst "scan_in_buffer_$chain_count"]] ne "NULL"} 
   lappend chains $flops
   incr chain_count
 }
-if {$chain_count != 17} {
-  error "found $chain_count scan chains, not 17"
+if {$chain_count != $core_chains + 1} {
+  error "found $chain_count scan chains, not [expr {$core_chains + 1}]"
 }
 
 # A flop that the reading misses would keep its old scan input and fork a new chain.
@@ -56,25 +59,192 @@ if {$chained != $scan_flops} {
   error "the chains hold $chained of $scan_flops scan flops"
 }
 
-# LEAVES AND THEIR ARRIVALS
+# UNITS
 # A synchronizer's first stage is kept just ahead of its own second stage, so that no chain ends on it.
-proc leaf_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at $pin: $text"
+set names [dict create]
+foreach flop [concat {*}$chains] {
+  dict set names [$flop getName] $flop
+}
+set ::unit_of [dict create]
+dict for {name flop} $names {
+  if {[string match *stage2* $name] && [dict exists $names [string map {stage2 stage1} $name]]} {
+    continue
   }
-  return $late
+  set members [list $flop]
+  if {[string match *stage1* $name]} {
+    set partner [string map {stage1 stage2} $name]
+    if {![dict exists $names $partner]} {
+      error "synchronizer stage $name has no second stage $partner"
+    }
+    lappend members [dict get $names $partner]
+  }
+  dict set ::unit_of $name $members
 }
 
-source [file join [file dirname [info script]] scan_procs.tcl]
+# Earliest arrival at the output of a unit's last flop, which is the fast corner's.
+proc earliest_output {unit} {
+  set pin [get_pins "[[lindex $unit end] getName]/QN"]
+  expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
 
+# CLOCK TREE
+# Each clock net keeps the units whose first flop it clocks and the clock nets that its buffers, inverters
+# and clock gates drive.
+set ::net_units [dict create]
+set ::net_children [dict create]
+foreach port {clk reg_clk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    set name [$net getName]
+    dict set ::net_units $name {}
+    dict set ::net_children $name {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        if {[dict exists $::unit_of [$inst getName]]} {
+          dict lappend ::net_units $name [dict get $::unit_of [$inst getName]]
+        }
+        continue
+      }
+      if {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        dict lappend ::net_children $name [$output getName]
+        lappend pending $output
+      }
+    }
+  }
+}
+
+proc subtree_units {net} {
+  set units [dict get $::net_units $net]
+  foreach child [dict get $::net_children $net] {
+    lappend units {*}[subtree_units $child]
+  }
+  return $units
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# ORDER
+# A hop between two leaves needs hold time for the part of the tree that its launch and capture clocks do
+# not share, because the derates apply to that part alone. At the fast corner a hop between two leaves of
+# one buffer loses about 4 ps to it, and a hop between leaves that part three or more levels up loses 8 to
+# 15 ps, so a chain in order of arrival still needs buffers on most hops between leaves. The chains follow
+# the tree depth first instead, each subtree and each leaf in one piece. The subtrees of a net are taken
+# latest first and the units of a leaf nearest first. Each leaf ends on its unit with the latest output,
+# because the hop out of the leaf is the one that crosses the tree and the flops of a leaf differ by
+# several ps in clock-to-output.
+proc tree_order {net position} {
+  set order {}
+  set units [dict get $::net_units $net]
+  if {[llength $units] > 0} {
+    set last {}
+    foreach unit $units {
+      set output [earliest_output $unit]
+      if {$last eq {} || $output > $latest_output} {
+        set last $unit
+        set latest_output $output
+      }
+    }
+    set units [lsearch -all -inline -not -exact $units $last]
+    while {[llength $units] > 0} {
+      set best 0
+      for {set index 1} {$index < [llength $units]} {incr index} {
+        if {[distance [location [lindex $units $index 0]] $position] < \
+            [distance [location [lindex $units $best 0]] $position]} {
+          set best $index
+        }
+      }
+      lappend order [lindex $units $best]
+      set position [location [lindex $units $best 0]]
+      set units [lreplace $units $best $best]
+    }
+    lappend order $last
+    set position [location [lindex $last 0]]
+  }
+
+  set children {}
+  foreach child [dict get $::net_children $net] {
+    set units [subtree_units $child]
+    if {[llength $units] > 0} {
+      set sum 0.0
+      foreach unit $units {
+        set clock_pin [get_pins "[[lindex $unit 0] getName]/CLK"]
+        set sum [expr {$sum + [get_property $clock_pin arrival_min_rise]}]
+      }
+      lappend children [list $child [expr {$sum / [llength $units]}]]
+    }
+  }
+  foreach child [lsort -real -decreasing -index 1 $children] {
+    lassign [tree_order [lindex $child 0] $position] units position
+    lappend order {*}$units
+  }
+  return [list $order $position]
+}
+
+# The last flop of a chain must not drive a port of its own, because the scan output would then load a
+# timed port path across the die.
+proc close_chain {units} {
+  for {set last [expr {[llength $units] - 1}]} {$last >= 0} {incr last -1} {
+    if {![drives_port [lindex $units $last end]]} {
+      break
+    }
+  }
+  if {$last < 0} {
+    error "every flop of a chain drives a port"
+  }
+  set units [concat [lreplace $units $last $last] [lrange $units $last $last]]
+  set order {}
+  foreach unit $units {
+    lappend order {*}$unit
+  }
+  return $order
+}
+
+# CHAIN MEMBERS
+# The clk order is cut into chains of equal count, and the reg_clk order is the last chain.
+set start [location [$block findInst scan_in_buffer_0]]
+set core_units [lindex [tree_order [[[$block findBTerm clk] getNet] getName] $start] 0]
+set register_units [lindex [tree_order [[[$block findBTerm reg_clk] getNet] getName] $start] 0]
+set core_count 0
+foreach unit $core_units {
+  incr core_count [llength $unit]
+}
+if {$core_count + [llength [concat {*}$register_units]] != $scan_flops} {
+  error "the clock trees reach [expr {$core_count + [llength [concat {*}$register_units]]}] of $scan_flops scan flops"
+}
+set orders {}
+set current {}
+set count 0
+foreach unit $core_units {
+  if {[llength $orders] < $core_chains - 1 && $count >= ([llength $orders] + 1) * $core_count / $core_chains} {
+    lappend orders [close_chain $current]
+    set current {}
+  }
+  lappend current $unit
+  incr count [llength $unit]
+}
+lappend orders [close_chain $current]
+lappend orders [close_chain $register_units]
+
+# STITCHING
 proc hop_length {from to} {
-  lassign [location $from] x0 y0
-  lassign [location $to] x1 y1
-  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+  distance [location $from] [location $to]
 }
 
-set ::arrivals [dict create]
 set stitched_length 0.0
 foreach flops $chains {
   for {set index 1} {$index < [llength $flops]} {incr index} {
@@ -82,146 +252,6 @@ foreach flops $chains {
   }
 }
 
-proc group_units {flops} {
-  set names {}
-  foreach flop $flops {
-    dict set names [$flop getName] $flop
-  }
-  set leaves [dict create]
-  foreach flop $flops {
-    set name [$flop getName]
-    if {[string match *stage2* $name] && [dict exists $names [string map {stage2 stage1} $name]]} {
-      continue
-    }
-    set members [list $flop]
-    if {[string match *stage1* $name]} {
-      set partner [string map {stage1 stage2} $name]
-      if {![dict exists $names $partner]} {
-        error "synchronizer stage $name has no second stage $partner in its chain"
-      }
-      lappend members [dict get $names $partner]
-    }
-    set leaf [[$flop findITerm CLK] getNet]
-    set leaf_name [$leaf getName]
-    if {![dict exists $::arrivals $leaf_name]} {
-      dict set ::arrivals $leaf_name [leaf_arrival "$name/CLK"]
-    }
-    dict lappend leaves $leaf_name $members
-  }
-  return $leaves
-}
-
-# ORDER
-# Leaves are taken from the latest to the earliest, in bins of arrival_bin ps, so that a hop between leaves
-# never launches from an earlier leaf into a later one by more than a bin. Inside a bin, and inside a leaf,
-# the next leaf or flop is the nearest one, to keep the hops short.
-proc nearest_first {items position} {
-  set order {}
-  while {[llength $items] > 0} {
-    set best -1
-    set best_distance 0
-    set index 0
-    foreach item $items {
-      lassign [lindex $item 0] x y
-      set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    set item [lindex $items $best]
-    set items [lreplace $items $best $best]
-    lappend order [lindex $item 1]
-    set position [lindex $item 0]
-  }
-  return [list $order $position]
-}
-
-
-proc chain_order {leaves start} {
-  set latest [tcl::mathfunc::max {*}[lmap leaf [dict keys $leaves] {dict get $::arrivals $leaf}]]
-  set bins [dict create]
-  dict for {leaf units} $leaves {
-    set x 0.0
-    set y 0.0
-    foreach unit $units {
-      lassign [location [lindex $unit 0]] ux uy
-      set x [expr {$x + $ux}]
-      set y [expr {$y + $uy}]
-    }
-    set centre [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
-    set bin [expr {int(floor(($latest - [dict get $::arrivals $leaf]) / $::arrival_bin))}]
-    dict lappend bins $bin [list $centre $leaf]
-  }
-  set position $start
-  set units_order {}
-  foreach bin [lsort -integer [dict keys $bins]] {
-    lassign [nearest_first [dict get $bins $bin] $position] leaf_order position
-    foreach leaf $leaf_order {
-      set items [lmap unit [dict get $leaves $leaf] {list [location [lindex $unit 0]] $unit}]
-      lassign [nearest_first $items $position] unit_order position
-      lappend units_order {*}$unit_order
-    }
-  }
-
-  # The last flop of a chain must not drive a port of its own, because the scan output would then load a
-  # timed port path across the die.
-  for {set last [expr {[llength $units_order] - 1}]} {$last >= 0} {incr last -1} {
-    if {![drives_port [lindex $units_order $last end]]} {
-      break
-    }
-  }
-  if {$last < 0} {
-    error "every flop of a chain drives a port"
-  }
-  set units_order [concat [lreplace $units_order $last $last] [lrange $units_order $last $last]]
-  set order {}
-  foreach unit $units_order {
-    lappend order {*}$unit
-  }
-  return $order
-}
-
-# CHAIN MEMBERS
-# The core chains are cut again from whole leaves, in order of their x, so that a chain holds few leaves and
-# crosses between them rarely. The register chain keeps its flops.
-set core_flops {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend core_flops {*}[lindex $chains $chain]
-}
-set core_leaves [group_units $core_flops]
-set leaf_places {}
-dict for {leaf units} $core_leaves {
-  set x 0.0
-  foreach unit $units {
-    set x [expr {$x + [lindex [location [lindex $unit 0]] 0]}]
-  }
-  lappend leaf_places [list [expr {$x / [llength $units]}] $leaf]
-}
-set total [llength $core_flops]
-set members {}
-set chain 0
-set count 0
-set current [dict create]
-foreach place [lsort -real -index 0 $leaf_places] {
-  set leaf [lindex $place 1]
-  set size 0
-  foreach unit [dict get $core_leaves $leaf] {
-    incr size [llength $unit]
-  }
-  if {$chain < 15 && $count + $size / 2 > ($chain + 1) * $total / 16} {
-    lappend members $current
-    set current [dict create]
-    incr chain
-  }
-  dict set current $leaf [dict get $core_leaves $leaf]
-  incr count $size
-}
-lappend members $current
-lappend members [group_units [lindex $chains 16]]
-
-# STITCHING
 set old_nets {}
 foreach flops $chains {
   foreach flop $flops {
@@ -232,26 +262,25 @@ foreach flops $chains {
 }
 set ground [$block findNet VSS]
 set restitched_length 0.0
-set adverse 0
-set worst_adverse 0.0
-for {set chain 0} {$chain < 17} {incr chain} {
+set leaf_hops 0
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  set order [lindex $orders $chain]
   set scan_in [$block findInst "scan_in_buffer_$chain"]
   set scan_out [$block findInst "scan_out_buffer_$chain"]
-  set order [chain_order [lindex $members $chain] [location $scan_in]]
-  if {[llength $order] == 0 || [llength $order] > 1000} {
+  if {[llength $order] == 0 || [llength $order] > $chain_limit} {
     error "scan chain $chain would hold [llength $order] flops"
   }
   set previous [[$scan_in findITerm Y] getNet]
   set previous_flop NULL
+  set leaves [dict create]
   foreach flop $order {
     [$flop findITerm SI] connect $previous
+    set leaf [[$flop findITerm CLK] getNet]
+    dict set leaves [$leaf getName] 1
     if {$previous_flop ne "NULL"} {
       set restitched_length [expr {$restitched_length + [hop_length $previous_flop $flop]}]
-      set launch [dict get $::arrivals [[[$previous_flop findITerm CLK] getNet] getName]]
-      set capture [dict get $::arrivals [[[$flop findITerm CLK] getNet] getName]]
-      if {$capture > $launch + 0.5} {
-        incr adverse
-        set worst_adverse [expr {max($worst_adverse, $capture - $launch)}]
+      if {[[$previous_flop findITerm CLK] getNet] ne $leaf} {
+        incr leaf_hops
       }
     }
     set output [$flop findITerm QN]
@@ -266,8 +295,8 @@ for {set chain 0} {$chain < 17} {incr chain} {
   lappend old_nets [[$output_pin getNet] getName]
   $output_pin disconnect
   $output_pin connect $previous
-  puts [format "Scan chain %d: %d flops, %d leaves, %s to %s" $chain [llength $order] \
-    [dict size [lindex $members $chain]] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts [format "Scan chain %d: %d flops, %d leaves, %s to %s" $chain [llength $order] [dict size $leaves] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 # LEFT OVER
@@ -296,5 +325,5 @@ while {[llength $old_nets] > 0} {
     odb::dbNet_destroy $net
   }
 }
-puts [format "Scan hops: %.0f um stitched by place, %.0f um by leaf, %d hops into a later leaf (worst %.1f ps), %d cells removed" \
-  $stitched_length $restitched_length $adverse $worst_adverse $removed]
+puts [format "Scan hops: %.0f um stitched by place, %.0f um along the clock tree, %d hops between leaves, %d cells removed" \
+  $stitched_length $restitched_length $leaf_hops $removed]
