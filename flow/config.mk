@@ -53,6 +53,10 @@ export PLACE_DENSITY = 0.50
 # The chains are stitched by location once the cells have their places.
 export POST_GLOBAL_PLACE_TCL = $(CHECKOUT_DIR)/flow/scan_stitch.tcl
 
+# The output buffer's write data gets its feed buffers once the packer's
+# drivers have their places, ahead of repair.
+export PRE_RESIZE_TCL = $(CHECKOUT_DIR)/flow/write_feeds.tcl
+
 # CLOCK TREE
 # Timing repair after the tree runs in the hook, once the constraints have been
 # read again with the tree in place. TIMING_SDC is the hook's own copy of the
