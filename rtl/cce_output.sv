@@ -136,13 +136,65 @@ module cce_output (
 
   assign block_address = block_start[read_entry];
 
-  // BEAT REGISTER
-  // Four beats shift toward the output. Two beats from one read land behind those still held.
-  // Every next value is formed for both cases of the handshake, and out_ready only picks one,
-  // because it arrives late in the cycle.
-  logic [255:0] beat_data [0:3];
-  logic [1:0]   beat_index [0:3];
+  // BEAT STORE
+  // Beats behind the head wait in three slots that out_ready never moves. A landing read
+  // writes both of its beats into the next two slots, also when its even beat goes
+  // straight on to the head, so that no slot clock or slot data waits for out_ready.
+  logic [255:0] store_data [0:2];
+  logic [1:0]   store_index [0:2];
+  logic [1:0]   store_write;    // slot of the next even beat
+  logic [1:0]   store_read;     // slot of the oldest beat held
+  logic [1:0]   write_after;
+  logic [1:0]   read_after;
+  logic [2:0]   load_even;
+  logic [2:0]   load_odd;
+
+  assign write_after = (store_write == 2'd2) ? 2'd0 : store_write + 2'd1;
+  assign read_after = (store_read == 2'd2) ? 2'd0 : store_read + 2'd1;
+
+  for (genvar s = 0; s < 3; s++) begin : g_store
+    logic         store_clk;
+    logic [255:0] slot_data;
+    logic [1:0]   slot_index;
+
+    assign load_even[s] = landing & (store_write == 2'(s));
+    assign load_odd[s] = landing & (write_after == 2'(s));
+
+    cce_clock_gate u_gate_store (
+      .clk         (clk),
+      .enable      (load_even[s] | load_odd[s]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      if (load_even[s]) begin
+        slot_data <= read_data[255:0];
+        slot_index <= {landing_half, 1'b0};
+      end else begin
+        slot_data <= read_data[511:256];
+        slot_index <= {landing_half, 1'b1};
+      end
+    end
+
+    assign store_data[s] = slot_data;
+    assign store_index[s] = slot_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_write <= '0;
+    end else if (landing) begin
+      store_write <= (store_write == 2'd0) ? 2'd2 : store_write - 2'd1;
+    end
+  end
+
+  // NEXT STATE FOR BOTH LEVELS OF OUT_READY
+  // Case 1 is the next state with out_ready high and case 0 with it low. The case values
+  // are kept through synthesis, so that out_ready reaches each register and clock gate
+  // through one select alone, because it arrives late in the cycle.
   logic [31:0]  pending_address;
+  logic [1:0]   head_index;
   logic         second_half_next;
   logic [26:0]  beat_step;
 
@@ -158,150 +210,119 @@ module cce_output (
     end
   end
 
-  logic [2:0]  count_case [0:1];
-  logic        valid_case [0:1];
-  logic        addr_load_case [0:1];
-  logic [31:0] addr_case [0:1];
-  logic        pending_load_case [0:1];
-  logic        sent_case [0:1];
-  logic [3:0]  load_even_case [0:1];
-  logic [3:0]  load_odd_case [0:1];
-  logic [3:0]  shift_case [0:1];
+  (* keep *) logic [2:0]   count_case [0:1];
+  (* keep *) logic         valid_case [0:1];
+  (* keep *) logic [1:0]   read_case [0:1];
+  (* keep *) logic         head_load_case [0:1];
+  (* keep *) logic [255:0] head_data_case [0:1];
+  (* keep *) logic [1:0]   head_index_case [0:1];
+  (* keep *) logic [31:0]  addr_case [0:1];
+  (* keep *) logic [31:0]  pending_case [0:1];
+  (* keep *) logic         sent_case [0:1];
+  (* keep *) logic [6:0]   flight_case [0:1];
+  (* keep *) logic         idle_case [0:1];
+  logic [6:0] blocks_in_flight;
 
   for (genvar h = 0; h < 2; h++) begin : g_case
     logic       taken;
     logic [2:0] kept_count;
     logic       head_landing;
-    logic [1:0] head_index;
+    logic       head_from_store;
+    logic [1:0] next_index;
+    logic [31:0] next_address;
+    logic       address_load;
 
     assign taken = (h == 1) & out_valid;
     assign kept_count = beat_count - {2'b0, taken};
     assign count_case[h] = kept_count + (landing ? 3'd2 : 3'd0);
     assign head_landing = landing & (kept_count == 3'd0);
+    assign head_from_store = taken & (kept_count != 3'd0);
+    assign head_load_case[h] = head_landing | head_from_store;
+    assign read_case[h] = head_load_case[h] ? read_after : store_read;
 
     always_comb begin
-      if (head_landing) begin
-        head_index = {landing_half, 1'b0};
-      end else if (taken) begin
-        head_index = beat_index[1];
+      if (head_from_store) begin
+        head_data_case[h] = store_data[store_read];
+        head_index_case[h] = store_index[store_read];
       end else begin
-        head_index = beat_index[0];
+        head_data_case[h] = read_data[255:0];
+        head_index_case[h] = {landing_half, 1'b0};
       end
     end
+
+    assign next_index = head_load_case[h] ? head_index_case[h] : head_index;
 
     // Beats 0 and 1 wait until the read of beats 2 and 3 has gone out, so the four beats of
     // a block leave in consecutive cycles even when a write delays that read.
-    assign valid_case[h] = (count_case[h] != 3'd0) & ~(~head_index[1] & second_half_next);
+    assign valid_case[h] = (count_case[h] != 3'd0) & ~(~next_index[1] & second_half_next);
 
     // A block's address is ready only in the cycle its first beats land, so it is kept when
     // those beats queue behind the previous block.
-    assign pending_load_case[h] = landing & ~landing_half & (kept_count != 3'd0);
-    assign addr_load_case[h] = (taken | head_landing) & (count_case[h] != 3'd0);
+    assign pending_case[h] = (landing & ~landing_half & (kept_count != 3'd0)) ? block_address : pending_address;
+
+    assign address_load = (taken | head_landing) & (count_case[h] != 3'd0);
 
     always_comb begin
-      if (head_index != 2'd0) begin
-        addr_case[h] = {beat_step, out_addr[4:0]};
+      if (next_index != 2'd0) begin
+        next_address = {beat_step, out_addr[4:0]};
       end else if (head_landing) begin
-        addr_case[h] = block_address;
+        next_address = block_address;
       end else begin
-        addr_case[h] = pending_address;
+        next_address = pending_address;
       end
     end
 
-    assign sent_case[h] = taken & (beat_index[0] == 2'd3);
-
-    for (genvar j = 0; j < 4; j++) begin : g_slot
-      assign load_even_case[h][j] = landing & (kept_count == 3'(j));
-      assign load_odd_case[h][j] = landing & (kept_count + 3'd1 == 3'(j));
-      if (j < 3) begin : g_shift
-        assign shift_case[h][j] = taken & (beat_count > 3'(j + 1));
-      end else begin : g_last
-        assign shift_case[h][j] = 1'b0;
-      end
-    end
+    assign addr_case[h] = address_load ? next_address : out_addr;
+    assign sent_case[h] = taken & (head_index == 2'd3);
+    assign flight_case[h] = blocks_in_flight + {6'b0, blk_popped} - {6'b0, sent_case[h]};
+    assign idle_case[h] = (flight_case[h] == 7'd0);
   end
 
-  logic       case_select;
-  logic [3:0] load_even;
-  logic [3:0] load_odd;
-  logic [3:0] shift_in;
-  logic       last_beat_sent;
+  // HEAD AND OUTPUT
+  logic case_select;
+  logic head_clk;
 
   assign case_select = out_ready;
-  assign load_even = load_even_case[case_select];
-  assign load_odd = load_odd_case[case_select];
-  assign shift_in = shift_case[case_select];
-  assign last_beat_sent = sent_case[case_select];
 
-  for (genvar j = 0; j < 4; j++) begin : g_beat
-    logic         beat_clk;
-    logic [255:0] data_bits;
-    logic [1:0]   index_bits;
+  cce_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_load_case[case_select]),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-    cce_clock_gate u_gate_beat (
-      .clk         (clk),
-      .enable      (load_even[j] | load_odd[j] | shift_in[j]),
-      .test_enable (scan_en),
-      .gated_clk   (beat_clk)
-    );
-
-    always_ff @(posedge beat_clk) begin
-      if (load_even[j]) begin
-        data_bits <= read_data[255:0];
-        index_bits <= {landing_half, 1'b0};
-      end else if (load_odd[j]) begin
-        data_bits <= read_data[511:256];
-        index_bits <= {landing_half, 1'b1};
-      end else begin
-        data_bits <= beat_data[(j + 1) % 4];
-        index_bits <= beat_index[(j + 1) % 4];
-      end
-    end
-
-    assign beat_data[j] = data_bits;
-    assign beat_index[j] = index_bits;
+  always_ff @(posedge head_clk) begin
+    out_data <= head_data_case[case_select];
+    head_index <= head_index_case[case_select];
   end
 
-  assign out_data = beat_data[0];
-
-  // OUTPUT VALID AND ADDRESS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
       out_valid <= 1'b0;
+      store_read <= '0;
     end else begin
       beat_count <= count_case[case_select];
       out_valid <= valid_case[case_select];
+      store_read <= read_case[case_select];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pending_load_case[case_select]) begin
-      pending_address <= block_address;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (addr_load_case[case_select]) begin
-      out_addr <= addr_case[case_select];
-    end
+    pending_address <= pending_case[case_select];
+    out_addr <= addr_case[case_select];
   end
 
   // BLOCK COUNT AND IDLE
-  logic [6:0] blocks_in_flight;
-  logic [6:0] flight_next;
-
-  assign flight_next = blocks_in_flight + {6'b0, blk_popped} - {6'b0, last_beat_sent};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_sent <= 1'b0;
       blocks_in_flight <= '0;
       output_idle <= 1'b1;
     end else begin
-      block_sent <= last_beat_sent;
-      blocks_in_flight <= flight_next;
-      output_idle <= (flight_next == 7'd0);
+      block_sent <= sent_case[case_select];
+      blocks_in_flight <= flight_case[case_select];
+      output_idle <= idle_case[case_select];
     end
   end
 
