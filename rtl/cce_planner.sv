@@ -109,6 +109,7 @@ module cce_planner (
   logic [8:0] p1_cost [4];
   logic       p1_last;
   logic       p1_from_p3;
+  logic       p1_from_p2;
   logic       p1_clk;
   logic       p1_gate_en;
 
@@ -138,37 +139,48 @@ module cce_planner (
 
   // P1 RUNNING TOTALS
   // Back-to-back spans of one block take the P2 total, so each block is
-  // re-planned every cycle. A new block starts from zero.
+  // re-planned every cycle. A new block starts from zero. The sum and the plan
+  // entry are formed from the P2 total and from the other sources apart, and
+  // the bypass select comes last, so that the loop through P2 holds only the
+  // add and the budget compare.
   logic [11:0] p2_total [4];
   logic [11:0] p3_total [4];
-  logic [11:0] base_total [4];
+  logic [11:0] other_total [4];
+  (* keep *) logic [11:0] loop_sum [4];
+  (* keep *) logic [11:0] other_sum [4];
   logic [11:0] new_total [4];
-  logic [2:0]  fits;
+  logic [2:0]  loop_fits;
+  logic [2:0]  other_fits;
+  logic [1:0]  loop_entry;
+  logic [1:0]  other_entry;
   logic [1:0]  entry;
-  logic        p1_from_p2;
+  logic        take_loop;
 
-  assign p1_from_p2 = p2_valid & (p2_slot == p1_slot);
+  assign take_loop = p1_from_p2 & ~p1_first;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       if (p1_first) begin
-        base_total[e] = 12'd0;
-      end else if (p1_from_p2) begin
-        base_total[e] = p2_total[e];
+        other_total[e] = 12'd0;
       end else if (p1_from_p3) begin
-        base_total[e] = p3_total[e];
+        other_total[e] = p3_total[e];
       end else begin
-        base_total[e] = plan_rd_data[12*e +: 12];
+        other_total[e] = plan_rd_data[12*e +: 12];
       end
-      new_total[e] = base_total[e] + 12'(p1_cost[e]);
+      loop_sum[e] = p2_total[e] + 12'(p1_cost[e]);
+      other_sum[e] = other_total[e] + 12'(p1_cost[e]);
+      new_total[e] = take_loop ? loop_sum[e] : other_sum[e];
     end
     for (int e = 0; e < 3; e++) begin
-      fits[e] = (new_total[e] <= BUDGET);
+      loop_fits[e] = (loop_sum[e] <= BUDGET);
+      other_fits[e] = (other_sum[e] <= BUDGET);
     end
   end
 
   // Plan entry: the widest entry that fits. Entry 3 always fits.
-  assign entry = fits[0] ? 2'd0 : fits[1] ? 2'd1 : fits[2] ? 2'd2 : 2'd3;
+  assign loop_entry = loop_fits[0] ? 2'd0 : loop_fits[1] ? 2'd1 : loop_fits[2] ? 2'd2 : 2'd3;
+  assign other_entry = other_fits[0] ? 2'd0 : other_fits[1] ? 2'd1 : other_fits[2] ? 2'd2 : 2'd3;
+  assign entry = take_loop ? loop_entry : other_entry;
 
   // P2 REGISTER
   logic       p2_done;
@@ -185,13 +197,18 @@ module cce_planner (
     .gated_clk   (p2_clk)
   );
 
+  // The match of P1 and P2 is formed here for the next cycle, from the spans
+  // that move into them. P2 holds with P1 under the stall, and when P2 alone
+  // moves, P1 is empty and the match is clear.
   always_ff @(posedge p2_clk) begin
     if (!rst_n) begin
       p2_valid <= 1'b0;
       p2_done <= 1'b0;
+      p1_from_p2 <= 1'b0;
     end else begin
       p2_valid <= p1_valid;
       p2_done <= p1_valid & p1_last;
+      p1_from_p2 <= p1_valid & (p1_slot == ev_slot);
     end
     p2_slot <= p1_slot;
     p2_entry <= entry;
