@@ -278,9 +278,12 @@ module cce_ingest (
   end
 
   // I2 SPAN MASK
-  logic [7:0] sel_mask;
-  logic [7:0] old_mask;
-  logic [7:0] span_bit;
+  // A new block starts with an empty mask, so only a hit or the span ahead
+  // reads an old one. The free slot stays out of this select, which keeps the
+  // busy flags off the repeat and completion paths.
+  logic [SLOTS-1:0] mask_onehot;
+  logic [7:0]       old_mask;
+  logic [7:0]       span_bit;
   logic [7:0] new_mask;
   logic       i2_repeat;
   logic       i2_last;
@@ -288,13 +291,21 @@ module cce_ingest (
   logic       i2_accepted;   // takes a slot and is not a repeat
 
   always_comb begin
-    sel_mask = 8'd0;
-    for (int k = 0; k < SLOTS; k++) begin
-      sel_mask = sel_mask | ({8{sel_onehot[k]}} & span_mask[k]);
+    if (use_hit) begin
+      mask_onehot = i2_hit_vec;
+    end else if (use_prev) begin
+      mask_onehot = prev_onehot;
+    end else begin
+      mask_onehot = '0;
     end
   end
 
-  assign old_mask = i2_miss ? 8'd0 : sel_mask;
+  always_comb begin
+    old_mask = 8'd0;
+    for (int k = 0; k < SLOTS; k++) begin
+      old_mask = old_mask | ({8{mask_onehot[k]}} & span_mask[k]);
+    end
+  end
   assign span_bit = 8'd1 << i2_span;
   assign new_mask = old_mask | span_bit;
   assign i2_repeat = |(old_mask & span_bit);
@@ -326,6 +337,51 @@ module cce_ingest (
 
   assign alloc_now = i2_fire & i2_miss & free_any;
   assign completing_now = i2_fire & ~drop_overflow & i2_last;
+
+  // SLOT COUNTS
+  // The release and the completion settle late in the cycle, so each count is
+  // formed one up and one down ahead of them, with its compares, and they only
+  // select.
+  (* keep *) logic [6:0] free_up;
+  (* keep *) logic [6:0] free_down;
+  (* keep *) logic [6:0] complete_up;
+  (* keep *) logic [6:0] complete_down;
+  (* keep *) logic [2:0] free_zero;       // now, one up, one down
+  (* keep *) logic [2:0] complete_zero;
+  logic [6:0] free_next;
+  logic [6:0] complete_next;
+  logic       free_next_zero;
+  logic       complete_next_zero;
+
+  assign free_up = free_count + 7'd1;
+  assign free_down = free_count - 7'd1;
+  assign complete_up = complete_count + 7'd1;
+  assign complete_down = complete_count - 7'd1;
+  assign free_zero = {free_down == 7'd0, free_up == 7'd0, free_count == 7'd0};
+  assign complete_zero = {complete_down == 7'd0, complete_up == 7'd0, complete_count == 7'd0};
+
+  always_comb begin
+    if (alloc_now == release_valid) begin
+      free_next = free_count;
+      free_next_zero = free_zero[0];
+    end else if (release_valid) begin
+      free_next = free_up;
+      free_next_zero = free_zero[1];
+    end else begin
+      free_next = free_down;
+      free_next_zero = free_zero[2];
+    end
+    if (completing_now == release_valid) begin
+      complete_next = complete_count;
+      complete_next_zero = complete_zero[0];
+    end else if (completing_now) begin
+      complete_next = complete_up;
+      complete_next_zero = complete_zero[1];
+    end else begin
+      complete_next = complete_down;
+      complete_next_zero = complete_zero[2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,8 +449,8 @@ module cce_ingest (
       free_count <= 7'(SLOTS);
       complete_count <= 7'd0;
     end else begin
-      free_count <= free_count - 7'(alloc_now) + 7'(release_valid);
-      complete_count <= complete_count + 7'(completing_now) - 7'(release_valid);
+      free_count <= free_next;
+      complete_count <= complete_next;
     end
   end
 
@@ -441,8 +497,6 @@ module cce_ingest (
   logic       next_valid;
   logic       next_miss;
   logic       i1_miss;
-  logic [6:0] free_next;
-  logic [6:0] complete_next;
   logic [2:0] spans_in_flight;
   logic       slot_short;
   logic       frag_ready_d;
@@ -450,9 +504,7 @@ module cce_ingest (
   assign i1_miss = (i1_match_i2 & ~drop_overflow) ? i2_last : ~i1_hit_any;
   assign next_valid = advance ? i1_valid : i2_valid;
   assign next_miss = advance ? i1_miss : i2_miss;
-  assign free_next = free_count - 7'(alloc_now) + 7'(release_valid);
-  assign complete_next = complete_count + 7'(completing_now) - 7'(release_valid);
-  assign hold_d = next_valid & next_miss & (free_next == 7'd0) & (complete_next != 7'd0);
+  assign hold_d = next_valid & next_miss & free_next_zero & ~complete_next_zero;
 
   // Ready also falls while the free slots may not cover the spans in flight
   // and a complete block will free one, to avoid holding I0 to I2.
