@@ -192,7 +192,9 @@ module cce_output (
   // NEXT STATE FOR BOTH LEVELS OF OUT_READY
   // Case 1 is the next state with out_ready high and case 0 with it low. The case values
   // are kept through synthesis, so that out_ready reaches each register and clock gate
-  // through one select alone, because it arrives late in the cycle.
+  // through one select alone, because it arrives late in the cycle. The head data is not
+  // kept, because its low case is the even landing beat alone, and synthesis still gives
+  // out_ready the last gate there.
   logic [31:0]  pending_address;
   logic [1:0]   head_index;
   logic         second_half_next;
@@ -210,11 +212,33 @@ module cce_output (
     end
   end
 
+  // The oldest beat held. The read pointer never reaches 3, and the last slot stands for it,
+  // so that no read falls past the end of the store.
+  logic [255:0] oldest_data;
+  logic [1:0]   oldest_index;
+
+  always_comb begin
+    case (store_read)
+      2'd0: begin
+        oldest_data = store_data[0];
+        oldest_index = store_index[0];
+      end
+      2'd1: begin
+        oldest_data = store_data[1];
+        oldest_index = store_index[1];
+      end
+      default: begin
+        oldest_data = store_data[2];
+        oldest_index = store_index[2];
+      end
+    endcase
+  end
+
   (* keep *) logic [2:0]   count_case [0:1];
   (* keep *) logic         valid_case [0:1];
   (* keep *) logic [1:0]   read_case [0:1];
   (* keep *) logic         head_load_case [0:1];
-  (* keep *) logic [255:0] head_data_case [0:1];
+  logic [255:0]            head_data_case [0:1];
   (* keep *) logic [1:0]   head_index_case [0:1];
   (* keep *) logic [31:0]  addr_case [0:1];
   (* keep *) logic [31:0]  pending_case [0:1];
@@ -242,8 +266,8 @@ module cce_output (
 
     always_comb begin
       if (head_from_store) begin
-        head_data_case[h] = store_data[store_read];
-        head_index_case[h] = store_index[store_read];
+        head_data_case[h] = oldest_data;
+        head_index_case[h] = oldest_index;
       end else begin
         head_data_case[h] = read_data[255:0];
         head_index_case[h] = {landing_half, 1'b0};
