@@ -497,7 +497,9 @@ module cce_ingest (
   logic       next_valid;
   logic       next_miss;
   logic       i1_miss;
-  logic [2:0] spans_in_flight;
+  logic [2:0] spans_held;
+  (* keep *) logic short_taken;   // with a span taken at this edge
+  (* keep *) logic short_idle;
   logic       slot_short;
   logic       frag_ready_d;
 
@@ -507,9 +509,13 @@ module cce_ingest (
   assign hold_d = next_valid & next_miss & free_next_zero & ~complete_next_zero;
 
   // Ready also falls while the free slots may not cover the spans in flight
-  // and a complete block will free one, to avoid holding I0 to I2.
-  assign spans_in_flight = 3'(i0_valid) + 3'(i1_valid) + 3'(i2_valid) + 3'(accept) + 3'd1;
-  assign slot_short = complete_any & (free_count < 7'(spans_in_flight));
+  // and a complete block will free one, to avoid holding I0 to I2. The
+  // compare is made for both outcomes of this cycle's transfer, because
+  // frag_valid arrives late, and the transfer only selects.
+  assign spans_held = 3'(i0_valid) + 3'(i1_valid) + 3'(i2_valid) + 3'd1;
+  assign short_taken = complete_any & (free_count < 7'(spans_held + 3'd1));
+  assign short_idle = complete_any & (free_count < 7'(spans_held));
+  assign slot_short = accept ? short_taken : short_idle;
   assign frag_ready_d = enable & ~stall_d & ~hold_d & ~slot_short;
 
   always_ff @(posedge clk) begin
