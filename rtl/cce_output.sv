@@ -191,10 +191,8 @@ module cce_output (
 
   // NEXT STATE FOR BOTH LEVELS OF OUT_READY
   // Case 1 is the next state with out_ready high and case 0 with it low. The case values
-  // are kept through synthesis, so that out_ready reaches each register and clock gate
-  // through one select alone, because it arrives late in the cycle. The head data is not
-  // kept, because its low case is the even landing beat alone, and synthesis still gives
-  // out_ready the last gate there.
+  // are kept through synthesis, so that out_ready reaches each register through one
+  // select alone, because it arrives late in the cycle.
   logic [31:0]  pending_address;
   logic [1:0]   head_index;
   logic         second_half_next;
@@ -238,7 +236,7 @@ module cce_output (
   (* keep *) logic         valid_case [0:1];
   (* keep *) logic [1:0]   read_case [0:1];
   (* keep *) logic         head_load_case [0:1];
-  logic [255:0]            head_data_case [0:1];
+  (* keep *) logic [255:0] head_data_case [0:1];
   (* keep *) logic [1:0]   head_index_case [0:1];
   (* keep *) logic [31:0]  addr_case [0:1];
   (* keep *) logic [31:0]  pending_case [0:1];
@@ -268,13 +266,16 @@ module cce_output (
       if (head_from_store) begin
         head_data_case[h] = oldest_data;
         head_index_case[h] = oldest_index;
-      end else begin
+      end else if (head_landing) begin
         head_data_case[h] = read_data[255:0];
         head_index_case[h] = {landing_half, 1'b0};
+      end else begin
+        head_data_case[h] = out_data;
+        head_index_case[h] = head_index;
       end
     end
 
-    assign next_index = head_load_case[h] ? head_index_case[h] : head_index;
+    assign next_index = head_index_case[h];
 
     // Beats 0 and 1 wait until the read of beats 2 and 3 has gone out, so the four beats of
     // a block leave in consecutive cycles even when a write delays that read.
@@ -303,6 +304,9 @@ module cce_output (
   end
 
   // HEAD AND OUTPUT
+  // The head's clock gate opens when either level of out_ready would load it, and the
+  // head holds through its data select otherwise. out_ready then reaches no clock gate,
+  // whose enable is needed about 140 ps before a register's data.
   logic case_select;
   logic head_clk;
 
@@ -310,7 +314,7 @@ module cce_output (
 
   cce_clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (head_load_case[case_select]),
+    .enable      (head_load_case[0] | head_load_case[1]),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
