@@ -614,8 +614,9 @@ before that mean.
 Port budgets: fragment inputs have 380 ps of input delay and are registered in
 I0, and ``frag_ready`` leaves a flop next to its pin against 380 ps of output
 delay. The output stream has 470 ps on both sides, with ``out_valid``,
-``out_data`` and ``out_addr`` straight from flops and ``out_ready`` moving only
-the four-beat output register. The register port has 2.2 ns on each side of
+``out_data`` and ``out_addr`` straight from flops. ``out_ready`` only selects
+between the next states of the four-beat output register that are formed for
+both of its levels, and it reaches no clock gate. The register port has 2.2 ns on each side of
 the 5 ns ``reg_clk``. In ``shift`` mode every port has half of the 10 ns
 period outside the block.
 

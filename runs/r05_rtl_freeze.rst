@@ -57,3 +57,38 @@ and one for its span mask               (512 flops, 0.65 mW) ran on the free clo
 The locked bench passes all 12 runs on the changed RTL, and coverage (100% of lines and branches), the
 mutant bars (30 of 30 and 20 of 20 caught), gate simulation (24 of 24), the equivalence of the synthesized
 netlist and sign-off's rtl, structure and crossings checks passed on it.
+
+Release 1.2 changed the RTL three times, each for a reason from sign-off's timing of the release 1.1 layout
+at 870 ps (run r15). None changes a port, a pipeline stage, a cycle or the function at the ports, and the
+re-planning loop stays one cycle. Slacks are at SS in the functional mode. The figures after the change are
+from the layout of commit 54ee4e7, from an own endpoint list on sign-off's database and parasitics, and the
+synthesis figures are from the commit messages of the change.
+
+=======================================  ==================================================================
+change                                   reason
+=======================================  ==================================================================
+output unit (``cce_output``): a head     ``out_ready`` passed eight cells to ``out_addr`` (-24.3 ps) and
+register drives ``out_data``, the beats  the beat clock-gate enables (-18.9 ps), because synthesis merged
+behind it wait in three slots that only  the handshake select into the enable and data logic. Every value
+landing reads write, every next value    that ``out_ready`` changes is now formed for both of its levels,
+that ``out_ready`` changes is formed     kept through synthesis and selected last, and the head's gate
+for both levels and selected last, and   opens for either level. The worst ``out_ready`` endpoint is
+the head's clock gate opens for either   +82.9 ps. The unit grows from 986.1 to 1,031.3 um2 in synthesis.
+level
+planner (``cce_planner``): the match of  ``p1_slot`` to ``p2_total[3][11]`` and ``p2_entry`` had +1.2 ps,
+P1 and P2 is a register formed a cycle   through the slot compare, the bypass select, the add, the budget
+earlier, and each source of the base     compare and the entry priority. The select is now last. The worst
+total has its own add and budget         planner endpoint is +76.4 ps, from the plan file's output, for
+compare                                  149 more cells.
+ingest (``cce_ingest``): the free-slot   ``u_ingest.busy`` reached ``complete_count``, ``frag_ready_q`` and
+search no longer reads the span mask,    the partial-buffer addresses through the free-slot search (+1.6 to
+the slot counts and their compares are   +26 ps). The worst path from ``busy`` is +83.9 ps, and from
+formed for both outcomes, and the        ``frag_valid`` +81.0 ps.
+release, completion and ``frag_valid``
+only select
+=======================================  ==================================================================
+
+On the changed RTL (commit 54ee4e7), the locked bench passed all its runs in sign-off, with 100% of lines and
+branches covered and 30 of 30 and 20 of 20 mutants caught, and the equivalence of the synthesized netlist to the RTL passed
+(``make equivalence``). Gate simulation and the remaining checks are in the whole sign-off of run r16.
+
