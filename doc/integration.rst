@@ -5,16 +5,17 @@ Castro-CCE is one flat ASAP7 hard macro, ``castro_cce``, that sits beside the
 tile buffer of a render output unit. It takes 4x2-pixel spans on its west edge,
 writes each compressed 8x8 block as four 256-bit beats to the L2 write port on
 its east edge, and is configured through a register port on the south edge. It
-runs on the core clock ``clk`` at 943 ps and on the register clock ``reg_clk``
-at 5 ns, which is asynchronous to ``clk``. The ports, registers, resets and
+runs on the core clock ``clk`` at 870 ps (the 1.15 GHz grade, which also
+serves the 1.06 GHz grade at 943 ps) and on the register clock ``reg_clk`` at
+5 ns, which is asynchronous to ``clk``. The ports, registers, resets and
 their cycle bounds are specified in the interface document (Castro-CCE
 interface), and the function in the specification (Castro-CCE specification).
 
 We give here what chip integration needs to place, connect, time and test the
 block. The outline, pins and power grid were measured on the final layout of
-commit cc36e1e (release 1.0, run r09), and release 1.1 keeps them. The clocks,
-the port budgets and the power were measured on the release 1.1 layout (run
-r13), and say so.
+commit cc36e1e (release 1.0, run r09), and releases 1.1 and 1.2 keep them. The
+clocks, the port budgets and the power were measured on the release 1.2 layout
+(run r16), and say so.
 
 Outline and layers
 ------------------
@@ -75,13 +76,14 @@ testbench's sustained workload (``test=workload``) and the SRAM power of the
 specification's estimates (3 mW per ``fakeram_256x128``, 2 mW per
 ``fakeram7_64x256``, 1 mW per ``fakeregfile_64x64``).
 
-In release 1.1 (run r13) the block's own static drop was 1.59% on ``VDD``
-(11.1 mV) and 2.21% on ``VSS`` (15.4 mV), with 59.53 mW in total. Release 1.0
+In release 1.2 (run r16, 870 ps) the block's own static drop was 1.66% on
+``VDD`` (11.6 mV) and 2.35% on ``VSS`` (16.5 mV), with 63.33 mW in total.
+Release 1.1 read 1.59% and 2.21% at 59.53 mW (run r13, 943 ps). Release 1.0
 read 2.65% and 2.76% at 71.85 mW (run r09).
 
 These are estimates, because the SRAM power is. The drop in the top's grid down
 to the block's straps adds to them. If the chip holds the specification's 3% per
-rail as a total, that leaves the top 1.41% on ``VDD`` and 0.79% on ``VSS``.
+rail as a total, that leaves the top 1.34% on ``VDD`` and 0.65% on ``VSS``.
 
 Clocks
 ------
@@ -89,7 +91,9 @@ Clocks
 The two clocks have their own trees, each built from its pin at the middle of
 the south edge. The table gives the clock arrivals at the block's registers,
 from a flat timing of the hand-off netlist and parasitics in the views check
-(release 1.1 layout, run r13). Arrivals count from an ideal edge at the pin,
+(release 1.1 layout, run r13). The release 1.2 means are 241.5 ps at SS and
+145.8 ps at FF on ``clk`` and 74.8 ps and 46.0 ps on ``reg_clk`` (run r16);
+the rest of the table was not measured again. Arrivals count from an ideal edge at the pin,
 because the views leave the clock pins undriven, and carry the 5% derate
 (early 0.95, late 1.05). The mean register arrival is the one that the
 hand-off constraints resolve, midway between early and late. The insertion rows
@@ -124,15 +128,18 @@ The models give the insertion against the slew at ``clk``. At SS it grows from
 The project's own clock-tree check drives ``clk`` with a ``BUFx4_ASAP7_75t_L``
 as the functional constraints do, so its figures include 13.1 ps at SS from the
 clock edge to the first cells on the ``clk`` net. It measures an
-insertion of 280.1 ps and a skew of 25.0 ps at SS, and 165.0 ps and 18.9 ps at
-FF, against the specification's 350 ps and 80 ps (release 1.1, run r13). In
+insertion of 292.7 ps and a skew of 30.2 ps at SS, and 174.3 ps and 19.2 ps at
+FF, against the specification's 350 ps and 80 ps (release 1.2, run r16).
+Release 1.1 measured 280.1 ps and 25.0 ps at SS, and 165.0 ps and 18.9 ps at
+FF (run r13). In
 release 1.0 it measured 311.5 ps and 63.1 ps at SS, because six macro clock
 buffers hung directly on one branch of the tree. The sign-off command reads a
-skew of 21.8 ps, and holds the port registers within 10.0 ps of their mean at
-SS (limit 47.2 ps), against 59.0 ps and 29.0 ps in release 1.0.
+skew of 26.5 ps, and holds the port registers within 12.4 ps of their mean at
+SS (limit 43.5 ps, 5% of the 870 ps period) in release 1.2 (run r16), against
+21.8 ps and 10.0 ps in release 1.1 and 59.0 ps and 29.0 ps in release 1.0.
 
 The top should balance its registers at the block's ports to the block's mean
-register arrival, 231.7 ps at SS and 139.1 ps at FF behind the ``clk`` pin,
+register arrival, 241.5 ps at SS and 145.8 ps at FF behind the ``clk`` pin,
 because the port budgets count from it.
 
 Port budgets
@@ -141,11 +148,12 @@ Port budgets
 Each budget is the time outside the block, counted from the mean arrival of
 the port's clock at the block's registers, late (``-max``) and early (``-min``).
 The early budget is 0 on all ports. The hand-off constraints resolve the mean
-arrival into numbers, taking the late bounds from the SS mean (231.7 ps on
-``clk``, 77.1 ps on ``reg_clk``) and the early bounds from the FF mean
-(139.1 ps and 47.5 ps). An input delay is then the budget plus the mean and an
+arrival into numbers, taking the late bounds from the SS mean (241.5 ps on
+``clk``, 74.8 ps on ``reg_clk``) and the early bounds from the FF mean
+(145.8 ps and 46.0 ps). Release 1.1 had 231.7, 77.1, 139.1 and 47.5 ps. An input delay is then the budget plus the mean and an
 output delay the budget less the mean. The figures below are those of
-``castro_cce_func.sdc`` (release 1.1, run r13).
+``castro_cce_func.sdc`` (release 1.2, run r16). The scan ports' functional
+budget is half the period, 435 ps at 870 ps (471.5 ps in release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -159,65 +167,66 @@ output delay the budget less the mean. The figures below are those of
    * - ``frag_valid``, ``frag_data``, ``frag_addr``, ``frag_span``, ``frag_rate``
      - ``clk``
      - 380 in
-     - 611.7
-     - 139.1
+     - 621.5
+     - 145.8
    * - ``frag_ready``
      - ``clk``
      - 380 out
-     - 148.3
-     - -139.1
+     - 138.5
+     - -145.8
    * - ``out_valid``, ``out_data``, ``out_addr``
      - ``clk``
      - 470 out
-     - 238.3
-     - -139.1
+     - 228.5
+     - -145.8
    * - ``out_ready``
      - ``clk``
      - 470 in
-     - 701.7
-     - 139.1
+     - 711.5
+     - 145.8
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - 2,200 in
-     - 2,277.1
-     - 47.5
+     - 2,274.8
+     - 46.0
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - 2,200 out
-     - 2,122.9
-     - -47.5
+     - 2,125.2
+     - -46.0
    * - ``scan_en``, ``scan_in[15:0]``
      - ``clk``
-     - 471.5 in
-     - 703.2
-     - 139.1
+     - 435 in
+     - 676.5
+     - 145.8
    * - ``scan_out[15:0]``
      - ``clk``
-     - 471.5 out
-     - 239.8
-     - -139.1
+     - 435 out
+     - 193.5
+     - -145.8
    * - ``scan_in[16]``
      - ``reg_clk``
      - 2,500 in
-     - 2,577.1
-     - 47.5
+     - 2,574.8
+     - 46.0
    * - ``scan_out[16]``
      - ``reg_clk``
      - 2,500 out
-     - 2,422.9
-     - -47.5
+     - 2,425.2
+     - -46.0
 
 In the shift mode both clocks run at 10 ns and each port has half the period,
 5,000 ps, outside the block. ``castro_cce_shift.sdc`` gives inputs on ``clk``
-5,231.7 ps and 139.1 ps, outputs on ``clk`` 4,768.3 ps and -139.1 ps, and on
-``reg_clk`` (the register port and chain 16) 5,077.1 ps and 47.5 ps for inputs
-and 4,922.9 ps and -47.5 ps for outputs.
+5,241.5 ps and 145.8 ps, outputs on ``clk`` 4,758.5 ps and -145.8 ps, and on
+``reg_clk`` (the register port and chain 16) 5,074.8 ps and 46.0 ps for inputs
+and 4,925.2 ps and -46.0 ps for outputs (release 1.2, run r16).
 
 The reset pins are asynchronous. Each is bounded by one period of its own clock
-from the pin (943 ps for ``rst_n``, 5,000 ps for ``reg_rst_n``, 10,000 ps for
+from the pin (870 ps for ``rst_n``, 5,000 ps for ``reg_rst_n``, 10,000 ps for
 both in the shift mode), and has no hold check. Paths between ``clk`` and
-``reg_clk`` inside the block are bounded by 943 ps without clock latency and
-have no hold check. The reason for each exception is written beside it in the
+``reg_clk`` inside the block are bounded by one ``clk`` period (870 ps) without
+clock latency in the functional mode and by the 10 ns shift period in the shift
+mode, and have no hold check. The reason for each exception is written beside it in the
 functional constraints.
 
 Margins at the top
@@ -267,10 +276,11 @@ is what is left after both.
      - 207.0
      - 18.1
 
-``out_ready`` has the least setup margin. Inside the block it only moves the
-four-beat output register, through that register's clock gates, and the worst
-setup path of the block at SS (+56.0 ps, run r09) runs from ``out_ready`` to
-the gate of beat 2. The L2 side must keep ``out_ready`` within its 470 ps.
+``out_ready`` has the least budget inside the block, 400 ps at 870 ps. Inside
+the block it only selects between next states of the four-beat output register
+that are formed for both of its levels, and it reaches no clock gate. On the
+release 1.2 layout its worst endpoint has +82.9 ps at SS (run r16), and the
+table above is from release 1.0 (run r09). The L2 side must keep ``out_ready`` within its 470 ps.
 
 Sign-off's worst hold slack is +11.9 ps at FF, from ``u_ingest.i2_data[170]``
 to the write data of a partial-buffer SRAM (run r09). It is an estimate,
@@ -488,9 +498,10 @@ Known limits
   93 ps off at the other (231.7 against 139.1 ps on ``clk``). That is
   optimistic for output setup at FF and output hold at SS. A top that checks
   those must use the mean arrival of the corner that it times.
-* The timing models cover the functional mode only. The shift mode can be
-  timed on the netlist and parasitics with ``castro_cce_shift.sdc``, and
-  ``scan_en`` is timed in neither mode (see Scan).
+* The shift-mode models hold ``scan_en`` high and carry the same port arcs as
+  the functional ones, because the scan flops keep their data setup arcs
+  whatever ``scan_en`` is. ``scan_en`` itself has no arc in any model and is
+  timed in neither mode (see Scan).
 * The views leave ``clk`` and ``reg_clk`` undriven, so the model's clock
   figures start at the pin. The project's own clock-tree check includes the
   driving cell of the functional constraints, which is why its insertion is
