@@ -541,6 +541,21 @@ route without overflow (run r09). In release 1.1 the first route again ends 5
 edges over, and 5 edges at the output buffer's pin edge (x = 215 um) stay over
 after timing repair. Detailed routing ends without a violation (run r13).
 
+In release 1.2 the lower output-buffer macro is turned by 180 degrees, so that
+the read bands of both macros meet at the gap between them and the strip
+beside the lower write band no longer carries all of that macro's read nets.
+Before repair at placement, at most five write-data pins in any twelve
+neighbouring pins are driven from the west across the macro. Each other pin
+gets a BUFx2 feed in the east strip, marked don't-touch, whose net reaches the
+pin on M4 from the east. The release 1.2 layout has 241 feeds (run r16). The
+write data had at least 108 ps of setup slack at global route on a trial
+layout, so the feeds cost no timing there. The global route then ends 1 gcell edge over, by 1 track, at the
+same pin edge (x = 215 um, y = 53 um), after the first route and after timing
+repair, against 5 and 5 in release 1.1. Detailed routing ends without a
+violation (run r16). Release 1.2 fills the die to 45.75% after placement
+(7,516 um2 of cells), and the routed layout holds 46,936 cells in 7,889 um2,
+of which 1,897 are hold buffers (run r16).
+
 Clocking and timing budgets
 ---------------------------
 
