@@ -16,8 +16,9 @@ Release 1.2 is commit 932fe91, a 1.15 GHz speed grade of release 1.1: the same f
 macros, die and pin sides, closed at 870 ps instead of 943 ps. Every other target of the specification is
 unchanged, and the port budgets stay absolute. The whole sign-off that recorded `runs/signoff.csv` is run r16
 at commit 380683d (`runs/r16_whole_signoff_1_2.rst`), which ended in `SIGNOFF PASS castro_cce`. The release
-run `make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean checkout of 932fe91 is run r17
-(`runs/r17_release_1_2.rst`). The baseline at 870 ps is run r15 (`runs/r15_baseline_870.rst`), and the freeze
+run `make signoff SIGNOFF_ARGS=--release THREADS=8` from a clean checkout of 932fe91, with an empty build
+folder and an empty `HOME`, ended in `SIGNOFF PASS castro_cce` with nothing pending (run r17,
+`runs/r17_release_1_2.rst`), on the same final DEF as r16. The baseline at 870 ps is run r15 (`runs/r15_baseline_870.rst`), and the freeze
 record (`runs/r05_rtl_freeze.rst`) gives the three RTL changes of release 1.2 and their reasons. Release 1.1
 stays buildable from its commit, f0a6b52.
 
@@ -149,9 +150,9 @@ release 1.2 at 870 ps; release 1.1's are in the table above and in `runs/r13_who
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 380683d, r16 |
 | netlist simulation (gatesim) | every bench run on both netlists | 24 of 24 | 380683d, r16 |
 | ECO stage | changes only what it claims | 151 buffers added, no cell moved, removed or resized (`frozen`) | 380683d, r16 |
-| hand-off views | equal to the committed ones, agree with flat timing in both modes | rebuilt 7 of 7; views check in the release run r17 | 380683d, r16; 932fe91, r17 |
+| hand-off views | equal to the committed ones, agree with flat timing in both modes | rebuilt 7 of 7; views check in both modes through the three release faults | 380683d, r16; 932fe91, r17 |
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable | 380683d, r16 |
-| release sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS, 32 passed (lock, rebuilt, faults, frozen, goals and record among them), 2 not applicable | f0a6b52, r14 |
+| release sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS, 32 passed (lock, rebuilt, faults 3 of 3, frozen, goals and record among them), 2 not applicable | 932fe91, r17 |
 
 ## Layout of the repository
 
