@@ -52,6 +52,29 @@ endif
 PLACED_DEF ?= $(FLOW_RESULTS)/3_4_place_resized.def
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_4_place_resized.v
 
+# ECO SOURCES
+# The ECO's RTL and bench are copies of rtl/ and of the locked bench with the patches in eco/ applied, so
+# that the frozen design's sources stay as they are. A patch that no longer applies exactly stops the build.
+ECO1_SRC := $(BUILD)/eco1/src
+ECO1_PATCHES := eco/rtl.patch
+
+.PHONY: eco-sources
+eco-sources: $(ECO1_SRC)/.done
+
+$(ECO1_SRC)/.inputs: FORCE
+	$(call content_stamp,$(RTL_FILES) tb/castro_cce_tb.sv $(ECO1_PATCHES),)
+
+$(ECO1_SRC)/.done: $(ECO1_SRC)/.inputs
+	rm -rf $(ECO1_SRC)/next
+	mkdir -p $(ECO1_SRC)/next/tb
+	cp -r rtl $(ECO1_SRC)/next/rtl
+	cp tb/castro_cce_tb.sv $(ECO1_SRC)/next/tb/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO1_SRC)/next < $$patch; done
+	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	mv $(ECO1_SRC)/next/rtl $(ECO1_SRC)/next/tb $(ECO1_SRC)/
+	rmdir $(ECO1_SRC)/next
+	touch $@
+
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
 equivalence: $(EQUIVALENCE_RESULT)
 
