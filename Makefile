@@ -75,6 +75,8 @@ $(ECO1_SRC)/.done: $(ECO1_SRC)/.inputs
 	rmdir $(ECO1_SRC)/next
 	touch $@
 
+include tools/eco1.mk
+
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
 equivalence: $(EQUIVALENCE_RESULT)
 
