@@ -1,0 +1,669 @@
+set block_input $::env(ECO1_INPUT)
+set block_output $::env(ECO1_OUTPUT)
+set change_file $::env(ECO1_CHANGES)
+set hold_aim $::env(ECO1_HOLD_AIM)
+set hold_margin $::env(ECO1_HOLD_MARGIN)
+set setup_margin $::env(ECO1_SETUP_MARGIN)
+set shift_sdc $::env(ECO1_SHIFT_SDC)
+set started [clock seconds]
+file delete $block_output $change_file
+
+# LIBRARIES AND DATABASE
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $block_input
+set db [ord::get_db]
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The technology LEF gives the cut layers no resistance, so the extraction
+# takes the platform's per-cut values (ohms) from its RC settings.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+# TIMING PROCEDURES
+proc load_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_spef -name extracted $spef
+  read_sdc -mode func $::env(TIMING_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Worst setup and hold of every scene, over the whole layout, against the
+# margins. Returns the kinds of check that miss.
+proc judge {label} {
+  set misses {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set setup [worst_slack -max -scene $name]
+    set hold [worst_slack -min -scene $name]
+    puts [format "ECO1 %s %-10s setup %8.2f ps  hold %8.2f ps" $label $name $setup $hold]
+    if {$setup < $::setup_margin && "setup" ni $misses} {
+      lappend misses setup
+    }
+    if {$hold < $::hold_margin && "hold" ni $misses} {
+      lappend misses hold
+    }
+  }
+  return $misses
+}
+
+# Worst slack of each pin over every scene, as {pin setup hold}.
+proc pin_slacks {pins} {
+  set slacks {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    lappend slacks [list $name [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  return $slacks
+}
+
+proc report_pins {label pins} {
+  foreach entry [pin_slacks $pins] {
+    set figures [lmap value [lrange $entry 1 2] {
+      expr {[string is double -strict $value] ? [format %.2f $value] : $value}
+    }]
+    puts [format "ECO1 %s %-48s setup %8s ps  hold %8s ps" $label [lindex $entry 0] {*}$figures]
+  }
+}
+
+# LAYOUT PROCEDURES
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name in $::block_input"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin has no net"
+  }
+  return $net
+}
+
+proc add_cell {master name location} {
+  set cell [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    error "could not add $name ($master)"
+  }
+  $cell setOrient R0
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  lappend ::added $cell
+  return $cell
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "could not add net $name"
+  }
+  return $net
+}
+
+proc is_fill {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+}
+
+# Master, place and orientation of every cell, fill apart.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    if {![is_fill $inst]} {
+      dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $places
+}
+
+proc fill_places {} {
+  set places [dict create]
+  foreach inst [$::block getInsts] {
+    if {[is_fill $inst]} {
+      dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+  return $places
+}
+
+# Each net's pins with their cells' places, to find the nets that the edit
+# touched.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [list PORT [$bterm getName]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# Scan inputs that a net feeds, through buffers, delay cells and inverters.
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $iterm
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $loads
+}
+
+# Flops of a chain from its scan input port, in order.
+proc chain_flops {port} {
+  set flops {}
+  set loads [scan_loads [$port getNet]]
+  while {[llength $loads] == 1} {
+    set flop [[lindex $loads 0] getInst]
+    lappend flops [$flop getName]
+    if {[llength $flops] > 2000} {
+      error "scan chain from [$port getName] does not end"
+    }
+    set loads [scan_loads [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $loads] > 1} {
+    error "scan chain from [$port getName] forks after [llength $flops] flops"
+  }
+  return $flops
+}
+
+proc all_chains {} {
+  set chains {}
+  for {set chain 0} {[set port [$::block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+    lappend chains [chain_flops $port]
+  }
+  return $chains
+}
+
+# TIMING BEFORE
+set ::clock_tree_built 1
+read_sdc -mode func $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+load_parasitics $::env(OBJECTS_DIR)/eco1_before.spef
+read_sdc -mode shift $shift_sdc
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES) -spef extracted
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+puts "ECO1 margins: setup $setup_margin ps, hold $hold_margin ps (new paths aim at $hold_aim ps)"
+judge before
+
+# LAYOUT BEFORE
+set places_before [cell_places]
+set fill_before [fill_places]
+set pins_before [net_pins]
+set chains_before [all_chains]
+puts "ECO1 scan chains before: [llength $chains_before], [llength [concat {*}$chains_before]] flops"
+
+# CELLS OF THE PATCH
+# The patch is written out cell by cell rather than copied from the new
+# netlist: its logic is six gates on three nets that exist beside CTRL.enable
+# (its output, its next state with the reset applied, and the register reset),
+# while a copied cone would repeat the CTRL write decode from the ports.
+set enable_flop [find_inst {u_regs.ctrl_enable$_SDFFE_PP0P_}]
+set sync_flop [find_inst {u_regs.u_sync_to_core.stage1[1]$_DFF_P_}]
+set reset_flop [find_inst {u_reg_reset.stage2$_DFF_P_}]
+set enable_low [pin_net $enable_flop QN]
+set enable_next [pin_net $enable_flop D]
+set reset_high [pin_net $reset_flop QN]
+set old_sync_input [pin_net $sync_flop D]
+
+# The new flops take the names that synthesis of the patched RTL gave them, so
+# that the checks pair them with the RTL's registers.
+set netlist_file [open $::env(ECO1_NETLIST)]
+set netlist [read $netlist_file]
+close $netlist_file
+set flop_names {}
+foreach register {enable_age[0] enable_age[1] enable_core} {
+  set quoted [string map {[ \\[ ] \\] . \\. $ \\$} "u_regs.$register"]
+  set pattern "\n *DFFHQNx(\[1-3\])_ASAP7_75t_L \\\\(${quoted}\\$\[^ \]*) "
+  set found [regexp -all -inline $pattern $netlist]
+  if {[llength $found] != 3} {
+    error "synthesis gives [expr {[llength $found] / 3}] flops for u_regs.$register, not one"
+  }
+  lassign $found - drive name
+  if {$drive ne "1"} {
+    error "synthesis maps $name to drive $drive; the patch places SDFHx1"
+  }
+  lappend flop_names $name
+}
+unset netlist
+puts "ECO1 new registers: $flop_names"
+
+# Every cell of the layout is locked, so that legalization moves only the new
+# cells, which start at CTRL.enable's place.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set added {}
+set start [$enable_flop getLocation]
+lassign $flop_names age_low_name age_high_name enable_core_name
+set age_low_flop [add_cell SDFHx1_ASAP7_75t_L $age_low_name $start]
+set age_high_flop [add_cell SDFHx1_ASAP7_75t_L $age_high_name $start]
+set enable_core_flop [add_cell SDFHx1_ASAP7_75t_L $enable_core_name $start]
+set age_low_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_age_low_inverter $start]
+set age_low_gate [add_cell AOI211x1_ASAP7_75t_L u_regs.eco1_age_low_gate $start]
+set age_high_gate [add_cell AOI211x1_ASAP7_75t_L u_regs.eco1_age_high_gate $start]
+set ready_gate [add_cell NOR3x1_ASAP7_75t_L u_regs.eco1_enable_ready_gate $start]
+set enable_core_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_enable_core_gate $start]
+set enable_core_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_enable_core_inverter $start]
+
+set age_low_n [add_net u_regs.eco1_age_low_n]
+set age_high_n [add_net u_regs.eco1_age_high_n]
+set enable_core_n [add_net u_regs.eco1_enable_core_n]
+set age_low [add_net u_regs.eco1_age_low]
+set age_low_next [add_net u_regs.eco1_age_low_next]
+set age_high_next [add_net u_regs.eco1_age_high_next]
+set enable_ready [add_net u_regs.eco1_enable_ready]
+set enable_core_next [add_net u_regs.eco1_enable_core_next]
+set enable_core [add_net u_regs.eco1_enable_core]
+
+# LOGIC
+# The flops give QN alone. With the enable and the reset both high, the age
+# counts 0, 1, 2, 3 and holds at 3; enable_core takes CTRL.enable's next state
+# once the age is 3 and the enable is still set.
+foreach {cell pin net} [list \
+  $age_low_flop QN $age_low_n \
+  $age_high_flop QN $age_high_n \
+  $enable_core_flop QN $enable_core_n \
+  $age_low_inverter A $age_low_n \
+  $age_low_inverter Y $age_low \
+  $age_low_gate A1 $age_low \
+  $age_low_gate A2 $age_high_n \
+  $age_low_gate B $reset_high \
+  $age_low_gate C $enable_low \
+  $age_low_gate Y $age_low_next \
+  $age_low_flop D $age_low_next \
+  $age_high_gate A1 $age_low_n \
+  $age_high_gate A2 $age_high_n \
+  $age_high_gate B $reset_high \
+  $age_high_gate C $enable_low \
+  $age_high_gate Y $age_high_next \
+  $age_high_flop D $age_high_next \
+  $ready_gate A $enable_low \
+  $ready_gate B $age_low_n \
+  $ready_gate C $age_high_n \
+  $ready_gate Y $enable_ready \
+  $enable_core_gate A $enable_ready \
+  $enable_core_gate B $enable_next \
+  $enable_core_gate Y $enable_core_next \
+  $enable_core_flop D $enable_core_next \
+  $enable_core_inverter A $enable_core_n \
+  $enable_core_inverter Y $enable_core] {
+  [$cell findITerm $pin] connect $net
+}
+
+# The synchronizer's bit 1 now samples enable_core.
+[$sync_flop findITerm D] disconnect
+[$sync_flop findITerm D] connect $enable_core
+
+# PLACEMENT
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach cell $added {
+  set moved [expr {[distance [$cell getLocation] $start] / double([$block getDbUnitsPerMicron])}]
+  if {$moved > 20} {
+    error "[$cell getName] was legalized [format %.1f $moved] um from CTRL.enable"
+  }
+}
+
+# CLOCK, SCAN ENABLE AND CHAIN
+# The new flops join the reg_clk leaf and the scan enable net of the nearest
+# reg_clk scan flop, and follow it in its chain. A synchronizer's first stage
+# is passed over, so that it stays just ahead of its second stage.
+set register_chain [lindex $chains_before end]
+set register_root [[$block findBTerm reg_clk] getNet]
+set centre [$age_low_flop getLocation]
+set neighbour NULL
+foreach name $register_chain {
+  set flop [find_inst $name]
+  if {[string match *stage1* $name]} {
+    continue
+  }
+  if {$neighbour eq "NULL" || [distance [$flop getLocation] $centre] < [distance [$neighbour getLocation] $centre]} {
+    set neighbour $flop
+  }
+}
+set leaf [pin_net $neighbour CLK]
+set scan_enable [pin_net $neighbour SE]
+set index [lsearch -exact $register_chain [$neighbour getName]]
+set next_name [lindex $register_chain [expr {$index + 1}]]
+if {$next_name eq ""} {
+  error "[$neighbour getName] ends the reg_clk chain"
+}
+set next_flop [find_inst $next_name]
+set hop [pin_net $next_flop SI]
+puts "ECO1 clock leaf [$leaf getName], scan enable [$scan_enable getName], chain hop from [$neighbour getName] to $next_name"
+
+foreach cell [list $age_low_flop $age_high_flop $enable_core_flop] {
+  [$cell findITerm CLK] connect $leaf
+  [$cell findITerm SE] connect $scan_enable
+}
+[$next_flop findITerm SI] disconnect
+[$age_low_flop findITerm SI] connect $hop
+[$age_high_flop findITerm SI] connect $age_low_n
+[$enable_core_flop findITerm SI] connect $age_high_n
+[$next_flop findITerm SI] connect $enable_core_n
+
+# LEFT OVER
+# A driver whose net lost its last load is taken out, and so on backwards.
+set removed {}
+set candidates [list $old_sync_input]
+while {[llength $candidates] > 0} {
+  set candidates [lassign $candidates net]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads > 0 || $driver eq "NULL" || [[$driver getMaster] isSequential]} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend candidates [$iterm getNet]
+    }
+  }
+  lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+
+global_connect
+check_placement -verbose
+
+# ROUTING
+# Every net whose pins changed loses its wires and is routed again.
+proc touched_nets {} {
+  set pins_now [net_pins]
+  set touched {}
+  dict for {name terms} $pins_now {
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne $terms} {
+      lappend touched $name
+    }
+  }
+  return $touched
+}
+
+proc route_touched {nets} {
+  foreach name $nets {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+set rerouted [touched_nets]
+route_touched $rerouted
+
+# TIMING OF THE NEW PATHS
+# Endpoints that the patch added or rewired. A hold miss among them gets a
+# delay cell ahead of its pin, and those nets are routed again.
+set new_endpoints {}
+foreach cell [list $age_low_flop $age_high_flop $enable_core_flop] {
+  lappend new_endpoints "[$cell getName]/D" "[$cell getName]/SI"
+}
+lappend new_endpoints "[$sync_flop getName]/D" "[$next_flop getName]/SI"
+load_parasitics $::env(OBJECTS_DIR)/eco1_routed.spef
+report_pins routed $new_endpoints
+
+set delay_cells 0
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach entry [pin_slacks $new_endpoints] {
+    lassign $entry name setup hold
+    if {$hold < $hold_aim} {
+      lappend short $name
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $short {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set load [[find_inst $inst_name] findITerm $pin_name]
+    set net [$load getNet]
+    incr delay_cells
+    set delay_cell [add_cell HB1xp67_ASAP7_75t_L "eco1_hold_$delay_cells" [[$load getInst] getLocation]]
+    set delayed [add_net "eco1_hold_net_$delay_cells"]
+    $load disconnect
+    [$delay_cell findITerm A] connect $net
+    [$delay_cell findITerm Y] connect $delayed
+    $load connect $delayed
+    puts "ECO1 round $round: delay cell [$delay_cell getName] ahead of $name"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco1_hold_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  set nets [touched_nets]
+  set again {}
+  foreach name $nets {
+    if {$name ni $rerouted} {
+      lappend rerouted $name
+      lappend again $name
+    }
+  }
+  # Nets already rerouted whose pins changed again in this round.
+  foreach name $nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[string match eco1_hold_* [[$iterm getInst] getName]] && $name ni $again} {
+        lappend again $name
+      }
+    }
+  }
+  route_touched $again
+  load_parasitics $::env(OBJECTS_DIR)/eco1_routed_$round.spef
+  report_pins "round $round" $new_endpoints
+}
+
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco1_antennas.log]
+set unrouted {}
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+puts "ECO1 route violations $violations, antenna violations $antennas, nets without wires [llength $unrouted]"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# CHANGES
+# Cells that the patch did not add keep master, place and orientation.
+set places_after [cell_places]
+set added_names [lmap cell $added {$cell getName}]
+set removed_names [lmap entry $removed {lindex $entry 0}]
+set moved {}
+set resized {}
+set lost {}
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    if {$name ni $removed_names} {
+      lappend lost $name
+    }
+    continue
+  }
+  set after [dict get $places_after $name]
+  if {[lindex $after 0] ne [lindex $place 0]} {
+    lappend resized [list $name [lindex $place 0] [lindex $after 0]]
+  }
+  if {[lrange $after 1 end] ne [lrange $place 1 end]} {
+    lappend moved [list $name {*}[lrange $place 1 end] {*}[lrange $after 1 end]]
+  }
+}
+set fill_after [fill_places]
+set fill_removed [lmap name [dict keys $fill_before] {
+  if {[dict exists $fill_after $name] && [dict get $fill_after $name] eq [dict get $fill_before $name]} continue
+  list $name {*}[dict get $fill_before $name]
+}]
+set fill_added [lmap name [dict keys $fill_after] {
+  if {[dict exists $fill_before $name] && [dict get $fill_after $name] eq [dict get $fill_before $name]} continue
+  list $name {*}[dict get $fill_after $name]
+}]
+
+set chains_after [all_chains]
+set expected [lreplace $register_chain $index $index [$neighbour getName] {*}$flop_names]
+set chain_faults {}
+if {[llength $chains_after] != [llength $chains_before]} {
+  lappend chain_faults "[llength $chains_after] chains after, [llength $chains_before] before"
+} else {
+  for {set chain 0} {$chain < [llength $chains_before] - 1} {incr chain} {
+    if {[lindex $chains_after $chain] ne [lindex $chains_before $chain]} {
+      lappend chain_faults "chain $chain changed"
+    }
+  }
+  if {[lindex $chains_after end] ne $expected} {
+    lappend chain_faults "the reg_clk chain is not the old one with the new flops after [$neighbour getName]"
+  }
+}
+puts "ECO1 scan chains after: [llength $chains_after], [llength [concat {*}$chains_after]] flops"
+
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} {
+  format %.3f [expr {$value / double($::dbu)}]
+}
+set report [open $change_file w]
+puts $report "# cells added: [llength $added]"
+foreach cell $added {
+  lassign [$cell getLocation] x y
+  puts $report "added [$cell getName] [[$cell getMaster] getName] [microns $x] [microns $y]"
+}
+puts $report "# cells removed: [llength $removed]"
+foreach entry $removed {
+  puts $report "removed [join $entry]"
+}
+puts $report "# cells resized: [llength $resized]"
+foreach entry $resized {
+  puts $report "resized [join $entry]"
+}
+puts $report "# cells moved: [llength $moved]"
+foreach entry $moved {
+  lassign $entry name x y orient new_x new_y new_orient
+  puts $report "moved $name [microns $x] [microns $y] $orient to [microns $new_x] [microns $new_y] $new_orient"
+}
+puts $report "# nets rerouted: [llength $rerouted]"
+foreach name [lsort $rerouted] {
+  puts $report "rerouted $name"
+}
+puts $report "# fill cells removed: [llength $fill_removed]"
+foreach entry $fill_removed {
+  lassign $entry name master x y
+  puts $report "fill_removed $name $master [microns $x] [microns $y]"
+}
+puts $report "# fill cells added: [llength $fill_added]"
+foreach entry $fill_added {
+  lassign $entry name master x y
+  puts $report "fill_added $name $master [microns $x] [microns $y]"
+}
+close $report
+
+# TIMING AFTER
+load_parasitics $::env(OBJECTS_DIR)/eco1_after.spef
+set misses [judge after]
+report_pins after $new_endpoints
+set new_misses {}
+foreach entry [pin_slacks $new_endpoints] {
+  lassign $entry name setup hold
+  if {$hold < $hold_margin || $setup < $setup_margin} {
+    lappend new_misses $name
+  }
+}
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 2
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 2
+
+puts "ECO1 cells added: [llength $added], removed: [llength $removed], resized: [llength $resized], moved: [llength $moved], nets rerouted: [llength $rerouted], delay cells: $delay_cells"
+puts "ECO1 changes listed in $change_file"
+puts "ECO1 run time [expr {[clock seconds] - $started}] s"
+
+set faults {}
+if {[llength $moved] + [llength $resized] + [llength $lost] > 0} {
+  lappend faults "cells of the layout moved, resized or lost: [llength $moved] [llength $resized] [llength $lost]"
+}
+if {[llength $misses] > 0} {
+  lappend faults "misses over the layout: $misses"
+}
+if {[llength $new_misses] > 0} {
+  lappend faults "misses on the new paths: $new_misses"
+}
+if {$violations + $antennas + [llength $unrouted] > 0} {
+  lappend faults "routing: $violations violations, $antennas antenna violations, unrouted $unrouted"
+}
+lappend faults {*}$chain_faults
+if {[llength $faults] > 0} {
+  foreach fault $faults {
+    puts "ECO1 FAILED: $fault"
+  }
+  exit 1
+}
+write_db $block_output
+puts "ECO1 wrote $block_output"
