@@ -60,11 +60,14 @@ $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.sp
 flow-eco1: $(ECO1_RESULTS)/6_final.gds
 
 # EQUIVALENCE
-# The ECO's netlist is proved against the patched RTL, with the stages of its
-# synthesis as hints.
-eco1-equivalence: $(ECO1_RESULTS)/6_final.v
+# The ECO's netlist is proved against the patched RTL. The layout around the
+# patch comes from the release synthesis, so the stages of both runs are the
+# hints: with those of the patched RTL alone the checker paired no registers
+# and gave no answer after 11 minutes.
+eco1-equivalence: $(ECO1_RESULTS)/6_final.v $(SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(ECO1_EQUIVALENCE_DIR)/pass RTL_FILES="$(ECO1_RTL_FILES)" \
-	  SYNTH_DIR=$(ECO1_SYNTH_DIR) EQUIVALENCE_DIR=$(ECO1_EQUIVALENCE_DIR) EQUIVALENCE_NETLIST=$<
+	  SYNTH_DIR=$(ECO1_SYNTH_DIR) EQUIVALENCE_DIR=$(ECO1_EQUIVALENCE_DIR) EQUIVALENCE_NETLIST=$< \
+	  EQUIVALENCE_MORE_HINTS=$(SYNTH_DIR)/stages
 
 # SCAN SHIFT AND RESET CHECK
 # Both of the project's simulator checks on the ECO's layout, in a folder of

@@ -82,9 +82,12 @@ bench: $(BENCH_DIR)/pass
 EQUIVALENCE_DIR := $(BUILD)/eqcheck
 EQUIVALENCE_RESULT := $(EQUIVALENCE_DIR)/pass
 EQUIVALENCE_NETLIST ?= $(SYNTH_NETLIST)
+# Stage folders of other synthesis runs, added to the job's hints. A netlist patched after layout comes from
+# an older synthesis than its RTL, and the checker needs the stages of both to pair its registers.
+EQUIVALENCE_MORE_HINTS ?=
 
 $(EQUIVALENCE_DIR)/inputs.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) $(EQUIVALENCE_NETLIST) tools/eqcheck.yaml tools/remove_port.tcl,$(shell eqcheck --version) $(EQUIVALENCE_NETLIST) LANES=$(LANES))
+	$(call content_stamp,$(RTL_FILES) $(EQUIVALENCE_NETLIST) tools/eqcheck.yaml tools/remove_port.tcl,$(shell eqcheck --version) $(EQUIVALENCE_NETLIST) LANES=$(LANES) $(EQUIVALENCE_MORE_HINTS))
 
 JOB_LIBERTY = $(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY),'$(lib)'))
 
@@ -99,7 +102,12 @@ $(EQUIVALENCE_RESULT): $(EQUIVALENCE_DIR)/inputs.stamp $(SYNTH_NETLIST)
 	    || { tail -20 $$run/ref.log; exit 1; }; \
 	tclsh tools/remove_port.tcl $(TOP) scan_out $(EQUIVALENCE_NETLIST) $$run/in/net.v; \
 	cp -r $(SYNTH_DIR)/stages $$run/in/stages; \
-	sed "s|@LIBERTY@|$(JOB_LIBERTY)|" tools/eqcheck.yaml > $$run/job.yaml; \
+	hints="'in/stages'"; index=0; \
+	for folder in $(EQUIVALENCE_MORE_HINTS); do \
+	    index=$$((index + 1)); cp -r $$folder $$run/in/stages_$$index; hints="$$hints, 'in/stages_$$index'"; \
+	done; \
+	sed -e "s|@LIBERTY@|$(JOB_LIBERTY)|" -e "s|^hints: \['in/stages'\]$$|hints: [$$hints]|" tools/eqcheck.yaml > $$run/job.yaml; \
+	grep -qF "hints: [$$hints]" $$run/job.yaml || { echo "the job's hints were not set" >&2; exit 1; }; \
 	echo "proving $(EQUIVALENCE_NETLIST) against the RTL in $$run"; \
 	cd $$run && eqcheck --config job.yaml > run.log 2>&1 \
 	    || { status=$$?; tail -20 run.log; echo "equivalence of $(EQUIVALENCE_NETLIST) not proved (exit $$status)" >&2; exit 1; }
