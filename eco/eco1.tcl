@@ -71,7 +71,11 @@ proc pin_slacks {pins} {
 proc report_pins {label pins} {
   foreach entry [pin_slacks $pins] {
     set figures [lmap value [lrange $entry 1 2] {
-      expr {[string is double -strict $value] ? [format %.2f $value] : $value}
+      if {[string is double -strict $value] && $value < 1e30} {
+        format %.2f $value
+      } else {
+        set value
+      }
     }]
     puts [format "ECO1 %s %-48s setup %8s ps  hold %8s ps" $label [lindex $entry 0] {*}$figures]
   }
@@ -160,6 +164,24 @@ proc net_pins {} {
   return $pins
 }
 
+# The wiring of every routed net, entry by entry.
+proc wire_shapes {} {
+  set shapes [dict create]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set entries {}
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend entries [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set shapes [$net getName] $entries
+  }
+  return $shapes
+}
+
 proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
@@ -228,6 +250,7 @@ set places_before [cell_places]
 set fill_before [fill_places]
 set pins_before [net_pins]
 set chains_before [all_chains]
+set shapes_before [wire_shapes]
 puts "ECO1 scan chains before: [llength $chains_before], [llength [concat {*}$chains_before]] flops"
 
 # CELLS OF THE PATCH
@@ -260,7 +283,9 @@ foreach register {enable_age[0] enable_age[1] enable_core} {
   if {$drive ne "1"} {
     error "synthesis maps $name to drive $drive; the patch places SDFHx1"
   }
-  lappend flop_names $name
+  # The layout keeps a bracket inside a cell name escaped, as the release's
+  # registers have it.
+  lappend flop_names [string map {[ \\[ ] \\]} $name]
 }
 unset netlist
 puts "ECO1 new registers: $flop_names"
@@ -539,6 +564,17 @@ global_connect
 check_placement -verbose
 
 # CHANGES
+# The router may also change the wires of nets beside the patch, which are
+# listed with the nets whose wires the patch took out.
+set shapes_after [wire_shapes]
+set rerouted [lsort -unique $rerouted]
+set neighbours {}
+dict for {name entries} $shapes_after {
+  if {$name ni $rerouted && (![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $entries)} {
+    lappend neighbours $name
+  }
+}
+
 # Cells that the patch did not add keep master, place and orientation.
 set places_after [cell_places]
 set added_names [lmap cell $added {$cell getName}]
@@ -611,9 +647,12 @@ foreach entry $moved {
   lassign $entry name x y orient new_x new_y new_orient
   puts $report "moved $name [microns $x] [microns $y] $orient to [microns $new_x] [microns $new_y] $new_orient"
 }
-puts $report "# nets rerouted: [llength $rerouted]"
-foreach name [lsort $rerouted] {
+puts $report "# nets rerouted: [expr {[llength $rerouted] + [llength $neighbours]}]"
+foreach name $rerouted {
   puts $report "rerouted $name"
+}
+foreach name [lsort $neighbours] {
+  puts $report "rerouted $name (beside the patch)"
 }
 puts $report "# fill cells removed: [llength $fill_removed]"
 foreach entry $fill_removed {
@@ -641,7 +680,7 @@ foreach entry [pin_slacks $new_endpoints] {
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 2
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 2
 
-puts "ECO1 cells added: [llength $added], removed: [llength $removed], resized: [llength $resized], moved: [llength $moved], nets rerouted: [llength $rerouted], delay cells: $delay_cells"
+puts "ECO1 cells added: [llength $added], removed: [llength $removed], resized: [llength $resized], moved: [llength $moved], nets rerouted: [llength $rerouted] and [llength $neighbours] beside the patch, delay cells: $delay_cells"
 puts "ECO1 changes listed in $change_file"
 puts "ECO1 run time [expr {[clock seconds] - $started}] s"
 
