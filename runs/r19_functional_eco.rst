@@ -32,7 +32,9 @@ The equivalence check covers the hand-written logic.
   changes. The 16 ``clk`` chains are unchanged, and the stage fails if any chain differs from this.
 - Nets whose pins changed lose their wires and are routed again with the incremental global route and the
   detailed router, and the fill is placed again around the new cells.
-- Every new or rewired endpoint met its hold aim of 13 ps after routing, so no delay cell was added.
+- Every new or rewired endpoint met its hold aim of 13 ps after routing, so no delay cell was added. A
+  trial run with an aim of 25 ps (not kept) put HB1xp67 delay cells ahead of six of the eight endpoints, which
+  then read 27.7 ps or more, with no other cell moved and no routing violation.
 
 Cells changed
 -------------
