@@ -72,10 +72,13 @@ the pin. Otherwise it is low in cycle t+1 when, in cycle t:
 Ingest holds I0 to I2 until a slot is released, so the last two conditions
 stop the input only while the lanes are behind. With ``CTRL.enable`` high, no
 output backpressure, no conflicts and slots to spare, a span is taken in every
-cycle. After a write that sets or clears ``CTRL.enable``, ``frag_ready``
-follows at the third ``clk`` edge after the rise of ``reg_ack`` (the fourth if
-the synchronizer's first stage resolves late). A span taken before that edge
-is processed normally.
+cycle. After a write that clears ``CTRL.enable``, ``frag_ready`` falls at the
+third ``clk`` edge after the rise of ``reg_ack`` (the fourth if the
+synchronizer's first stage resolves late). A span taken before that edge is
+processed normally. A set enable is passed to the core four ``reg_clk`` edges
+after the rise of ``reg_ack`` (edge n+5 of Register port), so after a write
+that sets ``CTRL.enable``, ``frag_ready`` rises at the third ``clk`` edge after
+``reg_clk`` edge n+5, or the fourth.
 
 Output stream
 -------------
@@ -158,9 +161,10 @@ beat 0 leaves.
 
 ``STATUS.idle`` is 1 when ``CTRL.enable`` is clear, no slot is busy, ingest,
 the pipeline and the output buffer are empty, and the core has seen the enable
-low. A ``CTRL`` write sends a request to the core, unless one is still out,
-and the core answers once the written enable has reached it. Until the answer
-is back, and in the ``reg_clk`` cycle after, idle reads 0. When the write sent
+low. A ``CTRL`` write sends a request to the core, unless one is still out.
+A cleared enable travels with the request, so the answer to a write that
+clears the enable comes back only after the core has seen the enable low.
+Until the answer is back, and in the ``reg_clk`` cycle after, idle reads 0. When the write sent
 a request, every read acknowledged within 3 ``reg_clk`` cycles of the write's
 acknowledge reads idle as 0. The core's own idle flag is 0 while it still
 holds the enable high, so a read right after clearing the enable never sees an
@@ -212,7 +216,7 @@ Requests that meet
    * - dropped span with code 7 or a mixed footprint
      - sets only its own drop flag, and its codes and data are not used
    * - ingest write and scheduler read in one partial-buffer bank
-     - the scheduler avoids the bank that ingest writes, and skips one read slot rather than read into it. If the next slot again offers only that bank, it reads anyway. Then the write proceeds, the read is lost and issued again in the next cycle, which is stalled (``frag_ready`` low, ``STALL_COUNT`` +1). Two conflict stalls never follow each other. A repeated or dropped span in I2 counts as a write here, although it writes nothing
+     - the scheduler avoids the bank that ingest writes next, and skips one read slot rather than read into it. In the cycle after a conflict stall it avoids the bank of the span held in I2, and otherwise the bank of the span in I1. In the cycle in which an ingest hold ends, ingest next writes the span in I2 while the scheduler still avoids I1's bank, so a read in the I2 span's bank conflicts on its first offer: one stall more and ``STALL_COUNT`` one higher, with no effect on data. If the next slot again offers only that bank, it reads anyway. Then the write proceeds, the read is lost and issued again in the next cycle, which is stalled (``frag_ready`` low, ``STALL_COUNT`` +1). Two conflict stalls never follow each other. A repeated or dropped span in I2 counts as a write here, although it writes nothing
    * - miss with no free slot, some busy slot holding a complete block
      - ingest holds with ``frag_ready`` low until a slot is released, and nothing is lost
    * - miss with no free slot, every busy slot open
@@ -227,6 +231,8 @@ Requests that meet
      - stored, and the core takes the value at the next enable rise. A write while enabled and while the core is in reset is not allowed, because the core then takes the registers in every cycle without a synchronizer, and its result is left open
    * - ``CTRL`` write
      - takes effect in the register at the rise of ``reg_ack``, and at ``frag_ready`` as given under Fragment input. Spans taken before ``frag_ready`` falls are processed
+   * - register transfer cut by ``reg_rst_n``
+     - abandoned, and never reaches the core, as given under Resets
    * - STATUS W1C at the edge that sets the same flag
      - the flag stays set
    * - flag event while either domain is in reset, or whose toggle reaches ``reg_clk`` within 2 ``reg_clk`` cycles after
@@ -288,6 +294,28 @@ event                                seen at the ports
                                      at edge 4
 ===================================  ==========================================
 
+A register transfer that ``reg_rst_n`` cuts is abandoned. ``reg_ack`` and
+``reg_rdata`` are low from the fall of the pin, and the host must start the
+transfer again after the reset. With edge 1 the first ``reg_clk`` edge that
+samples the pin low, as above, and edges n and n+1 as under Register port:
+
+* the register side works on through edge 2, so a write whose edge n+1 is at
+  or before edge 2 takes effect in the register, and every register returns
+  to 0 at edge 3 (edge 4 if the synchronizer's first stage resolves late);
+* a set ``CTRL.enable`` is passed to the core at edge n+5 only if the register
+  side is still out of reset there. When the pin falls before edge n+2, the
+  first edge at which the host can see ``reg_ack``, the register side is
+  cleared by edge n+5, so the core never sees the enable, takes no ``SURF_*``
+  and takes no span;
+* a cleared ``CTRL.enable`` and the register reset both reach the core as
+  under Fragment input and in the table above, whichever comes first;
+* a cut write of ``SURF_BASE`` or ``SURF_PITCH``, and a cut read, change
+  nothing that the core holds.
+
+This holds with either reset alone or both, because the register side decides
+it in ``reg_clk`` alone. A write whose ``reg_ack`` the host saw at edge n+2 is
+complete, and a later ``reg_rst_n`` acts on it as on any enable.
+
 Each reset, alone or both together, must be at least 20 ns long with both
 clocks running, which is 4 ``reg_clk`` and 21 ``clk`` cycles. While either
 domain's reset is seen in ``reg_clk``, and for two ``reg_clk`` cycles after,
@@ -306,4 +334,5 @@ Test
 
 ``scan_en`` is low in functional mode. While it is high, every clock gate is
 open and every macro enable is held low, so shifting does not change memory
-contents. Functional behaviour after a shift starts from a reset.
+contents. Functional behaviour after a shift starts from a reset of both
+domains, because the register side and the core both hold shifted values.
