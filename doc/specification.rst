@@ -645,8 +645,9 @@ The clock-domain crossings have these timing rules:
 * ``SURF_BASE`` and ``SURF_PITCH`` reach the core unsynchronized. The core
   takes them at the first edge where its synchronized enable is high and its
   registered copy of the enable is still low. That is the third ``clk`` edge
-  after ``CTRL.enable`` is written, and every edge of a core reset while the
-  enable is set. Software writes them only with the enable low, so they are
+  after the set enable is passed to the core, four ``reg_clk`` edges after
+  ``CTRL.enable`` is written, and every edge of a core reset while the enable
+  is set. Software writes them only with the enable low, so they are
   stable whenever they are taken. Their paths have a maximum delay of one core
   period.
 
@@ -708,6 +709,17 @@ third edge. Release takes two edges in the same way. The handshake outputs
 ``reg_ack`` with the ``reg_rst_n`` pin, so no port completes a transfer while
 its logic is in reset. Each domain's synchronized reset also crosses to the
 other domain through a further two-flop synchronizer.
+
+The register side passes a set ``CTRL.enable`` to the core only after it has
+stood for four ``reg_clk`` edges with the register side out of reset, and a
+cleared one at once. The register reset reaches the core through two
+synchronizers in series, while the enable crosses through one, so without the
+hold a write that ``reg_rst_n`` cuts before the host sees ``reg_ack`` would
+still turn the core on for a few cycles. With the hold, a pin that falls
+before the host can see ``reg_ack`` clears the register side before the enable
+would pass, even when the reset synchronizer's first stage resolves late
+(Castro-CCE interface, section Resets). The hold adds three flops to the
+register side (release 1.3).
 
 =========================  ================================================
 reset                      effect
