@@ -299,7 +299,7 @@ own domain. As soon as a reset pin is low, the handshake outputs of its port
 fall (``frag_ready`` and ``out_valid`` with ``rst_n``, ``reg_ack`` and
 ``reg_rdata`` with ``reg_rst_n``), so no port completes a transfer while its
 logic is in reset. Each reset, alone or with the other, must be at least 20 ns
-long with both clocks running, which is 4 ``reg_clk`` and 21 ``clk`` cycles.
+long with both clocks running, which is 4 ``reg_clk`` and 23 ``clk`` cycles.
 What a reset of one domain alone does, and the cycle bounds seen at the ports
 after each edge of a reset, are given in the interface document (Castro-CCE
 interface, section Resets). The points that matter most to the top are these:

@@ -75,10 +75,11 @@ output backpressure, no conflicts and slots to spare, a span is taken in every
 cycle. After a write that clears ``CTRL.enable``, ``frag_ready`` falls at the
 third ``clk`` edge after the rise of ``reg_ack`` (the fourth if the
 synchronizer's first stage resolves late). A span taken before that edge is
-processed normally. A set enable is passed to the core four ``reg_clk`` edges
-after the rise of ``reg_ack`` (edge n+5 of Register port), so after a write
-that sets ``CTRL.enable``, ``frag_ready`` rises at the third ``clk`` edge after
-``reg_clk`` edge n+5, or the fourth.
+processed normally. A set enable is passed to the core once four ``reg_clk``
+edges have passed with no register write, which is edge n+5 of Register port
+when no other write follows. After a write that sets ``CTRL.enable``,
+``frag_ready`` then rises at the third ``clk`` edge after ``reg_clk`` edge n+5,
+or the fourth.
 
 Output stream
 -------------
@@ -167,8 +168,9 @@ clears the enable comes back only after the core has seen the enable low.
 Until the answer is back, and in the ``reg_clk`` cycle after, idle reads 0. When the write sent
 a request, every read acknowledged within 3 ``reg_clk`` cycles of the write's
 acknowledge reads idle as 0. The core's own idle flag is 0 while it still
-holds the enable high, so a read right after clearing the enable never sees an
-old idle.
+holds the enable high and in the cycle after each span transfer, so a read
+right after clearing the enable never sees an old idle, nor an idle before a
+span taken at the last edge has reached ingest.
 
 The counters live in the core and cross to ``reg_clk`` as Gray codes, two
 ``clk`` cycles after the event that they count. ``SPAN_COUNT`` counts transfers
@@ -228,11 +230,11 @@ Requests that meet
    * - output buffer full
      - stall (``frag_ready`` low, ``STALL_COUNT`` counts), and the output side drains
    * - ``SURF_*`` written while enabled
-     - stored, and the core takes the value at the next enable rise. A write while enabled and while the core is in reset is not allowed, because the core then takes the registers in every cycle without a synchronizer, and its result is left open
+     - stored, and the core takes the value at the next rise of its enable. A write in the four ``reg_clk`` edges after a write that sets ``CTRL.enable`` holds the enable back again, so it is taken at that rise. A write while enabled and while the core is in reset is not allowed, because the core then takes the registers in every cycle without a synchronizer, and its result is left open
    * - ``CTRL`` write
      - takes effect in the register at the rise of ``reg_ack``, and at ``frag_ready`` as given under Fragment input. Spans taken before ``frag_ready`` falls are processed
    * - register transfer cut by ``reg_rst_n``
-     - abandoned, and never reaches the core, as given under Resets
+     - abandoned. A set ``CTRL.enable`` and a ``SURF_*`` value that it brings never reach the core, as given under Resets
    * - STATUS W1C at the edge that sets the same flag
      - the flag stays set
    * - flag event while either domain is in reset, or whose toggle reaches ``reg_clk`` within 2 ``reg_clk`` cycles after
@@ -280,7 +282,9 @@ event                                seen at the ports
                                      once. The core's flops are cleared at
                                      ``clk`` edge 3
 ``rst_n`` rises, enable set          ``frag_ready`` high after ``clk`` edge 3,
-                                     so the first span can transfer at edge 4
+                                     so the first span can transfer at edge
+                                     4, once the set enable has passed to the
+                                     core
 ``rst_n`` falls                      counters read 0 from ``reg_clk`` edge
                                      2 after ``clk`` edge 2
 ``rst_n`` rises                      counters read 0 until ``reg_clk`` edge 4
@@ -299,25 +303,38 @@ A register transfer that ``reg_rst_n`` cuts is abandoned. ``reg_ack`` and
 transfer again after the reset. With edge 1 the first ``reg_clk`` edge that
 samples the pin low, as above, and edges n and n+1 as under Register port:
 
-* the register side works on through edge 2, so a write whose edge n+1 is at
-  or before edge 2 takes effect in the register, and every register returns
-  to 0 at edge 3 (edge 4 if the synchronizer's first stage resolves late);
-* a set ``CTRL.enable`` is passed to the core at edge n+5 only if the register
-  side is still out of reset there. When the pin falls before edge n+2, the
-  first edge at which the host can see ``reg_ack``, the register side is
-  cleared by edge n+5, so the core never sees the enable, takes no ``SURF_*``
-  and takes no span;
-* a cleared ``CTRL.enable`` and the register reset both reach the core as
-  under Fragment input and in the table above, whichever comes first;
-* a cut write of ``SURF_BASE`` or ``SURF_PITCH``, and a cut read, change
-  nothing that the core holds.
+* the register side works on through edge 2 (edge 3 if the synchronizer's
+  first stage resolves late), so a write whose edge n+1 is at or before it
+  takes effect in the register, and every register returns to 0 at edge 3
+  (edge 4 if late);
+* a set ``CTRL.enable`` is passed to the core only after four edges with no
+  register write and the register side out of reset. When the pin falls
+  before edge n+2 of any write, the register side is cleared by edge n+5, so
+  an enable that the write set or had not yet passed never reaches the core,
+  and the core takes no ``SURF_*`` and no span;
+* a write that clears ``CTRL.enable`` clears it at the core as under Fragment
+  input, and the register reset as in the table above, whichever comes first;
+* ``SURF_*`` reach the core only at a rise of its enable, so the value of a cut
+  write of ``SURF_BASE`` or ``SURF_PITCH`` is never taken. A cut read changes
+  nothing.
 
 This holds with either reset alone or both, because the register side decides
-it in ``reg_clk`` alone. A write whose ``reg_ack`` the host saw at edge n+2 is
-complete, and a later ``reg_rst_n`` acts on it as on any enable.
+it in ``reg_clk`` alone. It decides by its own synchronizer's sample of the
+pin, so a host can see ``reg_ack`` for a write that the block treats as cut,
+when the pin falls within the output budget before edge n+2, or just after
+edge n+1, which leaves a short pulse on ``reg_ack``. The registers then read 0
+after the reset, as after any ``reg_rst_n``.
+
+A write whose ``reg_ack`` the host saw at edge n+2 is complete. When the pin
+falls between edges n+2 and n+4 of a write that set the enable, the enable and
+the register reset can reach the core from the same ``reg_clk`` edge, so the
+core sees the enable for no cycle, for one ``clk`` cycle or longer, and
+``frag_ready`` can be high for one cycle while the pin is low. A span taken
+then opens a block that waits, as after any ``reg_rst_n`` of an enabled
+core.
 
 Each reset, alone or both together, must be at least 20 ns long with both
-clocks running, which is 4 ``reg_clk`` and 21 ``clk`` cycles. While either
+clocks running, which is 4 ``reg_clk`` and 23 ``clk`` cycles. While either
 domain's reset is seen in ``reg_clk``, and for two ``reg_clk`` cycles after,
 no sticky flag is raised. A flag event whose toggle reaches the register side
 in that window is lost. That covers events in the core up to 8 ``reg_clk``
@@ -335,4 +352,5 @@ Test
 ``scan_en`` is low in functional mode. While it is high, every clock gate is
 open and every macro enable is held low, so shifting does not change memory
 contents. Functional behaviour after a shift starts from a reset of both
-domains, because the register side and the core both hold shifted values.
+domains, with both reset pins low before ``scan_en`` falls, because the
+register side and the core both hold shifted values.

@@ -739,7 +739,7 @@ both                       the whole block returns to its reset state
 =========================  ================================================
 
 The minimum length of each reset, alone or both together, is 20 ns with both
-clocks running, which is 4 ``reg_clk`` and 21 ``clk`` cycles. This covers the
+clocks running, which is 4 ``reg_clk`` and 23 ``clk`` cycles. This covers the
 two synchronizer stages in the reset's own domain, two in the other domain,
 and margin. The cycle bounds seen at the ports after each reset are given in
 the interface document (Castro-CCE interface, section Resets).
