@@ -1,38 +1,100 @@
-diff -u a/rtl/cce_regs.sv b/rtl/cce_regs.sv
+diff -ru a/rtl/castro_cce.sv b/rtl/castro_cce.sv
+--- a/rtl/castro_cce.sv
++++ b/rtl/castro_cce.sv
+@@ -417,6 +417,7 @@
+   cce_regs u_regs (
+     .reg_clk       (reg_clk),
+     .reg_rst_n     (regs_rst_n),
++    .reg_rst_pin_n (reg_rst_n),
+     .reg_req       (reg_req),
+     .reg_write     (reg_write),
+     .reg_addr      (reg_addr),
+diff -ru a/rtl/cce_regs.sv b/rtl/cce_regs.sv
 --- a/rtl/cce_regs.sv
 +++ b/rtl/cce_regs.sv
-@@ -41,6 +41,7 @@
- 
-   // Register-side state read by the core
-   logic        ctrl_enable;
-+  logic        enable_core;       // CTRL.enable as the core sees it
-   logic        ctrl_generation;   // toggles to ask the core for an echo
-   logic [31:0] surf_base_reg;
-   logic [31:0] surf_pitch_reg;
-@@ -67,7 +68,7 @@
- 
-   cce_sync #(.WIDTH(3)) u_sync_to_core (
-     .clk (clk),
--    .d   ({reg_rst_n, ctrl_enable, ctrl_generation}),
-+    .d   ({reg_rst_n, enable_core, ctrl_generation}),
+@@ -3,6 +3,7 @@
+   // REGISTER PORT (reg_clk)
+   input  logic        reg_clk,
+   input  logic        reg_rst_n,       // synchronized register-port reset
++  input  logic        reg_rst_pin_n,   // register-port reset pin
+   input  logic        reg_req,
+   input  logic        reg_write,
+   input  logic [7:0]  reg_addr,
+@@ -71,24 +72,53 @@
      .q   ({reg_reset_seen_n, enable_sync, generation_sync})
    );
  
-@@ -105,8 +106,11 @@
++  // ENABLE HOLD
++  // The register reset reaches the core two reg_clk edges after its pin, later
++  // than a write's enable, so the pin is also synchronized here. A set enable
++  // counts only after six cycles with the pin high, which covers a pin that
++  // falls up to four core cycles after the write's reg_ack rose. A write that
++  // reg_rst_n cuts so never reaches the core. The hold leaves rst_n alone, so
++  // that the core takes up a standing enable as soon as its own reset ends.
++  logic       reg_pin_seen_n;
++  logic [2:0] hold_count;
++  logic       enable_held;
++
++  cce_sync #(.WIDTH(1)) u_sync_reg_pin (
++    .clk (clk),
++    .d   (reg_rst_pin_n),
++    .q   (reg_pin_seen_n)
++  );
++
++  always_ff @(posedge clk) begin
++    if (!enable_sync || !reg_pin_seen_n) begin
++      hold_count <= 3'd0;
++      enable_held <= 1'b0;
++    end else begin
++      if (hold_count != 3'd5) begin
++        hold_count <= hold_count + 3'd1;
++      end
++      enable_held <= (hold_count == 3'd5);
++    end
++  end
++
+   // ENABLE AND SURFACE
+   // SURF_BASE and SURF_PITCH are stable while enable is low, so the core
+-  // samples them directly at the rise of its synchronized enable.
++  // samples them directly at the rise of its enable.
+   logic enable_q;
+   logic take_surface;
+   logic surface_clk;
+ 
+-  assign take_surface = enable_sync & reg_reset_seen_n & ~enable_q;
++  assign take_surface = enable & ~enable_q;
+ 
+-  // Ingest takes the synchronized enable without a further register, so a
+-  // cleared enable stops frag_ready within four core cycles of reg_ack.
+-  assign enable = enable_sync & reg_reset_seen_n;
++  // Ingest takes the enable without a further register, so a cleared enable
++  // stops frag_ready within four core cycles of reg_ack.
++  assign enable = enable_sync & reg_reset_seen_n & enable_held;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       enable_q <= 1'b0;
+     end else begin
+-      enable_q <= enable_sync & reg_reset_seen_n;
++      enable_q <= enable;
+     end
+   end
+ 
+@@ -105,8 +135,11 @@
    end
  
    // IDLE AND GENERATION ECHO
 -  // The generation is echoed three cycles after it arrives, by which time the
 -  // enable of the same write has reached enable_q and the idle flag below.
-+  // Ingest's idle flag counts a span one cycle after its transfer, so the
-+  // transfer's own cycle is masked here. Without it, a span taken at the last
-+  // edge before the enable fell showed the core idle for one cycle.
 +  // The generation is echoed three cycles after it arrives, by which time a
-+  // cleared enable of the same write has reached enable_q and the idle flag below.
++  // cleared enable of the same write has reached enable_q and the idle flag
++  // below. Ingest's idle flag counts a span one cycle after its transfer, so
++  // the transfer's own cycle is masked, or a span taken at the last edge before
++  // the enable fell would show the core idle for one cycle.
    logic       core_idle_q;
    logic [2:0] generation_delay;
  
-@@ -115,7 +119,7 @@
+@@ -115,7 +148,7 @@
        core_idle_q <= 1'b0;
        generation_delay <= 3'd0;
      end else begin
@@ -41,35 +103,3 @@ diff -u a/rtl/cce_regs.sv b/rtl/cce_regs.sv
        generation_delay <= {generation_delay[1:0], generation_sync};
      end
    end
-@@ -308,6 +312,31 @@
-     end
-   end
- 
-+  // ENABLE TO THE CORE
-+  // A set enable is passed on only after four edges with no register write and
-+  // the register side out of reset. A reg_rst_n that cuts a write before the
-+  // host can see reg_ack clears the register side by then, even through a late
-+  // synchronizer, so neither the enable nor the SURF_* value of a cut write
-+  // reaches the core. A cleared enable passes at the edge of its write.
-+  logic       ctrl_enable_next;
-+  logic [1:0] enable_age;
-+
-+  assign ctrl_enable_next = (ctrl_write) ? reg_wdata[0] : ctrl_enable;
-+
-+  always_ff @(posedge reg_clk) begin
-+    if (!reg_rst_n) begin
-+      enable_age <= 2'd0;
-+      enable_core <= 1'b0;
-+    end else begin
-+      if (!ctrl_enable || write_access) begin
-+        enable_age <= 2'd0;
-+      end else if (enable_age != 2'd3) begin
-+        enable_age <= enable_age + 2'd1;
-+      end
-+      enable_core <= ctrl_enable_next & (enable_core | (enable_age == 2'd3 && !write_access));
-+    end
-+  end
-+
-   // READ MUX
-   function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
-     logic [31:0] binary;
