@@ -14,10 +14,11 @@ ECO1_INPUT = $(ECO_RESULTS)/6_final.odb
 ECO1_CHANGES = $(ECO1_RESULTS)/eco1_changes.txt
 # New paths are padded to 13 ps of hold and accepted from 12 ps after routing,
 # as in the hold and setup stage, whose extraction reads hold up to 3 ps
-# better than sign-off's.
+# better than sign-off's. Setup keeps the 25 ps that sign-off asks of the
+# slow corner, over the whole layout as well as on the new paths.
 ECO1_HOLD_AIM ?= 13
 ECO1_HOLD_MARGIN ?= 12
-ECO1_SETUP_MARGIN ?= 0
+ECO1_SETUP_MARGIN ?= 25
 ECO1_EQUIVALENCE_DIR = $(BUILD)/eco1/eqcheck
 
 .PHONY: eco1-synth flow-eco1 eco1-equivalence
