@@ -244,6 +244,9 @@ set_propagated_clock [all_clocks]
 set_mode func
 puts "ECO1 margins: setup $setup_margin ps, hold $hold_margin ps (new paths aim at $hold_aim ps)"
 judge before
+set enable_pins [list u_regs._1939_/Y {u_regs.enable_q$_SDFF_PP0_/D} {u_regs.core_idle_q$_SDFF_PP0_/D}]
+report_pins before $enable_pins
+report_checks -path_delay max -through [get_pins u_regs._1939_/Y] -scenes slow -format end -digits 2
 
 # LAYOUT BEFORE
 set places_before [cell_places]
@@ -255,16 +258,39 @@ puts "ECO1 scan chains before: [llength $chains_before], [llength [concat {*}$ch
 
 # CELLS OF THE PATCH
 # The patch is written out cell by cell rather than copied from the new
-# netlist: its logic is six gates on three nets that exist beside CTRL.enable
-# (its output, its next state with the reset applied, and the register reset),
-# while a copied cone would repeat the CTRL write decode from the ports.
-set enable_flop [find_inst {u_regs.ctrl_enable$_SDFFE_PP0P_}]
-set sync_flop [find_inst {u_regs.u_sync_to_core.stage1[1]$_DFF_P_}]
-set reset_flop [find_inst {u_reg_reset.stage2$_DFF_P_}]
-set enable_low [pin_net $enable_flop QN]
-set enable_next [pin_net $enable_flop D]
-set reset_high [pin_net $reset_flop QN]
-set old_sync_input [pin_net $sync_flop D]
+# netlist, whose gate and net names do not match the layout's. The hold
+# counter and the synchronizer of the reg_rst_n pin sit beside the enable gate,
+# which becomes a NOR3 of the synchronized enable, the register reset seen in
+# the core and enable_held. The idle flag gains one AND gate ahead of its D pin.
+set enable_gate [find_inst u_regs._1939_]
+set enable_sync_flop [find_inst {u_regs.u_sync_to_core.stage2\[1\]$_DFF_P_}]
+set reset_seen_flop [find_inst {u_regs.u_sync_to_core.stage2\[2\]$_DFF_P_}]
+set enable_flop [find_inst {u_regs.enable_q$_SDFF_PP0_}]
+set idle_flop [find_inst {u_regs.core_idle_q$_SDFF_PP0_}]
+set span_flop [find_inst {u_ingest.span_accepted$_SDFF_PP0_}]
+set reset_pin_flop [find_inst {u_reg_reset.stage1$_DFF_P_}]
+set enable_sync_low [pin_net $enable_sync_flop QN]
+set reset_seen_low [pin_net $reset_seen_flop QN]
+set enable [pin_net $enable_gate Y]
+set idle_next [pin_net $idle_flop D]
+set span_low [pin_net $span_flop QN]
+set reset_pin [pin_net $reset_pin_flop D]
+if {[pin_net $enable_gate A] ne $enable_sync_low || [pin_net $enable_gate B] ne $reset_seen_low} {
+  error "u_regs._1939_ is not the NOR of the synchronized enable and reset"
+}
+
+# The register reset's first stage samples the pin through its input buffer,
+# which the new synchronizer shares.
+set pin_buffer NULL
+foreach iterm [$reset_pin getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set pin_buffer [$iterm getInst]
+  }
+}
+if {$pin_buffer eq "NULL" || [[$pin_buffer getMaster] getName] ni {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    || "reg_rst_n" ni [lmap bterm [[pin_net $pin_buffer A] getBTerms] {$bterm getName}]} {
+  error "[$reset_pin getName] is not the buffered reg_rst_n pin"
+}
 
 # The new flops take the names that synthesis of the patched RTL gave them, so
 # that the checks pair them with the RTL's registers.
@@ -272,7 +298,7 @@ set netlist_file [open $::env(ECO1_NETLIST)]
 set netlist [read $netlist_file]
 close $netlist_file
 set flop_names {}
-foreach register {enable_age[0] enable_age[1] enable_core} {
+foreach register {u_sync_reg_pin.stage1 u_sync_reg_pin.stage2 hold_count[0] hold_count[1] hold_count[2] enable_held} {
   set quoted [string map {[ \\[ ] \\] . \\. $ \\$} "u_regs.$register"]
   set pattern "\n *DFFHQNx(\[1-3\])_ASAP7_75t_L \\\\(${quoted}\\$\[^ \]*) "
   set found [regexp -all -inline $pattern $netlist]
@@ -290,11 +316,15 @@ foreach register {enable_age[0] enable_age[1] enable_core} {
 unset netlist
 puts "ECO1 new registers: $flop_names"
 
-# Every cell of the layout is locked, so that legalization moves only the new
-# cells, which start at CTRL.enable's place.
+# The old enable gate is taken out. Every other cell of the layout is locked,
+# so that legalization moves only the new cells.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+set start [$enable_gate getLocation]
+set idle_start [$idle_flop getLocation]
+set removed [list [list [$enable_gate getName] [[$enable_gate getMaster] getName]]]
+odb::dbInst_destroy $enable_gate
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -304,66 +334,126 @@ foreach inst [$block getInsts] {
 }
 
 set added {}
-set start [$enable_flop getLocation]
-lassign $flop_names age_low_name age_high_name enable_core_name
-set age_low_flop [add_cell SDFHx1_ASAP7_75t_L $age_low_name $start]
-set age_high_flop [add_cell SDFHx1_ASAP7_75t_L $age_high_name $start]
-set enable_core_flop [add_cell SDFHx1_ASAP7_75t_L $enable_core_name $start]
-set age_low_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_age_low_inverter $start]
-set age_low_gate [add_cell AOI211x1_ASAP7_75t_L u_regs.eco1_age_low_gate $start]
-set age_high_gate [add_cell AOI211x1_ASAP7_75t_L u_regs.eco1_age_high_gate $start]
-set ready_gate [add_cell NOR3x1_ASAP7_75t_L u_regs.eco1_enable_ready_gate $start]
-set enable_core_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_enable_core_gate $start]
-set enable_core_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_enable_core_inverter $start]
+lassign $flop_names pin_stage1_name pin_stage2_name count0_name count1_name count2_name held_name
+set pin_stage1 [add_cell SDFHx1_ASAP7_75t_L $pin_stage1_name $start]
+set pin_stage2 [add_cell SDFHx1_ASAP7_75t_L $pin_stage2_name $start]
+set count0_flop [add_cell SDFHx1_ASAP7_75t_L $count0_name $start]
+set count1_flop [add_cell SDFHx1_ASAP7_75t_L $count1_name $start]
+set count2_flop [add_cell SDFHx1_ASAP7_75t_L $count2_name $start]
+set held_flop [add_cell SDFHx1_ASAP7_75t_L $held_name $start]
+set pin_stage_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_pin_stage_inverter $start]
+set active_gate [add_cell NOR2x1_ASAP7_75t_L u_regs.eco1_hold_active_gate $start]
+set count0_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_count0_inverter $start]
+set count1_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_count1_inverter $start]
+set upper_gate [add_cell NOR2x1_ASAP7_75t_L u_regs.eco1_count_upper_gate $start]
+set count0_gate [add_cell OA21x2_ASAP7_75t_L u_regs.eco1_count0_gate $start]
+set count1_term_gate [add_cell AO32x1_ASAP7_75t_L u_regs.eco1_count1_term_gate $start]
+set count1_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_count1_gate $start]
+set carry_gate [add_cell NOR2x1_ASAP7_75t_L u_regs.eco1_count_carry_gate $start]
+set count2_term_gate [add_cell XNOR2x1_ASAP7_75t_L u_regs.eco1_count2_term_gate $start]
+set count2_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_count2_gate $start]
+set full_gate [add_cell NOR3x1_ASAP7_75t_L u_regs.eco1_count_full_gate $start]
+set held_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_held_gate $start]
+set new_enable_gate [add_cell NOR3x2_ASAP7_75t_SL u_regs.eco1_enable_gate $start]
+set idle_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_idle_gate $idle_start]
 
-set age_low_n [add_net u_regs.eco1_age_low_n]
-set age_high_n [add_net u_regs.eco1_age_high_n]
-set enable_core_n [add_net u_regs.eco1_enable_core_n]
-set age_low [add_net u_regs.eco1_age_low]
-set age_low_next [add_net u_regs.eco1_age_low_next]
-set age_high_next [add_net u_regs.eco1_age_high_next]
-set enable_ready [add_net u_regs.eco1_enable_ready]
-set enable_core_next [add_net u_regs.eco1_enable_core_next]
-set enable_core [add_net u_regs.eco1_enable_core]
+set pin_stage1_low [add_net u_regs.eco1_pin_stage1_n]
+set pin_stage2_next [add_net u_regs.eco1_pin_stage2_next]
+set pin_seen_low [add_net u_regs.eco1_pin_seen_n]
+set active [add_net u_regs.eco1_hold_active]
+set count0_low [add_net u_regs.eco1_count0_n]
+set count1_low [add_net u_regs.eco1_count1_n]
+set count2_low [add_net u_regs.eco1_count2_n]
+set count0 [add_net u_regs.eco1_count0]
+set count1 [add_net u_regs.eco1_count1]
+set upper [add_net u_regs.eco1_count_upper]
+set count0_next [add_net u_regs.eco1_count0_next]
+set count1_term [add_net u_regs.eco1_count1_term]
+set count1_next [add_net u_regs.eco1_count1_next]
+set carry [add_net u_regs.eco1_count_carry]
+set count2_term [add_net u_regs.eco1_count2_term]
+set count2_next [add_net u_regs.eco1_count2_next]
+set full [add_net u_regs.eco1_count_full]
+set held_next [add_net u_regs.eco1_held_next]
+set held_low [add_net u_regs.eco1_held_n]
+set idle_next_masked [add_net u_regs.eco1_idle_next]
 
 # LOGIC
-# The flops give QN alone. With the enable and the reset both high, the age
-# counts 0, 1, 2, 3 and holds at 3; enable_core takes CTRL.enable's next state
-# once the age is 3 and the enable is still set.
+# The flops give QN alone. The counter runs while the synchronized enable and
+# the synchronized pin are both high: it counts 0 to 5 and stays at 5, and from
+# 6 and 7 it steps on to 7 and 0 as the RTL's adder does. enable_held follows a
+# count of 5 one cycle later.
+#   next bit 0  active & (~c0 | (c2 & ~c1))
+#   next bit 1  active & ((c1 & ~c0) | (~c1 & c0 & ~c2))
+#   next bit 2  active & (c2 ^ (c1 & c0))
+#   held next   active & c2 & ~c1 & c0
 foreach {cell pin net} [list \
-  $age_low_flop QN $age_low_n \
-  $age_high_flop QN $age_high_n \
-  $enable_core_flop QN $enable_core_n \
-  $age_low_inverter A $age_low_n \
-  $age_low_inverter Y $age_low \
-  $age_low_gate A1 $age_low \
-  $age_low_gate A2 $age_high_n \
-  $age_low_gate B $reset_high \
-  $age_low_gate C $enable_low \
-  $age_low_gate Y $age_low_next \
-  $age_low_flop D $age_low_next \
-  $age_high_gate A1 $age_low_n \
-  $age_high_gate A2 $age_high_n \
-  $age_high_gate B $reset_high \
-  $age_high_gate C $enable_low \
-  $age_high_gate Y $age_high_next \
-  $age_high_flop D $age_high_next \
-  $ready_gate A $enable_low \
-  $ready_gate B $age_low_n \
-  $ready_gate C $age_high_n \
-  $ready_gate Y $enable_ready \
-  $enable_core_gate A $enable_ready \
-  $enable_core_gate B $enable_next \
-  $enable_core_gate Y $enable_core_next \
-  $enable_core_flop D $enable_core_next \
-  $enable_core_inverter A $enable_core_n \
-  $enable_core_inverter Y $enable_core] {
+  $pin_stage1 D $reset_pin \
+  $pin_stage1 QN $pin_stage1_low \
+  $pin_stage_inverter A $pin_stage1_low \
+  $pin_stage_inverter Y $pin_stage2_next \
+  $pin_stage2 D $pin_stage2_next \
+  $pin_stage2 QN $pin_seen_low \
+  $active_gate A $enable_sync_low \
+  $active_gate B $pin_seen_low \
+  $active_gate Y $active \
+  $count0_flop QN $count0_low \
+  $count1_flop QN $count1_low \
+  $count2_flop QN $count2_low \
+  $count0_inverter A $count0_low \
+  $count0_inverter Y $count0 \
+  $count1_inverter A $count1_low \
+  $count1_inverter Y $count1 \
+  $upper_gate A $count1 \
+  $upper_gate B $count2_low \
+  $upper_gate Y $upper \
+  $count0_gate A1 $count0_low \
+  $count0_gate A2 $upper \
+  $count0_gate B $active \
+  $count0_gate Y $count0_next \
+  $count0_flop D $count0_next \
+  $count1_term_gate A1 $count1_low \
+  $count1_term_gate A2 $count0 \
+  $count1_term_gate A3 $count2_low \
+  $count1_term_gate B1 $count1 \
+  $count1_term_gate B2 $count0_low \
+  $count1_term_gate Y $count1_term \
+  $count1_gate A $active \
+  $count1_gate B $count1_term \
+  $count1_gate Y $count1_next \
+  $count1_flop D $count1_next \
+  $carry_gate A $count1_low \
+  $carry_gate B $count0_low \
+  $carry_gate Y $carry \
+  $count2_term_gate A $count2_low \
+  $count2_term_gate B $carry \
+  $count2_term_gate Y $count2_term \
+  $count2_gate A $active \
+  $count2_gate B $count2_term \
+  $count2_gate Y $count2_next \
+  $count2_flop D $count2_next \
+  $full_gate A $count2_low \
+  $full_gate B $count1 \
+  $full_gate C $count0_low \
+  $full_gate Y $full \
+  $held_gate A $active \
+  $held_gate B $full \
+  $held_gate Y $held_next \
+  $held_flop D $held_next \
+  $held_flop QN $held_low \
+  $new_enable_gate A $enable_sync_low \
+  $new_enable_gate B $reset_seen_low \
+  $new_enable_gate C $held_low \
+  $new_enable_gate Y $enable \
+  $idle_gate A $idle_next \
+  $idle_gate B $span_low \
+  $idle_gate Y $idle_next_masked] {
   [$cell findITerm $pin] connect $net
 }
 
-# The synchronizer's bit 1 now samples enable_core.
-[$sync_flop findITerm D] disconnect
-[$sync_flop findITerm D] connect $enable_core
+# The idle flag now takes the masked next state.
+[$idle_flop findITerm D] disconnect
+[$idle_flop findITerm D] connect $idle_next_masked
 
 # PLACEMENT
 detailed_placement
@@ -371,80 +461,57 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach cell $added {
-  set moved [expr {[distance [$cell getLocation] $start] / double([$block getDbUnitsPerMicron])}]
+  set origin [expr {$cell eq $idle_gate ? $idle_start : $start}]
+  set moved [expr {[distance [$cell getLocation] $origin] / double([$block getDbUnitsPerMicron])}]
   if {$moved > 20} {
-    error "[$cell getName] was legalized [format %.1f $moved] um from CTRL.enable"
+    error "[$cell getName] was legalized [format %.1f $moved] um from its start"
   }
 }
 
 # CLOCK, SCAN ENABLE AND CHAIN
-# The new flops join the reg_clk leaf and the scan enable net of the nearest
-# reg_clk scan flop, and follow it in its chain. A synchronizer's first stage
-# is passed over, so that it stays just ahead of its second stage.
-set register_chain [lindex $chains_before end]
-set register_root [[$block findBTerm reg_clk] getNet]
-set centre [$age_low_flop getLocation]
+# The new flops join the clk leaf and the scan enable net of the nearest clk
+# scan flop, and follow it in its chain, the pin synchronizer's first stage
+# directly ahead of its second. A synchronizer's first stage and a chain's last
+# flop are passed over, so that no synchronizer is split and no chain ends
+# differently.
+set centre [$pin_stage1 getLocation]
 set neighbour NULL
-foreach name $register_chain {
-  set flop [find_inst $name]
-  if {[string match *stage1* $name]} {
-    continue
-  }
-  if {$neighbour eq "NULL" || [distance [$flop getLocation] $centre] < [distance [$neighbour getLocation] $centre]} {
-    set neighbour $flop
+for {set chain 0} {$chain < [llength $chains_before] - 1} {incr chain} {
+  foreach name [lrange [lindex $chains_before $chain] 0 end-1] {
+    if {[string match *stage1* $name]} {
+      continue
+    }
+    set flop [find_inst $name]
+    if {$neighbour eq "NULL" || [distance [$flop getLocation] $centre] < [distance [$neighbour getLocation] $centre]} {
+      set neighbour $flop
+      set chosen $chain
+    }
   }
 }
+set core_chain [lindex $chains_before $chosen]
 set leaf [pin_net $neighbour CLK]
 set scan_enable [pin_net $neighbour SE]
-set index [lsearch -exact $register_chain [$neighbour getName]]
-set next_name [lindex $register_chain [expr {$index + 1}]]
-if {$next_name eq ""} {
-  error "[$neighbour getName] ends the reg_clk chain"
+if {![string match clknet_leaf_*_clk [$leaf getName]]} {
+  error "[$neighbour getName] is clocked by [$leaf getName], not a clk leaf"
 }
+set index [lsearch -exact $core_chain [$neighbour getName]]
+set next_name [lindex $core_chain [expr {$index + 1}]]
 set next_flop [find_inst $next_name]
 set hop [pin_net $next_flop SI]
-puts "ECO1 clock leaf [$leaf getName], scan enable [$scan_enable getName], chain hop from [$neighbour getName] to $next_name"
+puts "ECO1 clock leaf [$leaf getName], scan enable [$scan_enable getName], chain $chosen, hop from [$neighbour getName] to $next_name"
 
-foreach cell [list $age_low_flop $age_high_flop $enable_core_flop] {
+set new_flops [list $pin_stage1 $pin_stage2 $count0_flop $count1_flop $count2_flop $held_flop]
+foreach cell $new_flops {
   [$cell findITerm CLK] connect $leaf
   [$cell findITerm SE] connect $scan_enable
 }
 [$next_flop findITerm SI] disconnect
-[$age_low_flop findITerm SI] connect $hop
-[$age_high_flop findITerm SI] connect $age_low_n
-[$enable_core_flop findITerm SI] connect $age_high_n
-[$next_flop findITerm SI] connect $enable_core_n
-
-# LEFT OVER
-# A driver whose net lost its last load is taken out, and so on backwards.
-set removed {}
-set candidates [list $old_sync_input]
-while {[llength $candidates] > 0} {
-  set candidates [lassign $candidates net]
-  if {[llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set driver NULL
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    } elseif {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$loads > 0 || $driver eq "NULL" || [[$driver getMaster] isSequential]} {
-    continue
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend candidates [$iterm getNet]
-    }
-  }
-  lappend removed [list [$driver getName] [[$driver getMaster] getName]]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
+set scan_net $hop
+foreach cell $new_flops {
+  [$cell findITerm SI] connect $scan_net
+  set scan_net [pin_net $cell QN]
 }
+[$next_flop findITerm SI] connect $scan_net
 
 global_connect
 check_placement -verbose
@@ -480,10 +547,10 @@ route_touched $rerouted
 # Endpoints that the patch added or rewired. A hold miss among them gets a
 # delay cell ahead of its pin, and those nets are routed again.
 set new_endpoints {}
-foreach cell [list $age_low_flop $age_high_flop $enable_core_flop] {
+foreach cell $new_flops {
   lappend new_endpoints "[$cell getName]/D" "[$cell getName]/SI"
 }
-lappend new_endpoints "[$sync_flop getName]/D" "[$next_flop getName]/SI"
+lappend new_endpoints "[$next_flop getName]/SI" "[$idle_flop getName]/D" "[$enable_flop getName]/D"
 load_parasitics $::env(OBJECTS_DIR)/eco1_routed.spef
 report_pins routed $new_endpoints
 
@@ -608,18 +675,16 @@ set fill_added [lmap name [dict keys $fill_after] {
 }]
 
 set chains_after [all_chains]
-set expected [lreplace $register_chain $index $index [$neighbour getName] {*}$flop_names]
+set expected [lreplace $chains_before $chosen $chosen \
+  [lreplace $core_chain $index $index [$neighbour getName] {*}$flop_names]]
 set chain_faults {}
 if {[llength $chains_after] != [llength $chains_before]} {
   lappend chain_faults "[llength $chains_after] chains after, [llength $chains_before] before"
 } else {
-  for {set chain 0} {$chain < [llength $chains_before] - 1} {incr chain} {
-    if {[lindex $chains_after $chain] ne [lindex $chains_before $chain]} {
-      lappend chain_faults "chain $chain changed"
+  for {set chain 0} {$chain < [llength $chains_before]} {incr chain} {
+    if {[lindex $chains_after $chain] ne [lindex $expected $chain]} {
+      lappend chain_faults "chain $chain is not the old one with the new flops after [$neighbour getName] in chain $chosen"
     }
-  }
-  if {[lindex $chains_after end] ne $expected} {
-    lappend chain_faults "the reg_clk chain is not the old one with the new flops after [$neighbour getName]"
   }
 }
 puts "ECO1 scan chains after: [llength $chains_after], [llength [concat {*}$chains_after]] flops"
@@ -670,6 +735,8 @@ close $report
 load_parasitics $::env(OBJECTS_DIR)/eco1_after.spef
 set misses [judge after]
 report_pins after $new_endpoints
+report_pins after [lreplace $enable_pins 0 0 [$new_enable_gate getName]/Y]
+report_checks -path_delay max -through [get_pins [$new_enable_gate getName]/Y] -scenes slow -format end -digits 2
 set new_misses {}
 foreach entry [pin_slacks $new_endpoints] {
   lassign $entry name setup hold
