@@ -310,6 +310,11 @@ interface, section Resets). The points that matter most to the top are these:
   ``reg_clk`` edge and acknowledged at the fourth.
 * A reset of the register port alone clears ``CTRL.enable``, so the core stops
   taking spans and drains its complete blocks.
+* A register transfer that ``reg_rst_n`` cuts is abandoned. The enable of a
+  cut write never reaches the core when the pin falls less than four ``clk``
+  periods after ``reg_ack`` rises, so the host should sample ``reg_ack`` at
+  the falling edge of ``reg_clk``. Release 1.2 could turn the core on for a few
+  cycles in that case.
 
 Each of these bounds is one edge later when a synchronizer's first stage
 resolves late.
@@ -320,8 +325,8 @@ Surfaces):
 #. Write ``SURF_BASE`` and ``SURF_PITCH`` while ``CTRL.enable`` is low and
    ``STATUS.idle`` is set.
 #. Set ``CTRL.enable``. The core takes both surface registers when its
-   synchronized enable rises, and ``frag_ready`` follows at the third ``clk``
-   edge after ``reg_ack`` rises.
+   enable rises, and ``frag_ready`` follows at the ninth ``clk`` edge after
+   ``reg_ack`` rises.
 #. Once the render output unit has sent the last pixel of the surface, clear
    ``CTRL.enable`` and wait for ``STATUS.idle`` before the next surface.
 

@@ -75,11 +75,10 @@ output backpressure, no conflicts and slots to spare, a span is taken in every
 cycle. After a write that clears ``CTRL.enable``, ``frag_ready`` falls at the
 third ``clk`` edge after the rise of ``reg_ack`` (the fourth if the
 synchronizer's first stage resolves late). A span taken before that edge is
-processed normally. A set enable is passed to the core once four ``reg_clk``
-edges have passed with no register write, which is edge n+5 of Register port
-when no other write follows. After a write that sets ``CTRL.enable``,
-``frag_ready`` then rises at the third ``clk`` edge after ``reg_clk`` edge n+5,
-or the fourth.
+processed normally. The core takes up a set enable only after six ``clk``
+cycles in which it saw the enable and the ``reg_rst_n`` pin high (Resets), so
+after a write that sets ``CTRL.enable``, ``frag_ready`` rises at the ninth
+``clk`` edge after the rise of ``reg_ack``, or the tenth.
 
 Output stream
 -------------
@@ -230,7 +229,7 @@ Requests that meet
    * - output buffer full
      - stall (``frag_ready`` low, ``STALL_COUNT`` counts), and the output side drains
    * - ``SURF_*`` written while enabled
-     - stored, and the core takes the value at the next rise of its enable. A write in the four ``reg_clk`` edges after a write that sets ``CTRL.enable`` holds the enable back again, so it is taken at that rise. A write while enabled and while the core is in reset is not allowed, because the core then takes the registers in every cycle without a synchronizer, and its result is left open
+     - stored, and the core takes the value at the next enable rise. A write while enabled and while the core is in reset is not allowed, because the core then takes the registers in every cycle without a synchronizer, and its result is left open
    * - ``CTRL`` write
      - takes effect in the register at the rise of ``reg_ack``, and at ``frag_ready`` as given under Fragment input. Spans taken before ``frag_ready`` falls are processed
    * - register transfer cut by ``reg_rst_n``
@@ -283,16 +282,14 @@ event                                seen at the ports
                                      ``clk`` edge 3
 ``rst_n`` rises, enable set          ``frag_ready`` high after ``clk`` edge 3,
                                      so the first span can transfer at edge
-                                     4, once the set enable has passed to the
-                                     core
+                                     4, once the core has taken up the enable
 ``rst_n`` falls                      counters read 0 from ``reg_clk`` edge
                                      2 after ``clk`` edge 2
 ``rst_n`` rises                      counters read 0 until ``reg_clk`` edge 4
                                      after ``clk`` edge 2, then count from 0
 ``reg_rst_n`` falls                  ``reg_ack`` low at once. The register
                                      side is cleared at ``reg_clk`` edge 3.
-                                     ``frag_ready`` falls at the third
-                                     ``clk`` edge after ``reg_clk`` edge 2
+                                     ``frag_ready`` falls at ``clk`` edge 4
 ``reg_rst_n`` rises                  a request held high is sampled at
                                      ``reg_clk`` edge 3 and ``reg_ack`` rises
                                      at edge 4
@@ -307,31 +304,32 @@ samples the pin low, as above, and edges n and n+1 as under Register port:
   first stage resolves late), so a write whose edge n+1 is at or before it
   takes effect in the register, and every register returns to 0 at edge 3
   (edge 4 if late);
-* a set ``CTRL.enable`` is passed to the core only after four edges with no
-  register write and the register side out of reset. When the pin falls
-  before edge n+2 of any write, the register side is cleared by edge n+5, so
-  an enable that the write set or had not yet passed never reaches the core,
-  and the core takes no ``SURF_*`` and no span;
+* the core synchronizes the ``reg_rst_n`` pin itself and takes up a set
+  ``CTRL.enable`` only after six ``clk`` cycles in which it saw the enable and
+  the pin high. When the pin falls less than four ``clk`` periods after the
+  rise of ``reg_ack`` (3.48 ns at 870 ps), the core sees it first, so the
+  enable of a write that the pin cuts never reaches the core, and the core
+  takes no ``SURF_*`` and no span;
 * a write that clears ``CTRL.enable`` clears it at the core as under Fragment
-  input, and the register reset as in the table above, whichever comes first;
+  input, and the pin clears it at the fourth ``clk`` edge after it falls,
+  whichever comes first;
 * ``SURF_*`` reach the core only at a rise of its enable, so the value of a cut
   write of ``SURF_BASE`` or ``SURF_PITCH`` is never taken. A cut read changes
   nothing.
 
-This holds with either reset alone or both, because the register side decides
-it in ``reg_clk`` alone. It decides by its own synchronizer's sample of the
-pin, so a host can see ``reg_ack`` for a write that the block treats as cut,
-when the pin falls within the output budget before edge n+2, or just after
-edge n+1, which leaves a short pulse on ``reg_ack``. The registers then read 0
-after the reset, as after any ``reg_rst_n``.
+A host that samples ``reg_ack`` at the falling edge of ``reg_clk``, half a
+period after its rise, sees it for every write whose enable can reach the
+core. The block decides by its own synchronizers' samples, so such a host can
+also see ``reg_ack`` for a write that the block treats as cut, when the pin
+falls after the host's sample and less than four ``clk`` periods after the
+rise. The registers then read 0 after the reset, as after any ``reg_rst_n``.
+A host that samples ``reg_ack`` later can miss it for a write whose enable
+reached the core. Such a write acts as a complete one. The core may see the
+enable for a few cycles, take ``SURF_*`` and take spans, and a block opened
+then waits, as after any ``reg_rst_n`` of an enabled core.
 
-A write whose ``reg_ack`` the host saw at edge n+2 is complete. When the pin
-falls between edges n+2 and n+4 of a write that set the enable, the enable and
-the register reset can reach the core from the same ``reg_clk`` edge, so the
-core sees the enable for no cycle, for one ``clk`` cycle or longer, and
-``frag_ready`` can be high for one cycle while the pin is low. A span taken
-then opens a block that waits, as after any ``reg_rst_n`` of an enabled
-core.
+This holds with either reset alone or both, because ``rst_n`` does not act on
+the hold, and ``frag_ready`` is low at the pin while ``rst_n`` is low.
 
 Each reset, alone or both together, must be at least 20 ns long with both
 clocks running, which is 4 ``reg_clk`` and 23 ``clk`` cycles. While either

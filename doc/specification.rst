@@ -644,11 +644,11 @@ The clock-domain crossings have these timing rules:
   old or the new count.
 * ``SURF_BASE`` and ``SURF_PITCH`` reach the core unsynchronized. The core
   takes them at the first edge where its synchronized enable is high and its
-  registered copy of the enable is still low. That is the third ``clk`` edge
-  after the set enable is passed to the core, four ``reg_clk`` edges after
-  ``CTRL.enable`` is written, and every edge of a core reset while the enable
-  is set. Software writes them only with the enable low, so they are
-  stable whenever they are taken. Their paths have a maximum delay of one core
+  registered copy of the enable is still low. That is the ninth ``clk`` edge
+  after ``CTRL.enable`` is written (the tenth if a synchronizer resolves
+  late), and every edge of a core reset while the enable is set. Software
+  writes them only with the enable low, so they are stable whenever they are
+  taken. Their paths have a maximum delay of one core
   period.
 
 Stall and enable fanout
@@ -710,16 +710,18 @@ third edge. Release takes two edges in the same way. The handshake outputs
 its logic is in reset. Each domain's synchronized reset also crosses to the
 other domain through a further two-flop synchronizer.
 
-The register side passes a set ``CTRL.enable`` to the core only after it has
-stood for four ``reg_clk`` edges with the register side out of reset, and a
-cleared one at once. The register reset reaches the core through two
-synchronizers in series, while the enable crosses through one, so without the
-hold a write that ``reg_rst_n`` cuts before the host sees ``reg_ack`` would
-still turn the core on for a few cycles. With the hold, a pin that falls
-before the host can see ``reg_ack`` clears the register side before the enable
-would pass, even when the reset synchronizer's first stage resolves late
-(Castro-CCE interface, section Resets). The hold adds three flops to the
-register side (release 1.3).
+The register reset reaches the core through two synchronizers in series, the
+enable through one. A write that ``reg_rst_n`` cuts just after it took effect
+would otherwise turn the core on for a few cycles. The core therefore also
+synchronizes the ``reg_rst_n`` pin in two flops of its own and takes up a set
+enable only after six cycles in which the enable and the pin were both seen
+high. That covers a pin that falls up to four core cycles after the rise of
+``reg_ack``, beyond the half ``reg_clk`` period at which a host that samples
+``reg_ack`` at the falling edge sees it. A longer hold would cover a host that
+samples at the next rising edge, but ``frag_ready`` would then rise more than
+8 ns after ``reg_ack``, later than the top-level testbench allows after a
+surface is configured. The hold adds six flops to the core side and is not
+cleared by ``rst_n`` (release 1.3).
 
 =========================  ================================================
 reset                      effect
