@@ -325,7 +325,7 @@ Surfaces):
 #. Write ``SURF_BASE`` and ``SURF_PITCH`` while ``CTRL.enable`` is low and
    ``STATUS.idle`` is set.
 #. Set ``CTRL.enable``. The core takes both surface registers when its
-   enable rises, and ``frag_ready`` follows at the ninth ``clk`` edge after
+   enable rises, and ``frag_ready`` follows at the eighth ``clk`` edge after
    ``reg_ack`` rises.
 #. Once the render output unit has sent the last pixel of the surface, clear
    ``CTRL.enable`` and wait for ``STATUS.idle`` before the next surface.

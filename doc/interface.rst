@@ -74,11 +74,11 @@ stop the input only while the lanes are behind. With ``CTRL.enable`` high, no
 output backpressure, no conflicts and slots to spare, a span is taken in every
 cycle. After a write that clears ``CTRL.enable``, ``frag_ready`` falls at the
 third ``clk`` edge after the rise of ``reg_ack`` (the fourth if the
-synchronizer's first stage resolves late). A span taken before that edge is
-processed normally. The core takes up a set enable only after six ``clk``
+synchronizer's first stage resolves late). A span taken at or before that
+edge is processed normally. The core takes up a set enable only after five ``clk``
 cycles in which it saw the enable and the ``reg_rst_n`` pin high (Resets), so
-after a write that sets ``CTRL.enable``, ``frag_ready`` rises at the ninth
-``clk`` edge after the rise of ``reg_ack``, or the tenth.
+after a write that sets ``CTRL.enable``, ``frag_ready`` rises at the eighth
+``clk`` edge after the rise of ``reg_ack``, or the ninth.
 
 Output stream
 -------------
@@ -233,7 +233,7 @@ Requests that meet
    * - ``CTRL`` write
      - takes effect in the register at the rise of ``reg_ack``, and at ``frag_ready`` as given under Fragment input. Spans taken before ``frag_ready`` falls are processed
    * - register transfer cut by ``reg_rst_n``
-     - abandoned. A set ``CTRL.enable`` and a ``SURF_*`` value that it brings never reach the core, as given under Resets
+     - abandoned. The value of a cut ``SURF_*`` write never reaches the core, nor the enable of a cut ``CTRL`` write when the pin falls less than four ``clk`` periods after the rise of ``reg_ack``, as given under Resets
    * - STATUS W1C at the edge that sets the same flag
      - the flag stays set
    * - flag event while either domain is in reset, or whose toggle reaches ``reg_clk`` within 2 ``reg_clk`` cycles after
@@ -289,7 +289,7 @@ event                                seen at the ports
                                      after ``clk`` edge 2, then count from 0
 ``reg_rst_n`` falls                  ``reg_ack`` low at once. The register
                                      side is cleared at ``reg_clk`` edge 3.
-                                     ``frag_ready`` falls at ``clk`` edge 4
+                                     ``frag_ready`` falls at ``clk`` edge 3
 ``reg_rst_n`` rises                  a request held high is sampled at
                                      ``reg_clk`` edge 3 and ``reg_ack`` rises
                                      at edge 4
@@ -304,15 +304,17 @@ samples the pin low, as above, and edges n and n+1 as under Register port:
   first stage resolves late), so a write whose edge n+1 is at or before it
   takes effect in the register, and every register returns to 0 at edge 3
   (edge 4 if late);
-* the core synchronizes the ``reg_rst_n`` pin itself and takes up a set
-  ``CTRL.enable`` only after six ``clk`` cycles in which it saw the enable and
-  the pin high. When the pin falls less than four ``clk`` periods after the
-  rise of ``reg_ack`` (3.48 ns at 870 ps), the core sees it first, so the
-  enable of a write that the pin cuts never reaches the core, and the core
-  takes no ``SURF_*`` and no span;
-* a write that clears ``CTRL.enable`` clears it at the core as under Fragment
-  input, and the pin clears it at the fourth ``clk`` edge after it falls,
-  whichever comes first;
+* the core synchronizes the ``reg_rst_n`` pin itself, and the pin it has seen
+  gates the enable. A set ``CTRL.enable`` is taken up only after five ``clk``
+  cycles in which the core saw the enable and the pin high. When the pin falls
+  less than four ``clk`` periods after the rise of ``reg_ack`` (3.48 ns at
+  870 ps), the core sees it first, so the enable of that write never reaches
+  the core, and the core takes no ``SURF_*`` and no span. When it falls later,
+  the core may take up the enable for a few cycles, depending on the phases of
+  the two clocks;
+* after a write that clears ``CTRL.enable``, ``frag_ready`` falls as under
+  Fragment input, and after the pin falls at ``clk`` edge 3, whichever comes
+  first;
 * ``SURF_*`` reach the core only at a rise of its enable, so the value of a cut
   write of ``SURF_BASE`` or ``SURF_PITCH`` is never taken. A cut read changes
   nothing.
@@ -350,5 +352,6 @@ Test
 ``scan_en`` is low in functional mode. While it is high, every clock gate is
 open and every macro enable is held low, so shifting does not change memory
 contents. Functional behaviour after a shift starts from a reset of both
-domains, with both reset pins low before ``scan_en`` falls, because the
-register side and the core both hold shifted values.
+domains, with both reset pins low before ``scan_en`` falls and for the minimum
+reset length after it, because the register side, the core and their
+synchronizers all hold shifted values.

@@ -644,8 +644,8 @@ The clock-domain crossings have these timing rules:
   old or the new count.
 * ``SURF_BASE`` and ``SURF_PITCH`` reach the core unsynchronized. The core
   takes them at the first edge where its synchronized enable is high and its
-  registered copy of the enable is still low. That is the ninth ``clk`` edge
-  after ``CTRL.enable`` is written (the tenth if a synchronizer resolves
+  registered copy of the enable is still low. That is the eighth ``clk`` edge
+  after ``CTRL.enable`` is written (the ninth if a synchronizer resolves
   late), and every edge of a core reset while the enable is set. Software
   writes them only with the enable low, so they are stable whenever they are
   taken. Their paths have a maximum delay of one core
@@ -713,15 +713,17 @@ other domain through a further two-flop synchronizer.
 The register reset reaches the core through two synchronizers in series, the
 enable through one. A write that ``reg_rst_n`` cuts just after it took effect
 would otherwise turn the core on for a few cycles. The core therefore also
-synchronizes the ``reg_rst_n`` pin in two flops of its own and takes up a set
-enable only after six cycles in which the enable and the pin were both seen
-high. That covers a pin that falls up to four core cycles after the rise of
-``reg_ack``, beyond the half ``reg_clk`` period at which a host that samples
-``reg_ack`` at the falling edge sees it. A longer hold would cover a host that
-samples at the next rising edge, but ``frag_ready`` would then rise more than
-8 ns after ``reg_ack``, later than the top-level testbench allows after a
-surface is configured. The hold adds six flops to the core side and is not
-cleared by ``rst_n`` (release 1.3).
+synchronizes the ``reg_rst_n`` pin in two flops of its own, gates the enable
+with it, and takes up a set enable only after five cycles in which the enable
+and the pin were both seen high. That covers a pin that falls up to four core
+cycles after the rise of ``reg_ack`` (3.48 ns at 870 ps, 3.77 ns at 943 ps),
+beyond the half ``reg_clk`` period at which a host that samples ``reg_ack``
+at the falling edge sees it. A hold long enough for a host that samples at the
+next rising edge would make ``frag_ready`` rise more than 8 ns after
+``reg_ack``, later than the top-level testbench allows after a surface is
+configured. With five cycles ``frag_ready`` rises at the eighth core edge, 7.5
+ns after ``reg_ack`` at 943 ps. The hold adds six flops to the core side and is
+not cleared by ``rst_n`` (release 1.3).
 
 =========================  ================================================
 reset                      effect

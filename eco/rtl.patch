@@ -20,17 +20,20 @@ diff -ru a/rtl/cce_regs.sv b/rtl/cce_regs.sv
    input  logic        reg_req,
    input  logic        reg_write,
    input  logic [7:0]  reg_addr,
-@@ -71,24 +72,53 @@
+@@ -71,24 +72,56 @@
      .q   ({reg_reset_seen_n, enable_sync, generation_sync})
    );
  
 +  // ENABLE HOLD
 +  // The register reset reaches the core two reg_clk edges after its pin, later
 +  // than a write's enable, so the pin is also synchronized here. A set enable
-+  // counts only after six cycles with the pin high, which covers a pin that
-+  // falls up to four core cycles after the write's reg_ack rose. A write that
-+  // reg_rst_n cuts so never reaches the core. The hold leaves rst_n alone, so
-+  // that the core takes up a standing enable as soon as its own reset ends.
++  // is taken up only after five cycles with the pin seen high, and the seen pin
++  // also gates the enable directly. A pin that falls less than four core cycles
++  // after the write's reg_ack rose then keeps the write's enable out of the
++  // core. The hold leaves rst_n alone, so that the core takes up a standing
++  // enable as soon as its own reset ends.
++  localparam logic [2:0] HOLD_CYCLES = 3'd4;   // counted after the enable is seen
++
 +  logic       reg_pin_seen_n;
 +  logic [2:0] hold_count;
 +  logic       enable_held;
@@ -46,10 +49,10 @@ diff -ru a/rtl/cce_regs.sv b/rtl/cce_regs.sv
 +      hold_count <= 3'd0;
 +      enable_held <= 1'b0;
 +    end else begin
-+      if (hold_count != 3'd5) begin
++      if (hold_count != HOLD_CYCLES) begin
 +        hold_count <= hold_count + 3'd1;
 +      end
-+      enable_held <= (hold_count == 3'd5);
++      enable_held <= (hold_count == HOLD_CYCLES);
 +    end
 +  end
 +
@@ -69,7 +72,7 @@ diff -ru a/rtl/cce_regs.sv b/rtl/cce_regs.sv
 -  assign enable = enable_sync & reg_reset_seen_n;
 +  // Ingest takes the enable without a further register, so a cleared enable
 +  // stops frag_ready within four core cycles of reg_ack.
-+  assign enable = enable_sync & reg_reset_seen_n & enable_held;
++  assign enable = enable_sync & reg_reset_seen_n & reg_pin_seen_n & enable_held;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -80,7 +83,7 @@ diff -ru a/rtl/cce_regs.sv b/rtl/cce_regs.sv
      end
    end
  
-@@ -105,8 +135,11 @@
+@@ -105,8 +138,11 @@
    end
  
    // IDLE AND GENERATION ECHO
@@ -94,7 +97,7 @@ diff -ru a/rtl/cce_regs.sv b/rtl/cce_regs.sv
    logic       core_idle_q;
    logic [2:0] generation_delay;
  
-@@ -115,7 +148,7 @@
+@@ -115,7 +151,7 @@
        core_idle_q <= 1'b0;
        generation_delay <= 3'd0;
      end else begin
