@@ -6,6 +6,7 @@ SHELL := /bin/bash
 TOP := castro_cce
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 THREADS := 4
 LANES ?=
@@ -30,7 +31,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE ci signoff signoff-bench bench-verilator early equivalence clean
+.PHONY: FORCE ci signoff signoff-bench signoff-bench-eco1 bench-verilator early equivalence clean
 
 # STAGES
 include tools/tools.mk
@@ -43,9 +44,17 @@ else
 flow-place floorplan-check:
 	@echo "tools/flow.mk is missing, so the layout flow can't run" >&2; exit 1
 endif
-# The hand-off views are written from the ECO stage's final layout.
+# The functional ECO of release 1.3 writes variant eco1 from variant eco's final layout.
+ECO1_RESULTS ?= $(FLOW_WORK)/results/asap7/castro_cce/eco1
+ifeq ($(wildcard tools/eco1.mk),)
+.PHONY: flow-eco1
+flow-eco1:
+	@echo "tools/eco1.mk is missing, so the ECO stage of release 1.3 can't run" >&2; exit 1
+endif
+
+# The hand-off views are written from the final layout of the ECO of release 1.3.
 ifneq ($(wildcard tools/views.mk),)
-VIEWS_RESULTS = $(ECO_RESULTS)
+VIEWS_RESULTS = $(ECO1_RESULTS)
 include tools/views.mk
 endif
 
@@ -87,21 +96,48 @@ bench-verilator:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_bench
 
+signoff-bench-eco1: eco-sources
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(BUILD)/ci/signoff_bench_eco1
+
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/signoff_early
 
-# The whole sign-off rebuilds the layout from synthesis to GDS, runs every check in both modes and at every
-# corner, and then the project's own checks on the final layout. A failing check does not stop the others.
+# The whole sign-off rebuilds release 1.2's layout from synthesis to GDS, the ECO of release 1.3 on it and the
+# views from the ECO's layout. It then runs every check of both configurations, release 1.2's first, and the
+# project's own checks and the ECO's checks on the ECO's layout. A failing step does not stop the others,
+# but a step whose layout could not be built is not run and counts as failed.
 SIGNOFF_DIR := $(BUILD)/signoff/full
-FINAL_DEF = $(ECO_RESULTS)/6_final.def
+ECO1_SIGNOFF_DIR := $(BUILD)/signoff/eco1
+FINAL_DEF = $(ECO1_RESULTS)/6_final.def
 
-signoff: flow-final
-	$(MAKE) --no-print-directory flow-eco
-	$(MAKE) --no-print-directory views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
-	exit $$status
+signoff:
+	@passed=" "; failed=(); \
+	step() { \
+	    local name=$$1 needs=$$2 need; \
+	    shift 2; \
+	    for need in $${needs//,/ }; do \
+	        if [[ $$need != - && $$passed != *" $$need "* ]]; then \
+	            echo "signoff: $$name not run, because $$need did not pass"; \
+	            failed+=("$$name"); \
+	            return 0; \
+	        fi; \
+	    done; \
+	    echo "signoff: $$name"; \
+	    if "$$@"; then passed+="$$name "; else failed+=("$$name"); echo "signoff: $$name failed"; fi; \
+	}; \
+	step flow-final - $(MAKE) --no-print-directory flow-final; \
+	step flow-eco flow-final $(MAKE) --no-print-directory flow-eco; \
+	step flow-eco1 flow-eco $(MAKE) --no-print-directory flow-eco1; \
+	step eco-sources - $(MAKE) --no-print-directory eco-sources; \
+	step views flow-eco1 $(MAKE) --no-print-directory views; \
+	step signoff-release-1.2 flow-eco signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); \
+	step signoff-eco1 flow-eco1,eco-sources signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF_DIR) \
+	    $(SIGNOFF_ARGS); \
+	step project-checks flow-eco1 $(MAKE) --no-print-directory project-checks; \
+	step eco-checks flow-eco1 $(MAKE) --no-print-directory eco-checks; \
+	echo "signoff: passed$$passed"; \
+	if (( $${#failed[@]} )); then echo "signoff: failed $${failed[*]}"; exit 1; fi
 
 # PROJECT CHECKS
 # Each of the project's own checks that exists runs on the final layout, and all of them run even when one
@@ -117,7 +153,7 @@ endif
 .PHONY: project-checks vt-share clock-tree hold-buffers own-checks-test placed-check placed-check-test
 OWN_CHECKS_DEF ?= $(FINAL_DEF)
 OWN_CHECKS_DIR ?= $(BUILD)/own_checks
-CLOCK_TREE_SPEF ?= $(ECO_RESULTS)/6_final.spef
+CLOCK_TREE_SPEF ?= $(ECO1_RESULTS)/6_final.spef
 
 project-checks: $(FINAL_DEF)
 	mkdir -p $(PROJECT_CHECK_DIR)
@@ -157,6 +193,46 @@ hold-buffers:
 	    || { grep -q '^hold buffers' $(HOLD_BUFFERS_LOG) && sed -n '/^hold buffers/,$$p' $(HOLD_BUFFERS_LOG) \
 	         || tail -5 $(HOLD_BUFFERS_LOG); exit 1; }
 	@sed -n '/^hold buffers/,$$p' $(HOLD_BUFFERS_LOG)
+
+# ECO CHECKS
+# The cells that the ECO adds, removes, resizes or moves, found by comparing its final DEF with release 1.2's,
+# must be exactly the ones that ECO_CELLS lists, and the abstract written from the ECO's layout must equal
+# release 1.2's, written from that layout by the same rule.
+ECO_CELLS ?= eco/cells.txt
+ECO_START_DEF ?= $(ECO_RESULTS)/6_final.def
+ECO_FINAL_DEF ?= $(FINAL_DEF)
+ECO_CHECKS_DIR ?= $(BUILD)/eco_checks
+ECO_LEF ?= $(VIEW_LEF)
+RELEASE_VIEWS_DIR = $(BUILD)/views_release_1_2
+RELEASE_LEF = $(RELEASE_VIEWS_DIR)/$(TOP).lef
+
+.PHONY: eco-checks eco-cells eco-lef release-lef eco-checks-test
+
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory eco-cells || status=1; \
+	$(MAKE) --no-print-directory eco-lef || status=1; \
+	exit $$status
+
+eco-cells:
+	mkdir -p $(ECO_CHECKS_DIR)
+	python3 scripts/eco_cells.py --start $(ECO_START_DEF) --final $(ECO_FINAL_DEF) --cells $(ECO_CELLS) \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(ECO_CHECKS_DIR)/eco_cells.log 2>&1 \
+	    || { tail -25 $(ECO_CHECKS_DIR)/eco_cells.log; exit 1; }
+	@tail -1 $(ECO_CHECKS_DIR)/eco_cells.log
+
+eco-lef: $(ECO_LEF) release-lef
+	mkdir -p $(ECO_CHECKS_DIR)
+	python3 scripts/compare_lef.py $(RELEASE_LEF) $(ECO_LEF) > $(ECO_CHECKS_DIR)/eco_lef.log 2>&1 \
+	    || { tail -25 $(ECO_CHECKS_DIR)/eco_lef.log; exit 1; }
+	@tail -1 $(ECO_CHECKS_DIR)/eco_lef.log
+
+release-lef:
+	$(MAKE) --no-print-directory $(RELEASE_LEF) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS_DIR)
+
+# Each ECO check must fail on copies of the ECO's DEF, list and abstract that break it.
+eco-checks-test:
+	tests/eco_checks/run.sh $(ECO_START_DEF) $(ECO_FINAL_DEF) $(ECO_CELLS) $(ECO_LEF) $(BUILD)/eco_checks_bad
 
 # Each own check must fail on a copy of the final layout that breaks it.
 own-checks-test: $(FINAL_DEF)
