@@ -279,19 +279,23 @@ register-activity:
 	$(PINNED_THREADS) tests/activity/register_bad.sh $(ACTIVITY_DIR)/register_bad $(ACTIVITY_NETLIST) $(ACTIVITY_FILES)
 
 # CI
-# Each step must pass before the next starts.
-CI_STEPS := tools-check signoff-bench synth flow-place equivalence early placed-check floorplan-check
+# Each step of the chain must pass before the next starts. The bench check of the ECO's configuration runs
+# beside the chain, so that CI takes little longer than the chain alone, and CI passes only when both pass.
+CI_ECO1_LOG = $(BUILD)/ci/signoff_bench_eco1.log
 
 ci:
-	$(MAKE) tools-check
-	$(MAKE) signoff-bench
-	$(MAKE) synth
-	$(MAKE) flow-place
-	$(MAKE) $(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)
-	$(MAKE) early
-	$(MAKE) placed-check
-	$(MAKE) floorplan-check
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+	mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory signoff-bench-eco1 > $(CI_ECO1_LOG) 2>&1 & eco1=$$!; \
+	passed=0; failed=0; \
+	for step in tools-check signoff-bench synth flow-place \
+	    "$(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)" early placed-check floorplan-check; do \
+	    if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); break; fi; \
+	done; \
+	echo "ci: waiting for the bench check of the ECO's configuration, log in $(CI_ECO1_LOG)"; \
+	if wait $$eco1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	tail -3 $(CI_ECO1_LOG); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	exit $$(( failed > 0 ))
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BENCH_DIR) $(EQUIVALENCE_DIR) $(BUILD)/ci

@@ -177,14 +177,24 @@ release 1.2 at 870 ps; release 1.1's are in the table above and in `runs/r13_who
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the sign-off bench check, synthesis,
 the layout flow through global placement and repair, equivalence of the placed netlist against the RTL,
 the early sign-off checks on the placed DEF, the placed check (legal cells and macros, connected supplies)
-and the floorplan check, and fails on any failing step. `make signoff` rebuilds the level from synthesis to
-GDS, runs the ECO stage on the routed database and builds the hand-off views, runs the whole sign-off in both
-modes at every corner, and then the project's own checks (scan shift, four-state reset, clock tree, Vt share,
-hold buffers). `make signoff SIGNOFF_ARGS=--release` is the release run.
+and the floorplan check, one after another. The bench check of release 1.3's configuration
+(`signoff/castro_cce_eco1.toml`, on the patched RTL) runs beside them, and CI fails when either fails.
+
+`make signoff` rebuilds release 1.2 from synthesis to GDS with its hold and setup stage, runs the functional
+ECO of release 1.3 on that routed database and builds the hand-off views from the ECO's layout. It then runs
+the whole sign-off of both configurations in both modes at every corner, release 1.2's into
+`build/signoff/full` and release 1.3's into `build/signoff/eco1`, the project's own checks on the ECO's
+layout (scan shift, four-state reset, clock tree, Vt share, hold buffers) and the ECO's own checks. A failing
+step does not stop the others. `make signoff SIGNOFF_ARGS=--release` is the release run of both.
+
+The ECO's own checks are `make eco-cells`, which compares the ECO's final DEF with release 1.2's and fails
+on any added, removed, resized or moved cell that `eco/cells.txt` does not list exactly, and `make eco-lef`,
+which fails when the abstract written from the ECO's layout differs from the one written from release 1.2's
+layout by the same rule. `make eco-checks-test` shows both failing on planted bad inputs.
 
 Other targets: `make synth`, `make bench` (every bench run in the four-state simulator),
 `make bench-verilator`, `make equivalence`, `make flow-place`, `make floorplan-check`, `make flow-final`,
-`make flow-eco`, `make eco-planted-test`, `make views`, `make views-check`, `make own-checks-test`.
+`make flow-eco`, `make flow-eco1`, `make eco-sources`, `make eco-planted-test`, `make views`, `make views-check`, `make own-checks-test`.
 `make macro-access` and `make register-activity` measure the SRAM access rates in the workload and the
 ungated registers that hold, against a sign-off run's activity and power (`tests/activity/README.rst`).
 Results go to `build/`, which is never committed. Besides the models' timing, `make views-check` compares
