@@ -13,8 +13,8 @@ gds = "build/flow/results/asap7/castro_cce/eco1/6_final.gds"
 start = "build/flow/results/asap7/castro_cce/eco/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # The check names only the changes that it sees, which are the ECO's three new flops, by instance in the
-# clock tree and by register in the logic, and the two registers whose inputs the ECO rewires. The six gates
-# that eco/cells.txt also lists are no change to it.
+# clock tree and by register in the logic, and the three registers whose inputs the ECO rewires. The eight
+# gates that eco/cells.txt also lists are no change to it.
 except = [
   "u_regs.enable_age[0]$_SDFFE_PP0P_",
   "u_regs.enable_age[1]$_SDFFE_PP0P_",
@@ -24,8 +24,9 @@ except = [
   "u_regs.enable_core",
   "u_regs.u_sync_to_core.stage1[1]",
   "u_regs.core_quiet[1]",
+  "u_regs.core_idle_q",
 ]
-reason = "the ECO adds enable_age and enable_core with their logic beside CTRL.enable, feeds the synchronizer to the core from enable_core, and puts the new flops into reg_clk's scan chain ahead of core_quiet[1], and leaves every other cell of release 1.2 in place"
+reason = "the ECO adds enable_age and enable_core with their logic beside CTRL.enable, feeds the synchronizer to the core from enable_core, masks the transfer cycle in the core's idle flag, and puts the new flops into reg_clk's scan chain ahead of core_quiet[1], and leaves every other cell of release 1.2 in place"
 
 # TIMING MARGINS
 # A top that times the block flat reads hold inside it 4 to 6 ps worse than the block alone, so the block
