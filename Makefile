@@ -221,6 +221,17 @@ eco-cells:
 	    || { tail -25 $(ECO_CHECKS_DIR)/eco_cells.log; exit 1; }
 	@tail -1 $(ECO_CHECKS_DIR)/eco_cells.log
 
+# The list is written from the ECO stage's own list of changes and committed, so that a later run of the
+# stage that touches other cells fails the comparison above.
+.PHONY: eco-cells-list
+eco-cells-list: $(ECO1_RESULTS)/6_final.def
+	{ echo "# Cells that the functional ECO of release 1.3 adds, removes, resizes or moves."; \
+	  echo "# Written by make eco-cells-list from the ECO stage's list of changes."; \
+	  awk '$$1 ~ /^(added|removed|resized|moved)$$/ { gsub(/\\/, "", $$2); print $$1, $$2, $$3 }' \
+	      $(ECO1_RESULTS)/eco1_changes.txt; } > $(ECO_CELLS).new
+	grep -q -E '^(added|removed|resized|moved) ' $(ECO_CELLS).new || { echo "no change found in the ECO's list" >&2; exit 1; }
+	mv $(ECO_CELLS).new $(ECO_CELLS)
+
 eco-lef: $(ECO_LEF) release-lef
 	mkdir -p $(ECO_CHECKS_DIR)
 	python3 scripts/compare_lef.py $(RELEASE_LEF) $(ECO_LEF) > $(ECO_CHECKS_DIR)/eco_lef.log 2>&1 \

@@ -86,8 +86,8 @@ reason = "the core reset pin is asynchronous and is sampled as data by its own t
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_reg_reset.stage1"]
-reason = "the register-port reset pin is asynchronous and is sampled as data by its own two-flop synchronizer, because the scan flops have no asynchronous reset"
+to = ["u_reg_reset.stage1", "u_regs.u_sync_reg_pin.stage1"]
+reason = "the register-port reset pin is asynchronous and is sampled as data by two-flop synchronizers, its own in reg_clk, because the scan flops have no asynchronous reset, and one in clk, through which the core sees the pin before a cut write's enable"
 
 [[crossing]]
 scheme = "reset"
@@ -111,8 +111,8 @@ reason = "the idle level crosses from the core and is only trusted once the echo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.enable_core", "u_regs.ctrl_generation"]
-reason = "the enable level, passed on once it has stood for four reg_clk edges, and the control generation toggle cross from the register port into the core"
+from = ["u_regs.ctrl_enable", "u_regs.ctrl_generation"]
+reason = "the enable level and the control generation toggle cross from the register port into the core"
 
 [[crossing]]
 scheme = "qualified"
