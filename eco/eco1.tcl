@@ -259,9 +259,14 @@ puts "ECO1 scan chains before: [llength $chains_before], [llength [concat {*}$ch
 # CELLS OF THE PATCH
 # The patch is written out cell by cell rather than copied from the new
 # netlist, whose gate and net names do not match the layout's. The hold
-# counter and the synchronizer of the reg_rst_n pin sit beside the enable gate,
-# which becomes a NOR3 of the synchronized enable, the register reset seen in
-# the core and enable_held. The idle flag gains one AND gate ahead of its D pin.
+# counter and the synchronizer of the reg_rst_n pin sit beside the enable gate.
+# The gate stays in place as the NOR2 root of the enable, so that every load of
+# the enable keeps its drive, and its first input becomes an OR3 of the
+# synchronized enable, the pin seen in the core and enable_held, all active
+# low. The reset seen in the core stays on the root: its QN also drives the
+# scan input of toggle_tick[1], whose hold fell to 11.2 ps when the OR3 took
+# the root's load off that net.
+# The idle flag gains one AND gate ahead of its D pin.
 set enable_gate [find_inst u_regs._1939_]
 set enable_sync_flop [find_inst {u_regs.u_sync_to_core.stage2\[1\]$_DFF_P_}]
 set reset_seen_flop [find_inst {u_regs.u_sync_to_core.stage2\[2\]$_DFF_P_}]
@@ -316,15 +321,17 @@ foreach register {u_sync_reg_pin.stage1 u_sync_reg_pin.stage2 hold_count[0] hold
 unset netlist
 puts "ECO1 new registers: $flop_names"
 
-# The old enable gate is taken out. Every other cell of the layout is locked,
-# so that legalization moves only the new cells.
+# Every cell of the layout is locked, so that legalization moves only the new
+# cells.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set start [$enable_gate getLocation]
-set idle_start [$idle_flop getLocation]
-set removed [list [list [$enable_gate getName] [[$enable_gate getMaster] getName]]]
-odb::dbInst_destroy $enable_gate
+# The idle gate starts beside span_accepted, whose QN also starts the span
+# counter's carry chain. The long wire then lies on the idle flag's side,
+# which has several hundred ps to spare.
+set idle_start [$span_flop getLocation]
+set removed {}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -345,16 +352,15 @@ set pin_stage_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_pin_stage_inverte
 set active_gate [add_cell NOR2x1_ASAP7_75t_L u_regs.eco1_hold_active_gate $start]
 set count0_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_count0_inverter $start]
 set count1_inverter [add_cell INVx1_ASAP7_75t_L u_regs.eco1_count1_inverter $start]
-set upper_gate [add_cell NOR2x1_ASAP7_75t_L u_regs.eco1_count_upper_gate $start]
-set count0_gate [add_cell OA21x2_ASAP7_75t_L u_regs.eco1_count0_gate $start]
-set count1_term_gate [add_cell AO32x1_ASAP7_75t_L u_regs.eco1_count1_term_gate $start]
+set count0_gate [add_cell OA211x2_ASAP7_75t_L u_regs.eco1_count0_gate $start]
+set count1_term_gate [add_cell XNOR2x1_ASAP7_75t_L u_regs.eco1_count1_term_gate $start]
 set count1_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_count1_gate $start]
 set carry_gate [add_cell NOR2x1_ASAP7_75t_L u_regs.eco1_count_carry_gate $start]
 set count2_term_gate [add_cell XNOR2x1_ASAP7_75t_L u_regs.eco1_count2_term_gate $start]
 set count2_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_count2_gate $start]
 set full_gate [add_cell NOR3x1_ASAP7_75t_L u_regs.eco1_count_full_gate $start]
 set held_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_held_gate $start]
-set new_enable_gate [add_cell NOR3x2_ASAP7_75t_SL u_regs.eco1_enable_gate $start]
+set enable_rest_gate [add_cell OR3x1_ASAP7_75t_L u_regs.eco1_enable_rest_gate $start]
 set idle_gate [add_cell AND2x2_ASAP7_75t_L u_regs.eco1_idle_gate $idle_start]
 
 set pin_stage1_low [add_net u_regs.eco1_pin_stage1_n]
@@ -366,7 +372,6 @@ set count1_low [add_net u_regs.eco1_count1_n]
 set count2_low [add_net u_regs.eco1_count2_n]
 set count0 [add_net u_regs.eco1_count0]
 set count1 [add_net u_regs.eco1_count1]
-set upper [add_net u_regs.eco1_count_upper]
 set count0_next [add_net u_regs.eco1_count0_next]
 set count1_term [add_net u_regs.eco1_count1_term]
 set count1_next [add_net u_regs.eco1_count1_next]
@@ -376,17 +381,18 @@ set count2_next [add_net u_regs.eco1_count2_next]
 set full [add_net u_regs.eco1_count_full]
 set held_next [add_net u_regs.eco1_held_next]
 set held_low [add_net u_regs.eco1_held_n]
+set enable_rest_low [add_net u_regs.eco1_enable_rest_n]
 set idle_next_masked [add_net u_regs.eco1_idle_next]
 
 # LOGIC
 # The flops give QN alone. The counter runs while the synchronized enable and
-# the synchronized pin are both high: it counts 0 to 5 and stays at 5, and from
-# 6 and 7 it steps on to 7 and 0 as the RTL's adder does. enable_held follows a
-# count of 5 one cycle later.
-#   next bit 0  active & (~c0 | (c2 & ~c1))
-#   next bit 1  active & ((c1 & ~c0) | (~c1 & c0 & ~c2))
+# the synchronized pin are both high: it counts 0 to 4 and stays at 4, and from
+# 5, 6 and 7 it steps on to 6, 7 and 0 as the RTL's adder does. enable_held
+# follows a count of 4 one cycle later.
+#   next bit 0  active & ~c0 & (~c2 | c1)
+#   next bit 1  active & (c1 ^ c0)
 #   next bit 2  active & (c2 ^ (c1 & c0))
-#   held next   active & c2 & ~c1 & c0
+#   held next   active & c2 & ~c1 & ~c0
 foreach {cell pin net} [list \
   $pin_stage1 D $reset_pin \
   $pin_stage1 QN $pin_stage1_low \
@@ -404,19 +410,14 @@ foreach {cell pin net} [list \
   $count0_inverter Y $count0 \
   $count1_inverter A $count1_low \
   $count1_inverter Y $count1 \
-  $upper_gate A $count1 \
-  $upper_gate B $count2_low \
-  $upper_gate Y $upper \
-  $count0_gate A1 $count0_low \
-  $count0_gate A2 $upper \
-  $count0_gate B $active \
+  $count0_gate A1 $count2_low \
+  $count0_gate A2 $count1 \
+  $count0_gate B $count0_low \
+  $count0_gate C $active \
   $count0_gate Y $count0_next \
   $count0_flop D $count0_next \
-  $count1_term_gate A1 $count1_low \
-  $count1_term_gate A2 $count0 \
-  $count1_term_gate A3 $count2_low \
-  $count1_term_gate B1 $count1 \
-  $count1_term_gate B2 $count0_low \
+  $count1_term_gate A $count1_low \
+  $count1_term_gate B $count0 \
   $count1_term_gate Y $count1_term \
   $count1_gate A $active \
   $count1_gate B $count1_term \
@@ -434,22 +435,27 @@ foreach {cell pin net} [list \
   $count2_flop D $count2_next \
   $full_gate A $count2_low \
   $full_gate B $count1 \
-  $full_gate C $count0_low \
+  $full_gate C $count0 \
   $full_gate Y $full \
   $held_gate A $active \
   $held_gate B $full \
   $held_gate Y $held_next \
   $held_flop D $held_next \
   $held_flop QN $held_low \
-  $new_enable_gate A $enable_sync_low \
-  $new_enable_gate B $reset_seen_low \
-  $new_enable_gate C $held_low \
-  $new_enable_gate Y $enable \
+  $enable_rest_gate A $enable_sync_low \
+  $enable_rest_gate B $pin_seen_low \
+  $enable_rest_gate C $held_low \
+  $enable_rest_gate Y $enable_rest_low \
   $idle_gate A $idle_next \
   $idle_gate B $span_low \
   $idle_gate Y $idle_next_masked] {
   [$cell findITerm $pin] connect $net
 }
+
+# The enable gate now takes the OR3 in place of the synchronized enable.
+set rewired [list [list [$enable_gate getName] A [$enable_sync_low getName] [$enable_rest_low getName]]]
+[$enable_gate findITerm A] disconnect
+[$enable_gate findITerm A] connect $enable_rest_low
 
 # The idle flag now takes the masked next state.
 [$idle_flop findITerm D] disconnect
@@ -703,6 +709,11 @@ puts $report "# cells removed: [llength $removed]"
 foreach entry $removed {
   puts $report "removed [join $entry]"
 }
+puts $report "# cells rewired: [llength $rewired]"
+foreach entry $rewired {
+  lassign $entry name pin old_net new_net
+  puts $report "rewired $name $pin $old_net to $new_net"
+}
 puts $report "# cells resized: [llength $resized]"
 foreach entry $resized {
   puts $report "resized [join $entry]"
@@ -735,8 +746,8 @@ close $report
 load_parasitics $::env(OBJECTS_DIR)/eco1_after.spef
 set misses [judge after]
 report_pins after $new_endpoints
-report_pins after [lreplace $enable_pins 0 0 [$new_enable_gate getName]/Y]
-report_checks -path_delay max -through [get_pins [$new_enable_gate getName]/Y] -scenes slow -format end -digits 2
+report_pins after [concat $enable_pins [list [$enable_rest_gate getName]/Y]]
+report_checks -path_delay max -through [get_pins u_regs._1939_/Y] -scenes slow -format end -digits 2
 set new_misses {}
 foreach entry [pin_slacks $new_endpoints] {
   lassign $entry name setup hold
@@ -747,7 +758,7 @@ foreach entry [pin_slacks $new_endpoints] {
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 2
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 2
 
-puts "ECO1 cells added: [llength $added], removed: [llength $removed], resized: [llength $resized], moved: [llength $moved], nets rerouted: [llength $rerouted] and [llength $neighbours] beside the patch, delay cells: $delay_cells"
+puts "ECO1 cells added: [llength $added], removed: [llength $removed], rewired: [llength $rewired], resized: [llength $resized], moved: [llength $moved], nets rerouted: [llength $rerouted] and [llength $neighbours] beside the patch, delay cells: $delay_cells"
 puts "ECO1 changes listed in $change_file"
 puts "ECO1 run time [expr {[clock seconds] - $started}] s"
 
