@@ -15,4 +15,4 @@ r15a,9631201,release 1.1 layout (r14) timed at 870 ps; sign-off timing groups on
 r15b,9631201,release 1.1 RTL routed with ECO at 870 ps; sign-off timing groups only,8,46670,28.2,0.0,11.6,5,,37550,,r15_baseline_870.rst
 r16,380683d,routed with ECO at 870 ps; whole make signoff with --record,8,46936,52.5,0.0,11.8,1,0,37550,45.75,r16_whole_signoff_1_2.rst
 r17,932fe91,release run: make signoff --release from a clean checkout,8,46936,52.5,0.0,11.8,1,0,37550,45.75,r17_release_1_2.rst
-r19,5d0d239,functional ECO on the release 1.2 layout (final patch); sign-off groups slack electrical frozen equiv rtl routing placement,8,46956,44.9,0.0,11.8,,0,37550,,r19_functional_eco.rst
+r19,7522843,functional ECO on the release 1.2 layout (final patch: hold of 4 and seen pin in the enable); sign-off groups slack electrical frozen equiv rtl routing placement,8,46956,52.5,0.0,11.9,,0,37550,,r19_functional_eco.rst
