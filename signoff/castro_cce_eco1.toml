@@ -7,26 +7,98 @@ def = "build/flow/results/asap7/castro_cce/eco1/6_final.def"
 gds = "build/flow/results/asap7/castro_cce/eco1/6_final.gds"
 
 # FUNCTIONAL ECO
-# Release 1.3 patches the routed layout of release 1.2. Only the cells that the ECO lists in eco/cells.txt
-# may differ from that layout.
+# Release 1.3 patches the routed layout of release 1.2. Only the cells that eco/cells.txt lists may be added,
+# and no cell of release 1.2 moves.
 [frozen]
 start = "build/flow/results/asap7/castro_cce/eco/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# The check names only the changes that it sees, which are the ECO's three new flops, by instance in the
-# clock tree and by register in the logic, and the three registers whose inputs the ECO rewires. The eight
-# gates that eco/cells.txt also lists are no change to it.
+# The check names registers whose next state now differs and the new flops in the clock tree. Every register
+# behind the enable differs, because the enable now also waits for the hold: frag_ready_q, enable_q and the
+# surface registers behind their clock gate. core_idle_q takes the transfer mask, and stall_gray[21] follows
+# enable_held in the scan chain. The ECO's gates are no change to the check.
 except = [
-  "u_regs.enable_age[0]$_SDFFE_PP0P_",
-  "u_regs.enable_age[1]$_SDFFE_PP0P_",
-  "u_regs.enable_core$_SDFF_PP0_",
-  "u_regs.enable_age[0]",
-  "u_regs.enable_age[1]",
-  "u_regs.enable_core",
-  "u_regs.u_sync_to_core.stage1[1]",
-  "u_regs.core_quiet[1]",
+  "u_ingest.frag_ready_q",
+  "u_regs.enable_q",
   "u_regs.core_idle_q",
+  "u_regs.stall_gray[21]",
+  "u_regs.surf_base[0]",
+  "u_regs.surf_base[1]",
+  "u_regs.surf_base[2]",
+  "u_regs.surf_base[3]",
+  "u_regs.surf_base[4]",
+  "u_regs.surf_base[5]",
+  "u_regs.surf_base[6]",
+  "u_regs.surf_base[7]",
+  "u_regs.surf_base[8]",
+  "u_regs.surf_base[9]",
+  "u_regs.surf_base[10]",
+  "u_regs.surf_base[11]",
+  "u_regs.surf_base[12]",
+  "u_regs.surf_base[13]",
+  "u_regs.surf_base[14]",
+  "u_regs.surf_base[15]",
+  "u_regs.surf_base[16]",
+  "u_regs.surf_base[17]",
+  "u_regs.surf_base[18]",
+  "u_regs.surf_base[19]",
+  "u_regs.surf_base[20]",
+  "u_regs.surf_base[21]",
+  "u_regs.surf_base[22]",
+  "u_regs.surf_base[23]",
+  "u_regs.surf_base[24]",
+  "u_regs.surf_base[25]",
+  "u_regs.surf_base[26]",
+  "u_regs.surf_base[27]",
+  "u_regs.surf_base[28]",
+  "u_regs.surf_base[29]",
+  "u_regs.surf_base[30]",
+  "u_regs.surf_base[31]",
+  "u_regs.surf_pitch[0]",
+  "u_regs.surf_pitch[1]",
+  "u_regs.surf_pitch[2]",
+  "u_regs.surf_pitch[3]",
+  "u_regs.surf_pitch[4]",
+  "u_regs.surf_pitch[5]",
+  "u_regs.surf_pitch[6]",
+  "u_regs.surf_pitch[7]",
+  "u_regs.surf_pitch[8]",
+  "u_regs.surf_pitch[9]",
+  "u_regs.surf_pitch[10]",
+  "u_regs.surf_pitch[11]",
+  "u_regs.surf_pitch[12]",
+  "u_regs.surf_pitch[13]",
+  "u_regs.surf_pitch[14]",
+  "u_regs.surf_pitch[15]",
+  "u_regs.surf_pitch[16]",
+  "u_regs.surf_pitch[17]",
+  "u_regs.surf_pitch[18]",
+  "u_regs.surf_pitch[19]",
+  "u_regs.surf_pitch[20]",
+  "u_regs.surf_pitch[21]",
+  "u_regs.surf_pitch[22]",
+  "u_regs.surf_pitch[23]",
+  "u_regs.surf_pitch[24]",
+  "u_regs.surf_pitch[25]",
+  "u_regs.surf_pitch[26]",
+  "u_regs.surf_pitch[27]",
+  "u_regs.surf_pitch[28]",
+  "u_regs.surf_pitch[29]",
+  "u_regs.surf_pitch[30]",
+  "u_regs.surf_pitch[31]",
+  "u_regs.u_sync_reg_pin.stage1",
+  "u_regs.u_sync_reg_pin.stage2",
+  "u_regs.hold_count[0]",
+  "u_regs.hold_count[1]",
+  "u_regs.hold_count[2]",
+  "u_regs.enable_held",
+  "u_regs.u_sync_reg_pin.stage1$_DFF_P_",
+  "u_regs.u_sync_reg_pin.stage2$_DFF_P_",
+  "u_regs.hold_count[0]$_SDFFE_PP0P_",
+  "u_regs.hold_count[1]$_SDFFE_PP0P_",
+  "u_regs.hold_count[2]$_SDFFE_PP0P_",
+  "u_regs.enable_held$_SDFF_PP0_",
 ]
-reason = "the ECO adds enable_age and enable_core with their logic beside CTRL.enable, feeds the synchronizer to the core from enable_core, masks the transfer cycle in the core's idle flag, and puts the new flops into reg_clk's scan chain ahead of core_quiet[1], and leaves every other cell of release 1.2 in place"
+reason = "the ECO adds the core's synchronizer of the reg_rst_n pin, the enable hold and its gates beside the enable gate of release 1.2, masks the transfer cycle in the core's idle flag, puts the six new flops into clk's scan chain 5, and leaves every other cell of release 1.2 in place"
 
 # TIMING MARGINS
 # A top that times the block flat reads hold inside it 4 to 6 ps worse than the block alone, so the block
