@@ -134,7 +134,7 @@ layout-picture: $(FLOW_RESULTS)/3_5_place_dp.def
 	DEF_FILE=$< IMAGE_FILE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
 
-layout-picture-routed: $(ECO_RESULTS)/6_final.def
+layout-picture-routed: $(ECO1_RESULTS)/6_final.def
 	mkdir -p doc
 	DEF_FILE=$< IMAGE_FILE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture_routed.log 2>&1
