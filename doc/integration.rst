@@ -392,7 +392,8 @@ check repeats that figure. A test controller must allow for this spread when
 Hand-off views
 --------------
 
-The views are written from the final layout of the ECO stage. The abstract,
+The views are written from the final layout of the functional ECO of release
+1.3, which patches the routed layout of release 1.2. The abstract,
 the timing models and the constraints are committed in ``views/``. They are
 what a top reads, and the sign-off command checks that they match the ones
 rebuilt from the layout. The netlists, parasitics and GDS are built into
@@ -445,20 +446,46 @@ That timer passes no rising edge through an ``ICGx1`` whose enable or test
 enable is constant, and most flops and every macro of the block then lose
 their clock.
 
+Release 1.3 changes only cells inside the block. A top that integrated release
+1.2 keeps these views unchanged:
+
+* the abstract ``castro_cce.lef``, which equals release 1.2's line for line
+  (``make eco-lef``), with the same outline, pins, pin order and obstructions;
+* both view constraints, ``castro_cce_func.sdc`` and ``castro_cce_shift.sdc``;
+* the ports, their budgets and the clocks.
+
+It must take these again:
+
+* the netlists ``castro_cce.v`` and ``castro_cce_pg.v``, with 20 added cells
+  (``eco/cells.txt``);
+* the parasitics ``castro_cce.spef`` and the GDS;
+* the four timing models. ``reg_rst_n`` gains a setup check against ``clk``
+  for the core's own synchronizer of the pin (-195.5 to -104.3 ps at SS), its
+  setup against ``reg_clk`` moves by up to 18 ps at SS, and its arcs to
+  ``reg_rdata`` grow by up to 4.5 ps at FF. Every other arc moves by less than
+  1 ps.
+
+Software and the register host see the changes of the interface document
+(Castro-CCE interface, sections Fragment input and Resets). ``frag_ready``
+rises at the eighth ``clk`` edge after a write that sets ``CTRL.enable``
+instead of the third, and a host should sample ``reg_ack`` at the falling edge
+of ``reg_clk``.
+
 From a clean checkout, the views are built and checked as follows:
 
 .. code-block:: sh
 
    make flow-final      # synthesis and the layout flow to the routed GDS
    make flow-eco        # the ECO stage on the routed database
+   make flow-eco1       # the functional ECO of release 1.3
    make views           # all views into build/views, with build/views/SHA256SUMS
    make views-check     # the models and the abstract against flat timing
    make views-update    # copy the abstract, models and constraints into views/
 
 Each view is also a target of its own, named by its path (for example
 ``make build/views/castro_cce_SS.lib``), and is rebuilt from the final layout
-with what it depends on. ``make signoff`` runs the first three commands, the
-sign-off command and the project's own checks.
+with what it depends on. ``make signoff`` runs the first four commands, the
+sign-off command on both configurations and the project's own checks.
 
 The views check times a top with a flop on each port, in both modes at SS and
 FF, once on that mode's models and the abstract and once flat on the netlist
