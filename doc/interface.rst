@@ -325,6 +325,8 @@ core. The block decides by its own synchronizers' samples, so such a host can
 also see ``reg_ack`` for a write that the block treats as cut, when the pin
 falls after the host's sample and less than four ``clk`` periods after the
 rise. The registers then read 0 after the reset, as after any ``reg_rst_n``.
+When the pin falls just after edge n+1, ``reg_ack`` and ``reg_rdata`` show a
+pulse from the edge to the fall of the pin.
 A host that samples ``reg_ack`` later can miss it for a write whose enable
 reached the core. Such a write acts as a complete one. The core may see the
 enable for a few cycles, take ``SURF_*`` and take spans, and a block opened
