@@ -56,7 +56,7 @@ PLACED_NETLIST ?= $(FLOW_RESULTS)/3_4_place_resized.v
 # The ECO's RTL and bench are copies of rtl/ and of the locked bench with the patches in eco/ applied, so
 # that the frozen design's sources stay as they are. A patch that no longer applies exactly stops the build.
 ECO1_SRC := $(BUILD)/eco1/src
-ECO1_PATCHES := eco/rtl.patch
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch
 
 .PHONY: eco-sources
 eco-sources: $(ECO1_SRC)/.done
