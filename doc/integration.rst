@@ -299,7 +299,7 @@ own domain. As soon as a reset pin is low, the handshake outputs of its port
 fall (``frag_ready`` and ``out_valid`` with ``rst_n``, ``reg_ack`` and
 ``reg_rdata`` with ``reg_rst_n``), so no port completes a transfer while its
 logic is in reset. Each reset, alone or with the other, must be at least 20 ns
-long with both clocks running, which is 4 ``reg_clk`` and 21 ``clk`` cycles.
+long with both clocks running, which is 4 ``reg_clk`` and 23 ``clk`` cycles.
 What a reset of one domain alone does, and the cycle bounds seen at the ports
 after each edge of a reset, are given in the interface document (Castro-CCE
 interface, section Resets). The points that matter most to the top are these:
@@ -310,6 +310,11 @@ interface, section Resets). The points that matter most to the top are these:
   ``reg_clk`` edge and acknowledged at the fourth.
 * A reset of the register port alone clears ``CTRL.enable``, so the core stops
   taking spans and drains its complete blocks.
+* A register transfer that ``reg_rst_n`` cuts is abandoned. The enable of a
+  cut write never reaches the core when the pin falls less than four ``clk``
+  periods after ``reg_ack`` rises, so the host should sample ``reg_ack`` at
+  the falling edge of ``reg_clk``. Release 1.2 could turn the core on for a few
+  cycles in that case.
 
 Each of these bounds is one edge later when a synchronizer's first stage
 resolves late.
@@ -320,8 +325,8 @@ Surfaces):
 #. Write ``SURF_BASE`` and ``SURF_PITCH`` while ``CTRL.enable`` is low and
    ``STATUS.idle`` is set.
 #. Set ``CTRL.enable``. The core takes both surface registers when its
-   synchronized enable rises, and ``frag_ready`` follows at the third ``clk``
-   edge after ``reg_ack`` rises.
+   enable rises, and ``frag_ready`` follows at the eighth ``clk`` edge after
+   ``reg_ack`` rises.
 #. Once the render output unit has sent the last pixel of the surface, clear
    ``CTRL.enable`` and wait for ``STATUS.idle`` before the next surface.
 
