@@ -1,6 +1,6 @@
 --- a/tb/castro_cce_tb.sv
 +++ b/tb/castro_cce_tb.sv
-@@ -1558,6 +1558,478 @@
+@@ -1558,6 +1558,494 @@
      wait_drained();
    endtask
  
@@ -163,11 +163,13 @@
 +    real idle_due;
 +    int waited;
 +    string state;
++    string seen;
 +    bit complete;
 +    complete = phase >= CUT_COMPLETE_FROM;
 +    state = enabled ? "while enabled" : "with the enable low";
++    seen = complete ? ", after the host saw reg_ack" : "";
 +    cut_name = $sformatf("cut %0d (%s %s, reg_rst_n falls %0.3f ns after edge n, low %0.1f ns%s)", number,
-+                         cut_kind_name(kind), state, offset, length, complete ? ", after the host saw reg_ack" : "");
++                         cut_kind_name(kind), state, offset, length, seen);
 +    cut_high_in_reset = 0;
 +    cut_spans_in_reset = 0;
 +    cut_high_after = 0;
@@ -325,27 +327,36 @@
 +  // One span offered around the edge where a CTRL write of 0 stops
 +  // frag_ready, read by back-to-back STATUS reads that start 0 to 2 reg_clk
 +  // cycles after the write, so that every reg_clk edge from n+4 on is read.
-+  task automatic idle_edge_case(input int offer, input int delay, input int number, output bit exact);
++  // With pulse set, the write of 0 follows a write of 1 at the earliest next
++  // transfer, so that its request to the core may find the echo still out.
++  task automatic idle_edge_case(input int offer, input int delay, input bit pulse, input int number,
++                                output bit exact);
 +    span_t list [$];
 +    span_t first [$];
 +    logic [31:0] value;
 +    logic [31:0] unused;
-+    bit taken;
 +    string name;
-+    name = $sformatf("idle edge %0d (span offered %0d clk edges after the CTRL write of 0 starts, reads %0d cycles later)",
-+                     number, offer, delay);
++    name = $sformatf("idle edge %0d (span offered %0d clk edges after the CTRL write of 0 starts%s, reads %0d cycles later)",
++                     number, offer, pulse ? string'(", right after a write of 1") : string'(""), delay);
 +    out_mode = OUT_ALWAYS;
-+    configure(rng_main.next(), rng_main.next());
-+    clocks(20);
++    reg_write32(SURF_BASE, rng_main.next());
++    reg_write32(SURF_PITCH, rng_main.next());
++    reg_write32(CTRL, 32'h1);
++    if (!pulse)
++      clocks(20);
 +    add_block(list, block_at(number, 6), random_normal());
 +    first.push_back(list.pop_front());
 +    cut_last_high_at = 0;
 +    cut_span_taken_at = 0;
 +    cut_stage = 3;
 +    fork
-+      reg_write32(CTRL, 32'h0);
++      if (pulse)
++        reg_access(1'b1, CTRL, 32'h0, unused, 1);
++      else
++        reg_write32(CTRL, 32'h0);
 +      begin
-+        @(negedge reg_clk);
++        if (!pulse)
++          @(negedge reg_clk);
 +        repeat (offer) @(posedge clk);
 +        send(first);
 +      end
@@ -359,8 +370,7 @@
 +        fail($sformatf("%s: STATUS.idle read 1 at %0.3f ns with the span's block open", name, reg_ack_time));
 +    end
 +    cut_stage = 0;
-+    taken = cut_span_taken_at != 0;
-+    exact = taken && cut_span_taken_at == cut_last_high_at;
++    exact = cut_span_taken_at != 0 && cut_span_taken_at == cut_last_high_at;
 +    send(list);
 +    reg_write32(CTRL, 32'h1);
 +    wait_drained();
@@ -385,8 +395,10 @@
 +
 +  task automatic surface_cut_case(input int phase, input real offset, input real length, input int number);
 +    span_t list [$];
++    string seen;
++    seen = phase >= CUT_COMPLETE_FROM ? ", after the host saw reg_ack" : "";
 +    cut_name = $sformatf("surface cut %0d (SURF_BASE write after CTRL set, reg_rst_n falls %0.3f ns after edge n, low %0.1f ns%s)",
-+                         number, offset, length, phase >= CUT_COMPLETE_FROM ? ", after the host saw reg_ack" : "");
++                         number, offset, length, seen);
 +    cut_high_in_reset = 0;
 +    cut_spans_in_reset = 0;
 +    cut_high_after = 0;
@@ -456,16 +468,20 @@
 +    for (int i = 0; i < 4; i++)
 +      enable_clear_case(i);
 +
++    number = 0;
 +    exact = 0;
-+    for (int offer = 6; offer <= 14; offer++)
-+      for (int delay = 0; delay < 3; delay++) begin
-+        bit hit;
-+        idle_edge_case(offer, delay, 3 * (offer - 6) + delay, hit);
-+        exact += hit;
-+      end
++    for (int pulse = 0; pulse < 2; pulse++)
++      for (int offer = 6; offer <= 14; offer++)
++        for (int delay = 0; delay < 3; delay++) begin
++          bit hit;
++          idle_edge_case(offer, delay, pulse, number, hit);
++          exact += hit;
++          number++;
++        end
 +    if (exact == 0)
 +      fail("bench fault: no span was taken at the last edge with frag_ready high before the enable fell");
-+    $display("castro_cce_tb: %0d of 27 idle edge cases took the span at the last edge with frag_ready high", exact);
++    $display("castro_cce_tb: %0d of %0d idle edge cases took the span at the last edge with frag_ready high", exact,
++             number);
 +
 +    number = 0;
 +    foreach (lengths[l])
@@ -479,7 +495,7 @@
    // BOTH RESETS
    task automatic both_resets(input span_t restart[$]);
      logic [31:0] value;
-@@ -1919,6 +2391,11 @@
+@@ -1919,6 +2407,11 @@
        "registers": test_registers();
        "core_reset": test_core_reset();
        "reg_reset": test_reg_reset();
