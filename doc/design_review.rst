@@ -192,3 +192,111 @@ fixed in the layout scripts, each shown by the run named in its row.
        and one on each ingest slot's tag and span mask (run record r11 gives
        the reasons, the RTL freeze record the changes).
      - run r13: 59.53 mW at the workload against 71.85 mW in run r09
+
+Release 1.3: register transfers cut by ``reg_rst_n``
+----------------------------------------------------
+
+A ``CTRL`` write of 1 that ``reg_rst_n`` cut still turned the core on in
+release 1.2 (E-1). The fix was reviewed twice by reading, each time by an
+engineer who had no part in it and got only the requirements, the interface
+document and the proposed change (the patch and the files it touches). The
+first review read a hold of four ``reg_clk`` edges on the register side and
+gave E-2 to E-5. That hold also broke the locked ``registers`` run, so the
+fix moved into the core. The second review read a core-side hold of six
+``clk`` cycles and gave E-6 to E-9. The final change, a hold of five cycles
+with the seen pin also gating the enable, answers E-6 and was not reviewed
+again. The run ``reg_reset_cut`` is in the ECO's copy of the bench
+(run record r18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 24 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1 cut write turns the core on
+     - The pin falls 1 ns after edge n. The write still takes effect at edge
+       n+1, and its enable reaches the core before the register reset does.
+       The core takes ``SURF_*`` and spans, and ``STATUS.idle`` never
+       returns.
+     - serious
+     - The core synchronizes the pin itself, gates the enable with it and
+       takes up a set enable after five cycles with both seen high, so a pin
+       that falls less than four ``clk`` periods after ``reg_ack`` rises
+       keeps the enable out.
+     - ``reg_reset_cut`` cuts at 1.003, 4.997, 5.003, 6.303 and 7.497 ns
+       after edge n; it fails on release 1.2 (r18)
+   * - E-2 cut ``SURF_*`` write inside the hold
+     - With the register-side hold, a ``SURF_BASE`` write in the four edges
+       after ``CTRL`` was set, cut by the pin, was still taken by the core,
+       and a write at the edge where the enable passed raced the core's
+       sample.
+     - serious
+     - The register-side hold was dropped. The core-side hold takes
+       ``SURF_*`` by the eighth ``clk`` edge, before the next transfer can
+       land.
+     - ``reg_reset_cut``, ``SURF_BASE`` cut right after ``CTRL`` is set
+   * - E-3 complete write cut late
+     - The pin falls after the host saw ``reg_ack``. The enable and the reset
+       can reach the core from the same edge, so ``frag_ready`` can be high
+       for a cycle with the pin low, and a block opened then waits.
+     - minor
+     - Stated in the interface as a complete write followed by a reset.
+     - ``reg_reset_cut`` phases 7.503 and 9.997 ns
+   * - E-4 reset lengths in ``clk`` cycles
+     - The interface gave 21 ``clk`` cycles for 20 ns, the figure of 943 ps.
+     - minor
+     - 23 cycles at 870 ps, in the interface, the specification and the
+       integration notes.
+     - reading
+   * - E-5 resets around a shift
+     - The synchronizers hold shifted values when ``scan_en`` falls, so the
+       register side can run on them for two edges.
+     - minor
+     - The interface asks for both reset pins low from before ``scan_en``
+       falls and for the minimum length after it.
+     - reading; the scan shift simulation covers the chains only
+   * - E-6 testbench margin of the hold
+     - With six cycles ``frag_ready`` rose up to 7.83 ns after ``reg_ack``,
+       70 ps inside the time at which the locked bench offers the next spans
+       at 870 ps, and 8.49 ns at 943 ps, past it.
+     - serious
+     - Five cycles, with the seen pin in the enable's gate, so the cut bound
+       stays four ``clk`` periods.
+     - the twelve locked runs pass on the patched RTL at 870 ps (sign-off)
+       and at 943 ps (Verilator, by hand)
+   * - E-7 window after four periods
+     - Between four and six ``clk`` periods the outcome depends on the clock
+       phases, and the text gave only the lower bound.
+     - minor
+     - The interface states the bound and that a later fall may leave the
+       enable with the core for a few cycles.
+     - ``reg_reset_cut`` phases 7.503 and 9.997 ns
+   * - E-8 one-cycle core idle
+     - Ingest's idle flag counts a span a cycle after its transfer, so
+       ``core_idle_q`` read 1 for one cycle when the only span was taken at
+       the last edge.
+     - minor
+     - The transfer cycle is masked in ``core_idle_q``. By reading and by
+       the bench's sweep, ``STATUS.idle`` showed this pulse in no sequence
+       even before the fix, because the echo of the same write crosses later.
+     - ``reg_reset_cut`` idle sweep (54 cases, 5 at the last edge); it also
+       passes without the mask, so no port test shows the fix
+   * - E-9 runt on ``reg_ack``
+     - A pin that falls just after edge n+1 leaves a short pulse on
+       ``reg_ack`` and ``reg_rdata``.
+     - minor
+     - Stated in the interface.
+     - ``reg_reset_cut`` phase 5.003 ns checks ``reg_ack`` high before the
+       fall
+   * - E-10 bank choice as an ingest hold ends
+     - In the cycle in which an ingest hold ends, the scheduler avoids I1's
+       bank while ingest next writes the span in I2, so a read in that bank
+       conflicts on its first offer: one stall more, no data effect.
+     - minor
+     - Stated exactly in the interface and not changed, so that the ECO stays
+       inside the register port and the scheduler's timing is untouched.
+     - not tested
