@@ -236,7 +236,7 @@ again. The run ``reg_reset_cut`` is in the ECO's copy of the bench
        sample.
      - serious
      - The register-side hold was dropped. The core-side hold takes
-       ``SURF_*`` by the eighth ``clk`` edge, before the next transfer can
+       ``SURF_*`` at the ninth ``clk`` edge after ``reg_ack``, before the next transfer can
        land.
      - ``reg_reset_cut``, ``SURF_BASE`` cut right after ``CTRL`` is set
    * - E-3 complete write cut late
