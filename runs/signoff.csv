@@ -23,3 +23,27 @@ castro_cce,synth_cells,39976
 castro_cce,throughput_of_lane_rate,0.94
 castro_cce,timed_endpoints,49266
 castro_cce,wire_length_um,405299
+castro_cce_eco1,bench_cycles,18195
+castro_cce_eco1,bench_lanes,8
+castro_cce_eco1,bench_latency_cycles,30
+castro_cce_eco1,bench_spans_per_kcycle,940
+castro_cce_eco1,bench_steady_from_ns,3753
+castro_cce_eco1,bench_steady_to_ns,15121
+castro_cce_eco1,bench_steering_last_accept,185
+castro_cce_eco1,bench_steering_stalls,28
+castro_cce_eco1,bench_stress_spans_per_kcycle,953
+castro_cce_eco1,cell_area_um2,7892.11
+castro_cce_eco1,core_area_um2,36532.1
+castro_cce_eco1,die_area_um2,37550.4
+castro_cce_eco1,excepted_endpoints,832
+castro_cce_eco1,exceptions,18
+castro_cce_eco1,hold_slack_ns,0.011853
+castro_cce_eco1,latency_over_limit_cycles,-2
+castro_cce_eco1,max_delays_ns,15.87
+castro_cce_eco1,period_ns,0.87
+castro_cce_eco1,power_mw,63.3384
+castro_cce_eco1,setup_slack_ns,0.052467
+castro_cce_eco1,synth_cells,39906
+castro_cce_eco1,throughput_of_lane_rate,0.94
+castro_cce_eco1,timed_endpoints,49290
+castro_cce_eco1,wire_length_um,405470
