@@ -16,3 +16,5 @@ r15b,9631201,release 1.1 RTL routed with ECO at 870 ps; sign-off timing groups o
 r16,380683d,routed with ECO at 870 ps; whole make signoff with --record,8,46936,52.5,0.0,11.8,1,0,37550,45.75,r16_whole_signoff_1_2.rst
 r17,932fe91,release run: make signoff --release from a clean checkout,8,46936,52.5,0.0,11.8,1,0,37550,45.75,r17_release_1_2.rst
 r19,7522843,functional ECO on the release 1.2 layout (final patch: hold of 4 and seen pin in the enable); sign-off groups slack electrical frozen equiv rtl routing placement,8,46956,52.5,0.0,11.9,,0,37550,,r19_functional_eco.rst
+r20a,537e611,release 1.2 configuration re-recorded: signoff --record on the rebuilt release 1.2 layout,8,46936,52.5,0.0,11.8,1,0,37550,45.75,r20_whole_signoff_1_3.rst
+r20b,eade7b8,functional ECO of release 1.3 on the release 1.2 layout; signoff --record of its configuration,8,46956,52.5,0.0,11.9,,0,37550,45.75,r20_whole_signoff_1_3.rst
