@@ -18,3 +18,4 @@ r17,932fe91,release run: make signoff --release from a clean checkout,8,46936,52
 r19,7522843,functional ECO on the release 1.2 layout (final patch: hold of 4 and seen pin in the enable); sign-off groups slack electrical frozen equiv rtl routing placement,8,46956,52.5,0.0,11.9,,0,37550,,r19_functional_eco.rst
 r20a,537e611,release 1.2 configuration re-recorded: signoff --record on the rebuilt release 1.2 layout,8,46936,52.5,0.0,11.8,1,0,37550,45.75,r20_whole_signoff_1_3.rst
 r20b,eade7b8,functional ECO of release 1.3 on the release 1.2 layout; signoff --record of its configuration,8,46956,52.5,0.0,11.9,,0,37550,45.75,r20_whole_signoff_1_3.rst
+r21,a9f1c6b,release run of release 1.3: make signoff --release from a clean checkout (both configurations),8,46956,52.5,0.0,11.9,,0,37550,45.75,r21_release_1_3.rst
