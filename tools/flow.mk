@@ -134,9 +134,9 @@ layout-picture: $(FLOW_RESULTS)/3_5_place_dp.def
 	DEF_FILE=$< IMAGE_FILE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
 
-# ECO1_RESULTS is set after this file is read, so the routed DEF is named in the recipe.
+# ECO_RESULTS is set after this file is read, so the routed DEF is named in the recipe.
 layout-picture-routed:
-	test -f $(ECO1_RESULTS)/6_final.def || { echo "no final layout of the functional ECO, run make flow-eco1" >&2; exit 1; }
+	test -f $(ECO_RESULTS)/6_final.def || { echo "no final layout after the ECO stage, run make flow-eco" >&2; exit 1; }
 	mkdir -p doc
-	DEF_FILE=$(ECO1_RESULTS)/6_final.def IMAGE_FILE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=doc/layout_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture_routed.log 2>&1
