@@ -6,7 +6,6 @@ SHELL := /bin/bash
 TOP := castro_cce
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-ECO1_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 THREADS := 4
 LANES ?=
@@ -31,7 +30,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE ci signoff signoff-bench signoff-bench-eco1 bench-verilator early equivalence clean
+.PHONY: FORCE ci signoff signoff-bench bench-verilator early equivalence clean
 
 # STAGES
 include tools/tools.mk
@@ -44,47 +43,14 @@ else
 flow-place floorplan-check:
 	@echo "tools/flow.mk is missing, so the layout flow can't run" >&2; exit 1
 endif
-# The functional ECO of release 1.3 writes variant eco1 from variant eco's final layout.
-ECO1_RESULTS ?= $(FLOW_WORK)/results/asap7/castro_cce/eco1
-ifeq ($(wildcard tools/eco1.mk),)
-.PHONY: flow-eco1
-flow-eco1:
-	@echo "tools/eco1.mk is missing, so the ECO stage of release 1.3 can't run" >&2; exit 1
-endif
-
-# The hand-off views are written from the final layout of the ECO of release 1.3.
+# The hand-off views are written from the final layout, after the ECO stage.
 ifneq ($(wildcard tools/views.mk),)
-VIEWS_RESULTS = $(ECO1_RESULTS)
+VIEWS_RESULTS = $(ECO_RESULTS)
 include tools/views.mk
 endif
 
 PLACED_DEF ?= $(FLOW_RESULTS)/3_4_place_resized.def
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_4_place_resized.v
-
-# ECO SOURCES
-# The ECO's RTL and bench are copies of rtl/ and of the locked bench with the patches in eco/ applied, so
-# that the frozen design's sources stay as they are. A patch that no longer applies exactly stops the build.
-ECO1_SRC := $(BUILD)/eco1/src
-ECO1_PATCHES := eco/rtl.patch eco/tb.patch
-
-.PHONY: eco-sources
-eco-sources: $(ECO1_SRC)/.done
-
-$(ECO1_SRC)/.inputs: FORCE
-	$(call content_stamp,$(RTL_FILES) tb/castro_cce_tb.sv $(ECO1_PATCHES),)
-
-$(ECO1_SRC)/.done: $(ECO1_SRC)/.inputs
-	rm -rf $(ECO1_SRC)/next
-	mkdir -p $(ECO1_SRC)/next/tb
-	cp -r rtl $(ECO1_SRC)/next/rtl
-	cp tb/castro_cce_tb.sv $(ECO1_SRC)/next/tb/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO1_SRC)/next < $$patch; done
-	rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
-	mv $(ECO1_SRC)/next/rtl $(ECO1_SRC)/next/tb $(ECO1_SRC)/
-	rmdir $(ECO1_SRC)/next
-	touch $@
-
-include tools/eco1.mk
 
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
 equivalence: $(EQUIVALENCE_RESULT)
@@ -98,20 +64,15 @@ bench-verilator:
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_bench
 
-signoff-bench-eco1: eco-sources
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(BUILD)/ci/signoff_bench_eco1
-
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/signoff_early
 
-# The whole sign-off rebuilds release 1.2's layout from synthesis to GDS, the ECO of release 1.3 on it and the
-# views from the ECO's layout. It then runs every check of both configurations, release 1.2's first, and the
-# project's own checks and the ECO's checks on the ECO's layout. A failing step does not stop the others,
-# but a step whose layout could not be built is not run and counts as failed.
+# The whole sign-off builds the layout from synthesis to GDS, the ECO stage on it and the views from the ECO's
+# layout. It then runs every check of the configuration and the project's own checks on the final layout. A
+# failing step does not stop the others, but a step whose layout could not be built is not run and counts as
+# failed.
 SIGNOFF_DIR := $(BUILD)/signoff/full
-ECO1_SIGNOFF_DIR := $(BUILD)/signoff/eco1
-FINAL_DEF = $(ECO1_RESULTS)/6_final.def
+FINAL_DEF = $(ECO_RESULTS)/6_final.def
 
 signoff:
 	@passed=" "; failed=(); \
@@ -130,14 +91,10 @@ signoff:
 	}; \
 	step flow-final - $(MAKE) --no-print-directory flow-final; \
 	step flow-eco flow-final $(MAKE) --no-print-directory flow-eco; \
-	step flow-eco1 flow-eco $(MAKE) --no-print-directory flow-eco1; \
-	step eco-sources - $(MAKE) --no-print-directory eco-sources; \
-	step views flow-eco1 $(MAKE) --no-print-directory views; \
-	step signoff-release-1.2 flow-eco signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); \
-	step signoff-eco1 flow-eco1,eco-sources signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF_DIR) \
-	    $(SIGNOFF_ARGS); \
-	step project-checks flow-eco1 $(MAKE) --no-print-directory project-checks; \
-	step eco-checks flow-eco1 $(MAKE) --no-print-directory eco-checks; \
+	step views flow-eco $(MAKE) --no-print-directory views; \
+	step signoff flow-eco signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); \
+	step project-checks flow-eco $(MAKE) --no-print-directory project-checks; \
+	step lef-check views $(MAKE) --no-print-directory lef-check; \
 	echo "signoff: passed$$passed"; \
 	if (( $${#failed[@]} )); then echo "signoff: failed $${failed[*]}"; exit 1; fi
 
@@ -155,7 +112,7 @@ endif
 .PHONY: project-checks vt-share clock-tree hold-buffers own-checks-test placed-check placed-check-test
 OWN_CHECKS_DEF ?= $(FINAL_DEF)
 OWN_CHECKS_DIR ?= $(BUILD)/own_checks
-CLOCK_TREE_SPEF ?= $(ECO1_RESULTS)/6_final.spef
+CLOCK_TREE_SPEF ?= $(ECO_RESULTS)/6_final.spef
 
 project-checks: $(FINAL_DEF)
 	mkdir -p $(PROJECT_CHECK_DIR)
@@ -196,56 +153,30 @@ hold-buffers:
 	         || tail -5 $(HOLD_BUFFERS_LOG); exit 1; }
 	@sed -n '/^hold buffers/,$$p' $(HOLD_BUFFERS_LOG)
 
-# ECO CHECKS
-# The cells that the ECO adds, removes, resizes or moves, found by comparing its final DEF with release 1.2's,
-# must be exactly the ones that ECO_CELLS lists, and the abstract written from the ECO's layout must equal
-# release 1.2's, written from that layout by the same rule.
-ECO_CELLS ?= eco/cells.txt
-ECO_START_DEF ?= $(ECO_RESULTS)/6_final.def
-ECO_FINAL_DEF ?= $(FINAL_DEF)
-ECO_CHECKS_DIR ?= $(BUILD)/eco_checks
-ECO_LEF ?= $(VIEW_LEF)
-RELEASE_VIEWS_DIR = $(BUILD)/views_release_1_2
-RELEASE_LEF = $(RELEASE_VIEWS_DIR)/$(TOP).lef
+# ABSTRACT AGAINST RELEASE 1.3
+# The block is laid out again in release 1.3's outline, so its abstract must keep that release's outline, pins
+# and pin shapes. The reference is the committed abstract of release 1.3, taken from the repository's history.
+RELEASE_COMMIT := a9f1c6b
+RELEASE_LEF = $(BUILD)/release_1_3/$(TOP).lef
+LEF_CHECK_DIR ?= $(BUILD)/lef_check
 
-.PHONY: eco-checks eco-cells eco-lef release-lef eco-checks-test
+.PHONY: lef-check
 
-eco-checks:
-	status=0; \
-	$(MAKE) --no-print-directory eco-cells || status=1; \
-	$(MAKE) --no-print-directory eco-lef || status=1; \
-	exit $$status
+$(RELEASE_LEF):
+	mkdir -p $(@D)
+	git show $(RELEASE_COMMIT):views/$(TOP).lef > $@.new
+	mv $@.new $@
 
-eco-cells:
-	mkdir -p $(ECO_CHECKS_DIR)
-	python3 scripts/eco_cells.py --start $(ECO_START_DEF) --final $(ECO_FINAL_DEF) --cells $(ECO_CELLS) \
-	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(ECO_CHECKS_DIR)/eco_cells.log 2>&1 \
-	    || { tail -25 $(ECO_CHECKS_DIR)/eco_cells.log; exit 1; }
-	@tail -1 $(ECO_CHECKS_DIR)/eco_cells.log
+lef-check: $(VIEW_LEF) $(RELEASE_LEF)
+	mkdir -p $(LEF_CHECK_DIR)
+	python3 scripts/compare_lef.py $(RELEASE_LEF) $(VIEW_LEF) > $(LEF_CHECK_DIR)/lef_check.log 2>&1 \
+	    || { tail -25 $(LEF_CHECK_DIR)/lef_check.log; exit 1; }
+	@tail -1 $(LEF_CHECK_DIR)/lef_check.log
 
-# The list is written from the ECO stage's own list of changes and committed, so that a later run of the
-# stage that touches other cells fails the comparison above.
-.PHONY: eco-cells-list
-eco-cells-list: $(ECO1_RESULTS)/6_final.def
-	{ echo "# Cells that the functional ECO of release 1.3 adds, removes, resizes or moves."; \
-	  echo "# Written by make eco-cells-list from the ECO stage's list of changes."; \
-	  awk '$$1 ~ /^(added|removed|resized|moved)$$/ { gsub(/\\/, "", $$2); print $$1, $$2, $$3 }' \
-	      $(ECO1_RESULTS)/eco1_changes.txt; } > $(ECO_CELLS).new
-	grep -q -E '^(added|removed|resized|moved) ' $(ECO_CELLS).new || { echo "no change found in the ECO's list" >&2; exit 1; }
-	mv $(ECO_CELLS).new $(ECO_CELLS)
-
-eco-lef: $(ECO_LEF) release-lef
-	mkdir -p $(ECO_CHECKS_DIR)
-	python3 scripts/compare_lef.py $(RELEASE_LEF) $(ECO_LEF) > $(ECO_CHECKS_DIR)/eco_lef.log 2>&1 \
-	    || { tail -25 $(ECO_CHECKS_DIR)/eco_lef.log; exit 1; }
-	@tail -1 $(ECO_CHECKS_DIR)/eco_lef.log
-
-release-lef:
-	$(MAKE) --no-print-directory $(RELEASE_LEF) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(RELEASE_VIEWS_DIR)
-
-# Each ECO check must fail on copies of the ECO's DEF, list and abstract that break it.
-eco-checks-test:
-	tests/eco_checks/run.sh $(ECO_START_DEF) $(ECO_FINAL_DEF) $(ECO_CELLS) $(ECO_LEF) $(BUILD)/eco_checks_bad
+# Each bad copy of the abstract must fail the comparison.
+.PHONY: lef-check-test
+lef-check-test: $(VIEW_LEF) $(RELEASE_LEF)
+	tests/lef_check/run.sh $(RELEASE_LEF) $(VIEW_LEF) $(BUILD)/lef_check_bad
 
 # Each own check must fail on a copy of the final layout that breaks it.
 own-checks-test: $(FINAL_DEF)
@@ -292,21 +223,14 @@ register-activity:
 	$(PINNED_THREADS) tests/activity/register_bad.sh $(ACTIVITY_DIR)/register_bad $(ACTIVITY_NETLIST) $(ACTIVITY_FILES)
 
 # CI
-# Each step of the chain must pass before the next starts. The bench check of the ECO's configuration runs
-# beside the chain, so that CI takes little longer than the chain alone, and CI passes only when both pass.
-CI_ECO1_LOG = $(BUILD)/ci/signoff_bench_eco1.log
-
+# Each step must pass before the next starts.
 ci:
 	mkdir -p $(BUILD)/ci
-	$(MAKE) --no-print-directory signoff-bench-eco1 > $(CI_ECO1_LOG) 2>&1 & eco1=$$!; \
 	passed=0; failed=0; \
 	for step in tools-check signoff-bench synth flow-place \
 	    "$(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)" early placed-check floorplan-check; do \
 	    if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); break; fi; \
 	done; \
-	echo "ci: waiting for the bench check of the ECO's configuration, log in $(CI_ECO1_LOG)"; \
-	if wait $$eco1; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	tail -3 $(CI_ECO1_LOG); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$(( failed > 0 ))
 

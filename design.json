@@ -32,7 +32,7 @@
     "data": ["tests/cases"],
     "seconds": 12,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=stress16", "+test=backpressure", "+test=open64", "+test=conflicts", "+test=registers", "+test=core_reset", "+test=reg_reset", "+test=both_resets", "+test=map_rules", "+test=random"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=stress16", "+test=backpressure", "+test=open64", "+test=conflicts", "+test=registers", "+test=core_reset", "+test=reg_reset_cut", "+test=both_resets", "+test=map_rules", "+test=random"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cce_model.py",

@@ -417,6 +417,7 @@ module castro_cce #(
   cce_regs u_regs (
     .reg_clk       (reg_clk),
     .reg_rst_n     (regs_rst_n),
+    .reg_rst_pin_n (reg_rst_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

@@ -90,9 +90,11 @@ def read_lef(path):
 
 
 # COMPARISON
-def shape_differences(label, reference, eco):
+# Outline, pins and pin shapes must be equal. Obstructions and antenna areas follow the layout inside the
+# outline, so their differences are counted as notes.
+def shape_differences(label, reference, layout):
     found = []
-    for side, shapes in (("only in release 1.2", reference - eco), ("only in the ECO", eco - reference)):
+    for side, shapes in (("only in the reference", reference - layout), ("only in the layout", layout - reference)):
         if shapes:
             listed = "; ".join(sorted(shapes)[:SHOWN])
             more = f" and {len(shapes) - SHOWN} more" if len(shapes) > SHOWN else ""
@@ -100,59 +102,60 @@ def shape_differences(label, reference, eco):
     return found
 
 
-def differences(reference, eco):
-    found = []
+def pin_statements(pin, antenna):
+    return [line for line in pin["statements"] if line.startswith("ANTENNA") == antenna]
+
+
+def differences(reference, layout):
+    found, notes = [], []
     for part in ("header", "macro"):
-        if reference[part] != eco[part]:
-            only_reference = [line for line in reference[part] if line not in eco[part]]
-            only_eco = [line for line in eco[part] if line not in reference[part]]
-            found.append(f"{part}: '{' | '.join(only_reference)}' in release 1.2, '{' | '.join(only_eco)}' in the ECO"
-                         if only_reference or only_eco else f"{part}: the same statements in another order")
-    reference_pins, eco_pins = reference["pins"], eco["pins"]
-    for pin in sorted(set(reference_pins) - set(eco_pins)):
-        found.append(f"pin {pin}: only in release 1.2")
-    for pin in sorted(set(eco_pins) - set(reference_pins)):
-        found.append(f"pin {pin}: only in the ECO")
-    for pin in sorted(set(reference_pins) & set(eco_pins)):
-        if reference_pins[pin]["statements"] != eco_pins[pin]["statements"]:
-            found.append(f"pin {pin}: '{' | '.join(reference_pins[pin]['statements'])}' in release 1.2, "
-                         f"'{' | '.join(eco_pins[pin]['statements'])}' in the ECO")
-        found += shape_differences(f"pin {pin}", reference_pins[pin]["shapes"], eco_pins[pin]["shapes"])
-    if not found and reference["pin_order"] != eco["pin_order"]:
+        if reference[part] != layout[part]:
+            only_reference = [line for line in reference[part] if line not in layout[part]]
+            only_layout = [line for line in layout[part] if line not in reference[part]]
+            found.append(f"{part}: '{' | '.join(only_reference)}' in the reference, '{' | '.join(only_layout)}' in the layout"
+                         if only_reference or only_layout else f"{part}: the same statements in another order")
+    reference_pins, layout_pins = reference["pins"], layout["pins"]
+    for pin in sorted(set(reference_pins) - set(layout_pins)):
+        found.append(f"pin {pin}: only in the reference")
+    for pin in sorted(set(layout_pins) - set(reference_pins)):
+        found.append(f"pin {pin}: only in the layout")
+    for pin in sorted(set(reference_pins) & set(layout_pins)):
+        for antenna, listing in ((False, found), (True, notes)):
+            left = pin_statements(reference_pins[pin], antenna)
+            right = pin_statements(layout_pins[pin], antenna)
+            if left != right:
+                listing.append(f"pin {pin}: '{' | '.join(left)}' in the reference, '{' | '.join(right)}' in the layout")
+        found += shape_differences(f"pin {pin}", reference_pins[pin]["shapes"], layout_pins[pin]["shapes"])
+    if not found and reference["pin_order"] != layout["pin_order"]:
         found.append("pins: the same pins in another order")
-    found += shape_differences("obstruction", reference["obstruction"], eco["obstruction"])
-    return found
+    notes += shape_differences("obstruction", reference["obstruction"], layout["obstruction"])
+    return found, notes
 
 
 def main():
     if len(sys.argv) != 3:
-        print("usage: compare_lef.py RELEASE_LEF ECO_LEF", file=sys.stderr)
+        print("usage: compare_lef.py REFERENCE_LEF LAYOUT_LEF", file=sys.stderr)
         return 2
-    reference_path, eco_path = sys.argv[1:]
+    reference_path, layout_path = sys.argv[1:]
     try:
-        reference_lines, reference = read_lef(reference_path)
-        eco_lines, eco = read_lef(eco_path)
+        _, reference = read_lef(reference_path)
+        _, layout = read_lef(layout_path)
     except CheckError as error:
-        print(f"ECO LEF FAIL: {error}")
+        print(f"LEF FAIL: {error}")
         return 1
 
-    found = differences(reference, eco)
-    if not found and reference_lines != eco_lines:
-        for number, (left, right) in enumerate(zip(reference_lines, eco_lines), 1):
-            if left != right:
-                found.append(f"line {number}: '{left.strip()}' in release 1.2, '{right.strip()}' in the ECO")
-                break
-        else:
-            found.append(f"release 1.2's LEF has {len(reference_lines)} lines and the ECO's {len(eco_lines)}")
-
-    print(f"release 1.2 {reference_path}: {len(reference['pins'])} pins, {len(reference['obstruction'])} obstruction shapes")
-    print(f"ECO {eco_path}: {len(eco['pins'])} pins, {len(eco['obstruction'])} obstruction shapes")
+    found, notes = differences(reference, layout)
+    print(f"reference {reference_path}: {len(reference['pins'])} pins, {len(reference['obstruction'])} obstruction shapes")
+    print(f"layout {layout_path}: {len(layout['pins'])} pins, {len(layout['obstruction'])} obstruction shapes")
+    for line in notes:
+        print(f"note: {line}")
     for line in found:
         print(f"differs: {line}")
     if found:
-        print(f"ECO LEF FAIL: the ECO's abstract differs from release 1.2's in {len(found)} places")
+        print(f"LEF FAIL: the abstract's outline or pins differ from the reference in {len(found)} places")
         return 1
-    print("ECO LEF PASS: the ECO's abstract equals release 1.2's line for line")
+    print(f"LEF PASS: outline, {len(layout['pins'])} pins, their order and shapes equal the reference's, "
+          f"{len(notes)} notes on obstructions and antenna areas")
     return 0
 
 
