@@ -136,9 +136,6 @@ module cce_ingest (
     i1_rate <= i0_rate;
   end
 
-  assign ing_next_valid = i1_valid;
-  assign ing_next_bank = i1_span[1] ^ i1_span[0];
-
   // SLOT STATE
   logic [23:0]      tag [SLOTS];
   logic [SLOTS-1:0] tag_valid;   // open block, in the lookup
@@ -209,6 +206,13 @@ module cce_ingest (
     i2_match_prev <= i1_match_i2;
     ing_wr_bank <= i1_span[1] ^ i1_span[0];
   end
+
+  // NEXT WRITE
+  // While I0 to I2 stand still, for a stall or for a hold that may end in this cycle, the span
+  // in I2 writes next, and otherwise the span in I1. Both choices come from registers, so the
+  // scheduler's span pick gains no late input.
+  assign ing_next_valid = advance ? i1_valid : i2_valid;
+  assign ing_next_bank = advance ? i1_span[1] ^ i1_span[0] : ing_wr_bank;
 
   // I2 SLOT CHOICE
   logic [5:0]       prev_slot;       // slot of the span that left I2 last

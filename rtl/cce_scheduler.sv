@@ -139,8 +139,8 @@ module cce_scheduler #(
   logic       pick_last;
   logic       fresh_allowed;
 
-  assign avoid_valid = stall_q ? ing_wr_valid : ing_next_valid;
-  assign avoid_bank = stall_q ? ing_wr_bank : ing_next_bank;
+  assign avoid_valid = ing_next_valid;
+  assign avoid_bank = ing_next_bank;
 
   for (genvar w = 0; w < 2; w++) begin : g_candidate
     logic [7:0] mask;

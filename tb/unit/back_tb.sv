@@ -297,8 +297,8 @@ module back_tb;
 
   assign ing_wr_valid = i2_valid;
   assign ing_wr_bank = span_bank(i2_span);
-  assign ing_next_valid = i1_valid;
-  assign ing_next_bank = span_bank(i1_span);
+  assign ing_next_valid = tb_stall ? i2_valid : i1_valid;
+  assign ing_next_bank = tb_stall ? span_bank(i2_span) : span_bank(i1_span);
   assign pb_wr_en = i2_valid & ~tb_stall;
   assign pb_wr_addr = {6'(slot_of[i2_block]), 2'(i2_span >> 1)};
   assign pb_wr_data = record_span(i2_block, i2_span);
