@@ -102,9 +102,10 @@ def run(spans, lanes):
         else:
             fresh_allowed = read is None
 
-        # Span pick, avoiding the bank that ingest writes when the read goes out
-        if stall:
-            avoid = bank(head[1]) if write_valid else None
+        # Span pick, avoiding the bank that ingest writes when the read goes out. While I0 to I2
+        # stand still, stalled or held, that is the span in I2, and otherwise the span in I1.
+        if not ingest_advance:
+            avoid = bank(head[1]) if head is not None else None
         else:
             avoid = bank(stages[1][1]) if stages[1] is not None else None
         preferred = [[], []]
