@@ -297,6 +297,10 @@ again. The run ``reg_reset_cut`` is in the ECO's copy of the bench
        bank while ingest next writes the span in I2, so a read in that bank
        conflicts on its first offer: one stall more, no data effect.
      - minor
-     - Stated exactly in the interface and not changed, so that the ECO stays
-       inside the register port and the scheduler's timing is untouched.
+     - Stated in the interface and left in release 1.3, so that its ECO stayed
+       inside the register port. Fixed in the RTL after that release. While
+       I0 to I2 stand still, stalled or held, ingest announces the span in I2
+       as its next write, and the scheduler avoids that bank in every cycle of
+       a hold, the last one included. The select comes from ingest's stall and
+       hold registers, so the pick gains no late input.
      - not tested

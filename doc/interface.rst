@@ -217,7 +217,7 @@ Requests that meet
    * - dropped span with code 7 or a mixed footprint
      - sets only its own drop flag, and its codes and data are not used
    * - ingest write and scheduler read in one partial-buffer bank
-     - the scheduler avoids the bank that ingest writes next, and skips one read slot rather than read into it. In the cycle after a conflict stall it avoids the bank of the span held in I2, and otherwise the bank of the span in I1. In the cycle in which an ingest hold ends, ingest next writes the span in I2 while the scheduler still avoids I1's bank, so a read in the I2 span's bank conflicts on its first offer: one stall more and ``STALL_COUNT`` one higher, with no effect on data. If the next slot again offers only that bank, it reads anyway. Then the write proceeds, the read is lost and issued again in the next cycle, which is stalled (``frag_ready`` low, ``STALL_COUNT`` +1). Two conflict stalls never follow each other. A repeated or dropped span in I2 counts as a write here, although it writes nothing
+     - the scheduler avoids the bank that ingest writes next, and skips one read slot rather than read into it. While I0 to I2 stand still, in a stalled cycle and in every cycle of an ingest hold including the one in which it ends, the avoided bank is that of the span in I2. In every other cycle it is the bank of the span in I1. A newly picked read outside that bank meets no write on its first offer. Conflicts come from two cases. If the next slot again offers only the avoided bank, the scheduler reads anyway. A read that did not commit on its first offer, because its data would land in a stalled cycle or, below 8 lanes, S3 is still busy, is offered again without a new bank choice. In both cases the write proceeds, the read is lost and issued again in the next cycle, which is stalled (``frag_ready`` low, ``STALL_COUNT`` +1). Two conflict stalls never follow each other. A repeated or dropped span in I2 counts as a write here, although it writes nothing, and so does the span in I2 in a hold cycle after which the hold goes on
    * - miss with no free slot, some busy slot holding a complete block
      - ingest holds with ``frag_ready`` low until a slot is released, and nothing is lost
    * - miss with no free slot, every busy slot open

@@ -279,7 +279,10 @@ before the read goes out. It picks as follows:
 * a bottom span (odd sr) waits for the top span of its column pair, because a
   2x4 or 4x4 footprint takes its base from the top span;
 * a span is preferred when it is not in the bank that ingest writes in the
-  cycle of the read, which is known from I1 (from I2 while stalled);
+  cycle of the read. Ingest announces that bank from registers. It is the bank
+  of the span in I2 while I0 to I2 stand still (stalled or held), and the bank
+  of the span in I1 otherwise. A hold's end is decided too late in the cycle
+  for the pick, so I2's bank is avoided in every cycle of a hold;
 * the older block is taken if it has a preferred span, else the younger one,
   and within a block the lowest span number;
 * when every readable span is in the written bank, the scheduler skips that
