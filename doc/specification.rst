@@ -591,7 +591,7 @@ capture as follows (5% derate on data and clock paths, 17 ps being 5% of the
 ==========================  =======  =======  =========  ======  ========  ========
 stage                       launch   setup    early      derate  budget    budget
                                               capture                      (943 ps)
-==========================  =======  =======  =========  ======  ========  ========  ========
+==========================  =======  =======  =========  ======  ========  ========
 flop to flop                69 ps    25 ps    \-         5%      690 ps    755 ps
 macro output to flop        240 ps   25 ps    \-         5%      520 ps    595 ps
 flop to clock-gate enable   69 ps    50 ps    100 ps     5%      570 ps    635 ps
