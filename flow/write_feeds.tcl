@@ -6,11 +6,18 @@
 # buffer in the strip instead. The buffers stand above and below the band, one
 # every two rows, so that the feeds cross the macro on rows that the band leaves
 # free and reach their pins on M4 from the east.
+#
+# The buffers of each side fill four columns, so that the stack ends within
+# about 8 um of the band. In one column it reached 30 um, and the long feeds
+# then came back across the pin edge on M6 over the macro, taking the last
+# free track of the band's rows.
 set block [ord::get_db_block]
 set feed_cell BUFx2_ASAP7_75t_L
 set direct_limit 5
 set window 12
 set feed_pitch 0.54
+set feed_columns 4
+set column_pitch 1.08
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -77,14 +84,17 @@ foreach macro $macros {
   foreach entry $fed {
     lassign $entry pin_y iterm
     if {[ord::dbu_to_microns $pin_y] < $band_middle} {
+      set column [expr {$below % $feed_columns}]
       incr below
-      set feed_y [expr {$band_bottom - $feed_pitch * $below}]
+      set feed_y [expr {$band_bottom - $feed_pitch * (($below + $feed_columns - 1) / $feed_columns)}]
     } else {
+      set column [expr {$above % $feed_columns}]
       incr above
-      set feed_y [expr {$band_top + $feed_pitch * $above}]
+      set feed_y [expr {$band_top + $feed_pitch * (($above + $feed_columns - 1) / $feed_columns)}]
     }
     set pin [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"]
-    set feed [insert_buffer -buffer_cell $feed_cell -load_pins $pin -location [list $feed_x $feed_y] \
+    set location [list [expr {$feed_x + $column_pitch * $column}] $feed_y]
+    set feed [insert_buffer -buffer_cell $feed_cell -load_pins $pin -location $location \
       -buffer_name write_feed -net_name write_feed]
     set_dont_touch $feed
     incr feed_count
