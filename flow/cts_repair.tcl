@@ -161,6 +161,10 @@ foreach pin $::macro_clock_pins {
       break
     }
     set net [[$driver findITerm A] getNet]
+    # The port's own net has no driver to stand a tap beside.
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
     lappend branches $net
   }
 
