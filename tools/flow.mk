@@ -16,6 +16,7 @@ FLOW_CONFIG = $(abspath flow/config.mk)
 FLOW_WORK = $(abspath build/flow)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/castro_cce/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/castro_cce/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/castro_cce/base
 
 # The synthesized netlist and the SDC stand in for the flow's own synthesis.
 # Naming them with -o keeps make from rebuilding them with Yosys, but it also
@@ -80,7 +81,11 @@ flow-cts: flow-place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/4_1_cts.def
 
 # Congestion and timing are judged here, before the long detailed route.
+# laypnr writes a congestion report only for a route that ends over capacity,
+# so the reports of an older route are removed before a new one starts, or a
+# clean route would leave them standing.
 flow-grt: flow-cts
+	if [ ! $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/4_cts.odb ]; then rm -f $(FLOW_REPORTS)/congestion*.rpt; fi
 	$(ORFS) grt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/5_1_grt.def
 
