@@ -556,6 +556,27 @@ violation (run r16). Release 1.2 fills the die to 45.75% after placement
 (7,516 um2 of cells), and the routed layout holds 46,936 cells in 7,889 um2,
 of which 1,897 are hold buffers (run r16).
 
+The gcell edge at the pin edge gives M6 6 tracks in each 0.57 um row, and
+the feed rule leaves one of them to all traffic other than the direct bits.
+In the first layout of release 1.4, 10 of the lower band's 22 rows and 19
+of the upper band's 23 used all 6 there (run r24). Besides the direct bits
+these rows carried feed outputs that came back over the macro. The feeds
+stood in one column, one every two rows, so each stack reached about 30 um
+past its band, and the far feeds took vertical tracks over the macro and
+crossed the pin edge on M6 to reach their pins. The feeds of each side now
+fill four columns 1.08 um apart, and each stack ends within about 8 um of
+its band. Feed outputs across the pin edge fall from 8 and 15 to 2 and 2
+(lower and upper macro), and the full band rows to 10 and 12. No edge at the output
+buffer is over after either route, also at a second placement draw (run
+r24). The limit of five direct pins in twelve stays. Four in twelve gave 271
+feeds in the single column, and the upper band's pin edge then ended the
+first route 2 edges over and the route after repair 1.
+
+The first route of release 1.4 still ends 3 edges over and the route after
+repair 1, none of them at the output buffer. Two lie over the partial-buffer
+macros, where the via stacks of the macro grid leave M6 1 to 3 tracks in a
+gcell, and one lies in the east strip (run r24).
+
 Clocking and timing budgets
 ---------------------------
 
