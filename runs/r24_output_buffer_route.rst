@@ -77,6 +77,16 @@ utilization after placement            45.69%          45.69%          not check
 The second draw sets the global placer's random seed to 7 for this test only. The committed flow keeps its
 settings.
 
+Sign-off's timing groups on the final layout of e767012 (``signoff run signoff/castro_cce.toml --only
+slack,electrical``, 3 min 53 s) read +51.2 ps setup and +9.0 ps hold, where the ECO stage reads +29.83 ps
+and +13.05 ps:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 231 s
+   PASS  slack        33 of 33 items passed, 232 s
+   figures: period_ns=0.87 setup_slack_ns=0.051238 hold_slack_ns=0.009023
+
 The over edges that remain are not at the output buffer:
 
 =======================  ===============  ==================  ===========================================
@@ -116,11 +126,12 @@ Not run or left open
 * The goal of no overflow after either route is not met at the committed settings. The partial buffer's via
   stacks leave 1 to 3 M6 tracks in their gcells, and one or two of them end 1 track over depending on the
   draw. We did not change the grid or the routing settings for them.
-* Setup met the 25 ps goal at e767012 (+29.83 ps), but the second draw read +0.26 ps and missed it. Setup at
-  this period depends on the draw. It was not traced further here.
+* Setup met the 25 ps goal at e767012 (+29.83 ps in the ECO stage, +51.2 ps in sign-off), but the second
+  draw read +0.26 ps in the ECO stage and missed it. Setup at this period depends on the draw. It was not
+  traced further here.
 * The flow's final timing report reads the final SDC as the flow writes it and gives +34.14 ps setup and
   +12.97 ps hold at e767012, against the ECO stage's +29.83 ps and +13.05 ps. At the second draw it reads
-  -1.55 ps (5.65 ps in all) on ``scan_en`` into the synchronizer, where the ECO stage reads +0.26 ps. Sign-off
-  was not run on any of these layouts.
+  -1.55 ps (5.65 ps in all) on ``scan_en`` into the synchronizer, where the ECO stage reads +0.26 ps. Only
+  the timing groups of sign-off were run, and only on e767012's default draw.
 * The second draw of the old script was taken only to global route, and its utilization was not checked.
 * The scheduler change that may land later was not included.

@@ -20,6 +20,6 @@ r20a,537e611,release 1.2 configuration re-recorded: signoff --record on the rebu
 r20b,eade7b8,functional ECO of release 1.3 on the release 1.2 layout; signoff --record of its configuration,8,46956,52.5,0.0,11.9,,0,37550,45.75,r20_whole_signoff_1_3.rst
 r21,a9f1c6b,release run of release 1.3: make signoff --release from a clean checkout (both configurations),8,46956,52.5,0.0,11.9,,0,37550,45.75,r21_release_1_3.rst
 r24a,1d3b93d with the enable hold of seven cycles (uncommitted),routed with ECO at 870 ps; flow reports only,8,47280,18.07,0.0,13.04,1,0,37550,45.69,r24_output_buffer_route.rst
-r24b,e767012 with the same RTL,routed with ECO at 870 ps; flow reports only,8,47046,29.83,0.0,13.05,1,0,37550,45.69,r24_output_buffer_route.rst
+r24b,e767012 with the same RTL,routed with ECO at 870 ps; sign-off groups slack and electrical,8,47046,51.2,0.0,9.0,1,0,37550,45.69,r24_output_buffer_route.rst
 r24c,e767012 with the same RTL; placement seed 7 as a test,routed with ECO at 870 ps; flow reports only,8,47188,0.26,,13.07,0,0,37550,,r24_output_buffer_route.rst
 r24d,e767012 with 5a3d329 merged in a scratch clone; same RTL,routed with ECO at 870 ps; flow reports only,8,47894,30.89,0.0,13.06,1,0,37550,,r24_output_buffer_route.rst
