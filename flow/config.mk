@@ -51,7 +51,7 @@ export PDN_TCL = $(CHECKOUT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY = 0.50
 
 # The chains are stitched by location once the cells have their places.
-export POST_GLOBAL_PLACE_TCL = $(CHECKOUT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHECKOUT_DIR)/flow/global_place_hooks.tcl
 
 # The output buffer's write data gets its feed buffers once the packer's
 # drivers have their places, ahead of repair.
