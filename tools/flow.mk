@@ -54,7 +54,8 @@ $(FLOW_RESULTS)/.settings: flow/config.mk flow/scan_swap.tcl
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[23456]_*.odb
 	touch $@
 
-$(FLOW_RESULTS)/.place_hooks: flow/scan_stitch.tcl flow/scan_procs.tcl flow/write_feeds.tcl
+$(FLOW_RESULTS)/.place_hooks: flow/global_place_hooks.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_procs.tcl \
+  flow/write_feeds.tcl
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/3_[345]_*.odb $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/[456]_*.odb
 	touch $@
