@@ -117,7 +117,7 @@ CLOCK_TREE_SPEF ?= $(ECO_RESULTS)/6_final.spef
 project-checks: $(FINAL_DEF)
 	mkdir -p $(PROJECT_CHECK_DIR)
 	status=0; \
-	for target in $(OWN_CHECK_TARGETS) vt-share clock-tree hold-buffers; do \
+	for target in $(OWN_CHECK_TARGETS) vt-share clock-tree hold-buffers spare-cells; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -196,6 +196,28 @@ placed-check: $(FLOW_RESULTS)/3_5_place_dp.def
 placed-check-test: $(FLOW_RESULTS)/3_5_place_dp.def
 	tests/placed_bad/run.sh $< $(BUILD)/placed_bad
 
+# SPARE CELLS
+# Spares by kind and cluster, their reach over the standard cells, their ties and dont_touch, on the placed
+# layout in CI and on the final layout in the project checks. A DEF carries no dont_touch, so the check reads
+# it from the list that the placement hook writes with the database's flags. spares-placed-test shows each
+# item fail on a broken copy.
+SPARE_LIST = $(FLOW_RESULTS)/spare_cells.tsv
+SPARE_CHECK = $(OPENROAD_SCRIPT) -python scripts/spare_cells.py
+
+.PHONY: spares-placed spares-placed-test spare-cells
+
+spares-placed: $(FLOW_RESULTS)/3_5_place_dp.def
+	$(SPARE_CHECK) --def $< --side $(SPARE_LIST)
+
+spares-placed-test: $(FLOW_RESULTS)/3_5_place_dp.def
+	tests/spares_bad/run.sh $< $(SPARE_LIST) $(BUILD)/spares_bad
+
+spare-cells:
+	mkdir -p $(OWN_CHECKS_DIR)
+	$(SPARE_CHECK) --def $(OWN_CHECKS_DEF) --side $(SPARE_LIST) > $(OWN_CHECKS_DIR)/spare_cells.log 2>&1 \
+	    || { grep -E '^(FAIL|SPARE)' $(OWN_CHECKS_DIR)/spare_cells.log || tail -5 $(OWN_CHECKS_DIR)/spare_cells.log; exit 1; }
+	@tail -1 $(OWN_CHECKS_DIR)/spare_cells.log
+
 # ACTIVITY
 # Access rates of the macros in the bench's workload, counted by monitors bound into the macro wrappers and set
 # against the activity and power of the sign-off run in ACTIVITY_SIGNOFF, and the ungated registers that hold,
@@ -228,7 +250,7 @@ ci:
 	mkdir -p $(BUILD)/ci
 	passed=0; failed=0; \
 	for step in tools-check signoff-bench synth flow-place \
-	    "$(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)" early placed-check floorplan-check; do \
+	    "$(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)" early placed-check spares-placed floorplan-check; do \
 	    if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); break; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

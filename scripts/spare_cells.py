@@ -1,0 +1,318 @@
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import numpy
+import odb
+
+REACH_UM = 40.0
+CLUSTER_SPAN_UM = 10.0
+SUFFIX = "_ASAP7_75t_L"
+CLUSTER_MIX = {
+    "SDFHx1": 3,
+    "INVx1": 2,
+    "NAND2x1": 1,
+    "NOR2x1": 1,
+    "AND2x2": 2,
+    "XNOR2x1": 1,
+    "NOR3x1": 1,
+    "OR3x1": 1,
+    "OA211x2": 1,
+    "AO22x1": 1,
+    "AOI21x1": 1,
+    "TIELOx1": 1,
+    "TIEHIx1": 1,
+}
+SPARE = re.compile(r"^(spare_c\d+)_")
+OTHER_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+MACRO_LEFS = ["fakeram_256x128", "fakeregfile_64x64", "fakeram7_64x256"]
+CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a" for vt in ("L", "SL", "R")]
+
+
+class Report:
+    def __init__(self):
+        self.failed = False
+
+    def item(self, key, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'} {key}: {text}")
+        self.failed |= not passed
+
+
+def read_block(def_file):
+    lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, str(lef_dir / "asap7_tech_1x_201209.lef"))
+    for name in CELL_LEFS + MACRO_LEFS:
+        odb.read_lef(db, str(lef_dir / f"{name}.lef"))
+    if odb.read_def(db.getTech(), def_file) is None or db.getChip() is None:
+        raise RuntimeError(f"{def_file} could not be read")
+    return db.getChip().getBlock()
+
+
+def read_side_file(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["name", "master", "cluster", "dont_touch"]:
+        raise RuntimeError(f"{path} has no header line")
+    entries = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[3] not in ("0", "1"):
+            raise RuntimeError(f"{path} line {number} can't be read: {line!r}")
+        entries[fields[0]] = {"master": fields[1], "cluster": fields[2], "dont_touch": fields[3] == "1"}
+    return entries
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def centre(block, inst):
+    box = inst.getBBox()
+    return (microns(block, box.xMin() + box.xMax()) / 2, microns(block, box.yMin() + box.yMax()) / 2)
+
+
+def kind(inst):
+    return inst.getMaster().getName().removesuffix(SUFFIX)
+
+
+# Repair may size spare flops, which are not dont_touch, so a flop counts as
+# its plan's kind at any drive strength.
+def plan_kind(inst):
+    return re.sub(r"^SDFHx\d$", "SDFHx1", kind(inst))
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def loads(net):
+    if net is None:
+        return []
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
+
+
+def traces_to_port(net, port):
+    """Whether a net is driven from a port through buffers and inverters alone."""
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        source = driver(net)
+        if source is None or not REPEATER.match(source.getInst().getMaster().getName()):
+            return False
+        inputs = [iterm for iterm in source.getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return False
+
+
+def scan_only(net, depth=0):
+    """Whether a flop output reaches nothing but scan inputs and scan outputs, through repeaters."""
+    if depth > 32 or any(not bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
+        return False
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("SDF") and iterm.getMTerm().getName() == "SI":
+            continue
+        if not REPEATER.match(master):
+            return False
+        outputs = [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+        if not all(scan_only(out, depth + 1) for out in outputs):
+            return False
+    return True
+
+
+def check_kinds(report, clusters, side):
+    totals = Counter()
+    problems = []
+    resized = 0
+    for name, members in sorted(clusters.items()):
+        found = Counter(plan_kind(inst) for inst in members)
+        totals.update(found)
+        resized += sum(plan_kind(inst) != kind(inst) for inst in members)
+        if found != Counter(CLUSTER_MIX):
+            missing = Counter(CLUSTER_MIX) - found
+            extra = found - Counter(CLUSTER_MIX)
+            problems.append(f"{name} lacks {dict(missing)} has extra {dict(extra)}")
+    placed = {inst.getName() for members in clusters.values() for inst in members}
+    lost = sorted(set(side) - placed)
+    if lost:
+        problems.append(f"{len(lost)} spares of the flow's list are not in the layout, such as {lost[0]}")
+    unlisted = sorted(placed - set(side))
+    if unlisted:
+        problems.append(f"{len(unlisted)} spares are not in the flow's list, such as {unlisted[0]}")
+    text = ", ".join(f"{count} {name}" for name, count in sorted(totals.items()))
+    report.item("spare_kinds", bool(clusters) and not problems,
+                f"{len(clusters)} clusters of {sum(CLUSTER_MIX.values())} cells: {text or 'none'} "
+                f"({resized} flops sized up by repair)"
+                + (f"; {'; '.join(problems[:5])}" if problems else ""))
+
+
+def check_reach(report, block, clusters, cells, blocked):
+    problems = []
+    centres = {}
+    for name, members in sorted(clusters.items()):
+        points = numpy.array([centre(block, inst) for inst in members])
+        middle = points.mean(axis=0)
+        centres[name] = middle
+        span = numpy.abs(points - middle).sum(axis=1).max()
+        if span > CLUSTER_SPAN_UM:
+            problems.append(f"{name} spreads {span:.1f} um from its middle")
+        for inst in members:
+            x, y = centre(block, inst)
+            if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in blocked):
+                problems.append(f"{inst.getName()} lies on a macro or its halo")
+    if not centres or not cells:
+        report.item("spare_reach", False, "no clusters or no standard cells to measure")
+        return
+    points = numpy.array(cells)
+    middles = numpy.array(list(centres.values()))
+    distances = numpy.abs(points[:, None, :] - middles[None, :, :]).sum(axis=2)
+    distances.sort(axis=1)
+    nearest = distances[:, 0].max()
+    second = distances[:, min(1, distances.shape[1] - 1)].max()
+    if nearest > REACH_UM:
+        worst = points[distances[:, 0].argmax()]
+        problems.append(f"the cell at ({worst[0]:.1f}, {worst[1]:.1f}) um is {nearest:.1f} um from every cluster")
+
+    by_kind = defaultdict(list)
+    for members in clusters.values():
+        for inst in members:
+            by_kind[plan_kind(inst)].append(centre(block, inst))
+    kind_worst = {}
+    for name, spots in by_kind.items():
+        spots = numpy.array(spots)
+        kind_worst[name] = numpy.abs(points[:, None, :] - spots[None, :, :]).sum(axis=2).min(axis=1).max()
+    far_kind = max(kind_worst, key=kind_worst.get)
+    if kind_worst[far_kind] > REACH_UM:
+        problems.append(f"{far_kind} is {kind_worst[far_kind]:.1f} um from a cell")
+    report.item("spare_reach", not problems,
+                f"every standard cell within {nearest:.1f} um of a cluster and {second:.1f} um of a second one, "
+                f"within {kind_worst[far_kind]:.1f} um of every kind (worst {far_kind}), at most {REACH_UM:.0f} um"
+                + (f"; {'; '.join(problems[:5])}" if problems else ""))
+
+
+def check_ties(report, clusters):
+    problems = []
+    for name, members in sorted(clusters.items()):
+        ties = {}
+        for inst in members:
+            if kind(inst).startswith("TIE"):
+                output = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0]
+                ties[kind(inst)] = output.getNet()
+        low = ties.get("TIELOx1")
+        if low is None:
+            problems.append(f"{name} has no tie-low net")
+        for net in ties.values():
+            for iterm in loads(net) if net else []:
+                if not isinstance(iterm, odb.dbITerm) or not SPARE.match(iterm.getInst().getName()):
+                    problems.append(f"tie net {net.getName()} also feeds logic")
+                    break
+        for inst in members:
+            master = kind(inst)
+            if master.startswith("TIE"):
+                continue
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName()
+                net = iterm.getNet()
+                where = f"{inst.getName()}/{pin}"
+                if iterm.isInputSignal():
+                    if pin == "CLK":
+                        if not traces_to_port(net, "clk"):
+                            problems.append(f"{where} is not clocked from clk through the tree")
+                    elif pin == "SE":
+                        if not traces_to_port(net, "scan_en"):
+                            problems.append(f"{where} is not on scan_en")
+                    elif pin == "SI":
+                        source = driver(net) if net else None
+                        if source is None or source.getInst().getMaster().getName().startswith("TIE"):
+                            problems.append(f"{where} is in no scan chain")
+                    elif net is None or net not in ties.values():
+                        problems.append(f"{where} is not on its cluster's tie net")
+                elif iterm.isOutputSignal():
+                    if master.startswith("SDF"):
+                        if net is None or not scan_only(net):
+                            problems.append(f"{where} feeds more than the scan chain")
+                    elif loads(net):
+                        problems.append(f"{where} is loaded")
+    report.item("spare_ties", not problems,
+                "every spare input on its cluster's tie net (flops: clock, scan enable and chain), "
+                "gate outputs open, flop outputs on scan alone"
+                + (f"; {len(problems)} problems: {'; '.join(problems[:5])}" if problems else ""))
+
+
+def check_dont_touch(report, clusters, side):
+    problems = []
+    for members in clusters.values():
+        for inst in members:
+            entry = side.get(inst.getName())
+            if entry is None:
+                continue
+            wanted = not kind(inst).startswith("SDF")
+            if entry["dont_touch"] != wanted:
+                problems.append(f"{inst.getName()} is {'' if entry['dont_touch'] else 'not '}dont_touch")
+            if entry["master"] != inst.getMaster().getName() and (wanted or plan_kind(inst) + SUFFIX != entry["master"]):
+                problems.append(f"{inst.getName()} is {inst.getMaster().getName()}, listed as {entry['master']}")
+    marked = sum(entry["dont_touch"] for entry in side.values())
+    report.item("spare_dont_touch", bool(side) and not problems,
+                f"{marked} gates and tie cells dont_touch and {len(side) - marked} flops free in the flow's list "
+                "of the database's flags after placement, with the layout's masters"
+                + (f"; {len(problems)} problems: {'; '.join(problems[:5])}" if problems else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--side", required=True, help="spare_cells.tsv written by the placement hook")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        block = read_block(args.def_file)
+        side = read_side_file(args.side)
+    except Exception as error:
+        print(f"FAIL spare_inputs: {error}")
+        print("SPARE CELLS FAIL")
+        return 1
+
+    clusters = defaultdict(list)
+    cells = []
+    blocked = []
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        master = inst.getMaster()
+        if match:
+            clusters[match.group(1)].append(inst)
+        elif master.isBlock():
+            box = inst.getBBox()
+            blocked.append(tuple(microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+        elif not OTHER_CELLS.match(master.getName()) and master.getType() != "CORE_WELLTAP":
+            cells.append(centre(block, inst))
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        blocked.append(tuple(microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+
+    for check in (lambda: check_kinds(report, clusters, side),
+                  lambda: check_reach(report, block, clusters, cells, blocked),
+                  lambda: check_ties(report, clusters),
+                  lambda: check_dont_touch(report, clusters, side)):
+        try:
+            check()
+        except Exception as error:
+            report.item("spare_error", False, f"a check stopped: {error!r}")
+    print(f"SPARE CELLS {'FAIL' if report.failed else 'PASS'}")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

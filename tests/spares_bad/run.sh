@@ -1,0 +1,58 @@
+#!/bin/bash
+# Each broken copy of a layout with spare cells must fail scripts/spare_cells.py on its own item.
+set -uo pipefail
+def=$1
+side=$2
+work=$3
+mkdir -p "$work"
+run_python() {
+  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -python "$@"
+}
+
+expect_fail() {
+  local name=$1 item=$2 copy=$3 copy_side=$4
+  local log="$work/$name.log"
+  if run_python scripts/spare_cells.py --def "$copy" --side "$copy_side" > "$log" 2>&1; then
+    echo "FAIL $name: the check passed on a broken copy"
+    return 1
+  fi
+  if ! grep -q "^FAIL $item" "$log"; then
+    echo "FAIL $name: the check failed, but not on $item"
+    return 1
+  fi
+  echo "PASS $name: fails on $item: $(grep -m1 "^FAIL $item" "$log" | grep -oE '[^;]*$' | cut -c1-100)"
+}
+
+failed=0
+
+# GOOD COPY
+if ! run_python scripts/spare_cells.py --def "$def" --side "$side" > "$work/good.log" 2>&1; then
+  echo "FAIL good: the check fails on the good layout, see $work/good.log"
+  exit 1
+fi
+echo "PASS good: the good layout passes"
+
+# BROKEN LAYOUTS
+for entry in "removed spare_kinds" "untied spare_ties" "moved spare_reach"; do
+  read -r name item <<< "$entry"
+  if ! run_python tests/spares_bad/make_bad.py "$name" "$def" "$work/$name.def" > "$work/$name.make.log" 2>&1 \
+      || [[ ! -s $work/$name.def ]]; then
+    echo "FAIL $name: the broken copy could not be made, see $work/$name.make.log"
+    failed=1
+    continue
+  fi
+  expect_fail "$name" "$item" "$work/$name.def" "$side" || failed=1
+  rm -f "$work/$name.def"
+done
+
+# BROKEN LISTS
+# A gate listed without dont_touch, and no list at all.
+awk -F'\t' 'BEGIN {OFS = "\t"} !done && $1 ~ /_xnor2_0$/ {$4 = 0; done = 1} {print}' "$side" > "$work/touchable.tsv"
+expect_fail touchable spare_dont_touch "$def" "$work/touchable.tsv" || failed=1
+expect_fail unlisted spare_inputs "$def" "$work/missing.tsv" || failed=1
+
+if ((failed)); then
+  echo "SPARE CELL TESTS FAIL"
+  exit 1
+fi
+echo "SPARE CELL TESTS PASS"
