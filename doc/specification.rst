@@ -556,6 +556,125 @@ violation (run r16). Release 1.2 fills the die to 45.75% after placement
 (7,516 um2 of cells), and the routed layout holds 46,936 cells in 7,889 um2,
 of which 1,897 are hold buffers (run r16).
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare gates and scan flops in clusters spread over the
+standard-cell area, so that a later logic fix can be made in the routing
+layers alone. The spares are placed after global placement, before the scan
+chains are stitched, and legalized with every other cell.
+
+We chose the mix from the fixes that the block has needed or is likely to
+need:
+
+* Release 1.3's functional ECO added six SDFHx1 flops and fourteen gates (four
+  AND2, three INV, two NOR2, two XNOR2, one OR3, one NOR3 and one OA211), all
+  of them x1 or x2 (run r19).
+* A fix of the scheduler's bank choice would act on the nets that every span's
+  preference shares, since the sixteen per-span terms can't be patched one by
+  one. These are the avoided bank, chosen between ``ing_next_bank`` and
+  ``ing_wr_bank`` by ``stall_q``, and the ``skipped`` flag. Such a fix takes a
+  2:1 select (AO22 with an inverter), a bank compare (XNOR2), a mask (NAND2 or
+  AND2), and for a second state bit one flop with an AOI21 or NOR3 in its next
+  state, about eight gates and one flop.
+
+Each cluster holds half of release 1.3's ECO by kind, rounded up, and one
+of each kind that the bank-choice fix adds:
+
+==============  ===========  ==========  ======================  ================
+kind            per cluster  in 35       release 1.3's ECO       bank-choice fix
+==============  ===========  ==========  ======================  ================
+SDFHx1          3            105         6                       1
+INVx1           2            70          3                       1
+AND2x2          2            70          4                       1
+NOR2x1          1            35          2                       \-
+XNOR2x1         1            35          2                       1
+NAND2x1         1            35          \-                      1
+OR3x1           1            35          1                       \-
+NOR3x1          1            35          1                       1
+OA211x2         1            35          1                       \-
+AO22x1          1            35          \-                      1
+AOI21x1         1            35          \-                      1
+TIELOx1         1            35          \-                      \-
+TIEHIx1         1            35          \-                      \-
+==============  ===========  ==========  ======================  ================
+
+A fix of release 1.3's size thus takes the nearest two clusters, and two such
+fixes at one place the nearest four. The 35 clusters hold the cells of 17
+such fixes over the whole core.
+
+The spread follows from the wire that a fix can afford. We take the flow's
+RC for M4 and M5 (0.020 kohm and 0.18 fF per um) and an x1 driver at SS, whose
+delay grows by 5.1 ps per fF. A wire of L um from such a driver to an x1 input
+then takes about 0.92 L + 0.0018 L^2 ps, which is 40 ps at 40 um and 49 ps
+with a fifth more for detours. A fix through one spare adds two such wires
+and the spare's own delay of about 25 ps. In run r23's layout without spares,
+92% of the 12,735 flop data inputs (91% of the scheduler's) keep 150 ps or
+more of setup slack at SS, so such a path can spend 100 ps on the two wires.
+Every standard cell must therefore lie within 40 um (Manhattan) of a cluster.
+
+* The core is cut into tiles of at most 39 um, 7 by 5 tiles of 33.4 x 31.2
+  um, so that each tile's cells lie within that distance of its middle.
+* Each tile's cluster starts at the cell nearest the middle of that tile's
+  cells, because the middle can lie on a macro. It moves to the least
+  crowded free spot within about 8 um, in rows and clear of the macros and
+  the blockages of their halos.
+* Cells still farther than 40 um from every cluster get a cluster of their
+  own. None was needed in run r23, where every standard cell lies within
+  34.0 um of a cluster and within 54.3 um of a second one after routing.
+
+Every gate input and every spare flop's D pin is tied low through its
+cluster's own TIELO. Outputs are left open. The TIEHI is left unloaded, so that
+an ECO can take a high input (an AND2 used as a buffer, say) with metal alone.
+The gates, the tie cells and the tie-low nets are dont_touch, so repair
+neither sizes nor buffers them. Every spare is named
+``spare_c<cluster>_<kind>_<copy>``, and the placement hook lists every spare
+with its dont_touch flag in ``spare_cells.tsv`` beside the flow's results.
+
+Spare flops are not dont_touch, because a dont_touch flop stops the tree
+builder. They are clocked from ``clk`` before the tree is built, so the tree
+balances them with every other sink and a used spare needs no clock change.
+Their scan enable is ``scan_en``, and the normal stitch takes them into the
+16 ``clk`` chains, so scan tests them. After placement the chains hold 714 to
+719 flops, against 708 to 712 without spares and the limit of 1,000 (run r23).
+Repair may size a spare flop, and two were sized up to SDFHx2 in run r23.
+There is no spare flop in ``reg_clk``.
+
+A metal-only ECO on this layout is made as follows:
+
+* For each new gate we take the kind, or an equal built from two spares, from
+  the nearest cluster whose middle lies within 40 um of the gate's driver and
+  loads, and check the slack of the paths through it on the final layout. New
+  state takes the spare flops of the same clusters. A used flop keeps its clock
+  and its place in the chain, and only its D pin and its loads change.
+* The script runs on the final database. It clears dont_touch on the used
+  spares and their tie net, since the database refuses to take a pin off a
+  dont_touch net. It then runs an incremental global route, reconnects the
+  spares' pins, destroys the wires of every net whose pins changed, ends the
+  incremental route and runs the detailed router. It places, sizes and
+  removes nothing, and leaves the fill in place.
+* Only the signal layers M2 to M7 and their vias may change. The cells, the
+  fill, M1, the M8 and M9 supply mesh and the pins stay as they are.
+* The ECO's sign-off configuration carries a ``[frozen]`` table whose start is
+  the release's final DEF, with keep ``base_layers`` (the same cells in the
+  same places, fill too), ``clock_tree``, ``ports``, ``pins``, ``pin_order``
+  and ``outline``, and with layers M1, M8 and M9 frozen. Its ``files.synth``
+  is the netlist of the changed RTL, as for any functional ECO.
+
+The 595 spares raise the cells after placement and repair by 609 and their
+area by 86 um2, or 0.24 points of utilization. The figures below are from run r23, whose final layout is the
+flow's and not yet a release's:
+
+=================================  ===================  ===================
+figure                             without spares       with spares
+=================================  ===================  ===================
+cells after placement and repair   43,936               44,545
+cell area after repair             7,523 um2            7,609 um2
+utilization after repair           45.77%               46.01%
+cells in the routed layout         47,511               47,971
+cell area in the routed layout     7,894 um2            8,019 um2
+=================================  ===================  ===================
+
 Clocking and timing budgets
 ---------------------------
 
