@@ -1,22 +1,5 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
-set spare_reach 40.0
-set spare_pitch 39.0
-set cluster_width 5.0
-set library_suffix _ASAP7_75t_L
-set spare_mix {
-  SDFHx1 3
-  INVx1 2
-  NAND2x1 1
-  NOR2x1 1
-  AND2x2 2
-  XNOR2x1 1
-  NOR3x1 1
-  OR3x1 1
-  OA211x2 1
-  AO22x1 1
-  AOI21x1 1
-}
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
@@ -114,6 +97,7 @@ if {[llength $cells] == 0} {
   error "spare cells: no placed standard cells"
 }
 
+set cluster_width 5.0
 set cluster_height [expr {3 * $row_height}]
 set row_index [list $rows_by_index $row_base $row_height]
 proc cluster_spot {x y row_index macro_boxes density bin width height} {
@@ -142,9 +126,10 @@ proc cluster_spot {x y row_index macro_boxes density bin width height} {
 
 # CLUSTER TARGETS
 # One cluster stands at the cell nearest the middle of each tile's cells, as
-# that middle can lie on a macro.
-# Cells still farther than the reach from every cluster then get a cluster of
-# their own, the farthest first.
+# that middle can lie on a macro. Cells still farther than the reach from
+# every cluster then get a cluster of their own, the farthest first.
+set spare_reach 40.0
+set spare_pitch 39.0
 lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] \
   core_x0 core_y0 core_x1 core_y1
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $spare_pitch))}]
@@ -231,6 +216,21 @@ if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
 set side_file [open $::env(RESULTS_DIR)/spare_cells.tsv w]
 puts $side_file "name\tmaster\tcluster\tdont_touch"
 
+set library_suffix _ASAP7_75t_L
+set spare_mix {
+  SDFHx1 3
+  INVx1 2
+  NAND2x1 1
+  NOR2x1 1
+  AND2x2 2
+  XNOR2x1 1
+  NOR3x1 1
+  OR3x1 1
+  OA211x2 1
+  AO22x1 1
+  AOI21x1 1
+}
+
 proc add_spare {block db name master_name x y} {
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
@@ -275,8 +275,7 @@ foreach cluster $clusters {
           default { $iterm connect $low_net }
         }
       }
-      set flop [string match SDF* $kind]
-      if {!$flop} {
+      if {![string match SDF* $kind]} {
         $inst setDoNotTouch 1
       }
       puts $side_file "$name\t[[$inst getMaster] getName]\t$prefix\t[$inst isDoNotTouch]"
