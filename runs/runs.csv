@@ -19,3 +19,5 @@ r19,7522843,functional ECO on the release 1.2 layout (final patch: hold of 4 and
 r20a,537e611,release 1.2 configuration re-recorded: signoff --record on the rebuilt release 1.2 layout,8,46936,52.5,0.0,11.8,1,0,37550,45.75,r20_whole_signoff_1_3.rst
 r20b,eade7b8,functional ECO of release 1.3 on the release 1.2 layout; signoff --record of its configuration,8,46956,52.5,0.0,11.9,,0,37550,45.75,r20_whole_signoff_1_3.rst
 r21,a9f1c6b,release run of release 1.3: make signoff --release from a clean checkout (both configurations),8,46956,52.5,0.0,11.9,,0,37550,45.75,r21_release_1_3.rst
+r23a,1d3b93d,flow-final and ECO stage without spares (ECO stage failed on setup),8,47511,-2.74,-303.5,13.03,,0,37550,45.77,r23_spare_cells.rst
+r23b,a2c30ee,flow-final and ECO stage with 35 spare clusters,8,47971,16.88,0.0,13.04,,0,37550,46.01,r23_spare_cells.rst
