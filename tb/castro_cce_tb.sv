@@ -654,9 +654,9 @@ module castro_cce_tb;
   bit reg_rst_fell = 0;
   logic [31:0] rdata_before;
   int unsigned reg_cycle = 0;
-  int unsigned span_history [8];
-  int unsigned block_history [8];
-  longint stall_bound_history [8];
+  int unsigned span_history [16];
+  int unsigned block_history [16];
+  longint stall_bound_history [16];
 
   always @(negedge reg_rst_n) begin
     reg_rst_fell = 1;
@@ -667,9 +667,9 @@ module castro_cce_tb;
 
   always @(posedge reg_clk) begin
     reg_cycle++;
-    span_history[reg_cycle % 8] = spans_since_reset;
-    block_history[reg_cycle % 8] = blocks_out_since_reset;
-    stall_bound_history[reg_cycle % 8] = ready_low_since_reset;
+    span_history[reg_cycle % 16] = spans_since_reset;
+    block_history[reg_cycle % 16] = blocks_out_since_reset;
+    stall_bound_history[reg_cycle % 16] = ready_low_since_reset;
 
     if (ports_judged && !reg_rst_n && reg_ack !== 1'b0)
       fail("reg_ack is not low while reg_rst_n is low");
@@ -700,16 +700,39 @@ module castro_cce_tb;
     end
 
   // REGISTER HOST
-  // The host raises reg_req on a falling edge of reg_clk and looks at reg_ack
-  // on falling edges, so an access that meets no reset sees reg_ack two
-  // falling edges after its request and its fall one edge after the request's.
+  // The host runs on reg_clk like the block. It captures reg_ack and reg_rdata
+  // at the rising edge, as the port's output delay assumes, and changes its
+  // inputs REG_DRIVE after that edge, inside the port's input delay. An access
+  // that meets no reset sees reg_ack three edges after its request and its fall
+  // two edges after the request drops.
+  localparam real REG_DRIVE = 1.0;
   logic [31:0] reg_ctrl = '0;               // what the registers should hold
   logic [31:0] reg_surf_base = '0;
   logic [31:0] reg_surf_pitch = '0;
   bit reg_aborted;
   real reg_ack_time;
+  int unsigned reg_ack_cycle;
   real reg_rise_time = 0.0;
   bit reg_exact_timing = 1;
+  logic host_ack = 1'b0;
+  logic [31:0] host_rdata = '0;
+
+  always @(posedge reg_clk) begin
+    host_ack <= reg_ack;
+    host_rdata <= reg_rdata;
+  end
+
+  task automatic host_step();
+    @(posedge reg_clk);
+    #(REG_DRIVE);
+  endtask
+
+  function automatic bit at_host_step();
+    real since;
+    since = $realtime - reg_phase - REG_PERIOD / 2.0;
+    since = since - REG_PERIOD * $floor(since / REG_PERIOD);
+    return since > REG_DRIVE - 0.001 && since < REG_DRIVE + 0.001;
+  endfunction
 
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit now = 0);
@@ -717,8 +740,8 @@ module castro_cce_tb;
     real start;
     reg_aborted = 0;
     rdata = '0;
-    if (!now)
-      @(negedge reg_clk);
+    if (!now || !at_host_step())
+      host_step();
     start = $realtime;
     reg_write = write;
     reg_addr = addr;
@@ -726,42 +749,45 @@ module castro_cce_tb;
     reg_req = 1'b1;
     host_reading = !write;
 
+    // A reg_ack captured before the pin fell completes the access, even where
+    // the pin is low by the time the host acts on it.
     waited = 0;
     do begin
-      @(negedge reg_clk);
+      host_step();
       waited++;
-      if (!reg_rst_n) begin
+      if (host_ack !== 1'b1 && !reg_rst_n) begin
         reg_req = 1'b0;
         reg_aborted = 1;
         return;
       end
       if (waited > 12)
         fatal($sformatf("no reg_ack for register %02h", addr));
-    end while (reg_ack !== 1'b1);
-    reg_ack_time = $realtime - REG_PERIOD / 2.0;
-    rdata = reg_rdata;
-    if (reg_exact_timing && !now && start - reg_rise_time > 4.0 * REG_PERIOD && waited != 2)
-      fail($sformatf("reg_ack for register %02h seen %0d falling edges after reg_req rose, not 2", addr, waited),
+    end while (host_ack !== 1'b1);
+    reg_ack_time = $realtime - REG_DRIVE - REG_PERIOD;
+    reg_ack_cycle = reg_cycle - 1;
+    rdata = host_rdata;
+    if (reg_exact_timing && !now && start - reg_rise_time > 4.0 * REG_PERIOD && waited != 3)
+      fail($sformatf("reg_ack for register %02h captured %0d rising edges after reg_req rose, not 3", addr, waited),
            "reg_ack rise timing");
     if (write)
       note_write(addr, wdata);
 
-    // The inputs are free once reg_ack is seen.
+    // The inputs are free once reg_ack is captured.
     reg_addr = 8'(rng_reg.next());
     reg_wdata = rng_reg.next();
     reg_write = rng_reg.next() & 1;
     reg_req = 1'b0;
     waited = 0;
     do begin
-      @(negedge reg_clk);
+      host_step();
       waited++;
       if (!reg_rst_n)
         return;
       if (waited > 12)
         fatal($sformatf("reg_ack stays high after reg_req fell, register %02h", addr));
-    end while (reg_ack !== 1'b0);
-    if (reg_exact_timing && start - reg_rise_time > 4.0 * REG_PERIOD && waited != 1)
-      fail($sformatf("reg_ack seen low %0d falling edges after reg_req fell, not 1", waited), "reg_ack fall timing");
+    end while (host_ack !== 1'b0);
+    if (reg_exact_timing && start - reg_rise_time > 4.0 * REG_PERIOD && waited != 2)
+      fail($sformatf("reg_ack captured low %0d rising edges after reg_req fell, not 2", waited), "reg_ack fall timing");
   endtask
 
   function automatic void note_write(logic [7:0] addr, logic [31:0] data);
@@ -805,25 +831,26 @@ module castro_cce_tb;
   endtask
 
   // Counters during traffic may lag by four reg_clk cycles, so the value must
-  // lie between the bench's counts at the rise of reg_ack and five cycles before.
+  // lie between the bench's counts one edge after the rise of reg_ack and four
+  // edges before it.
   task automatic check_counters_in_traffic();
     logic [31:0] value;
     int unsigned low;
     int unsigned high;
     reg_read32(SPAN_COUNT, value);
-    low = span_history[(reg_cycle + 3) % 8];
-    high = span_history[reg_cycle % 8];
+    low = span_history[(reg_ack_cycle - 4) % 16];
+    high = span_history[(reg_ack_cycle + 1) % 16];
     if (value < low || value > high)
       fail($sformatf("SPAN_COUNT %0d during traffic, expected %0d to %0d", value, low, high));
     reg_read32(BLOCK_COUNT, value);
-    low = block_history[(reg_cycle + 3) % 8];
-    high = block_history[reg_cycle % 8];
+    low = block_history[(reg_ack_cycle - 4) % 16];
+    high = block_history[(reg_ack_cycle + 1) % 16];
     if (value < low || value > high)
       fail($sformatf("BLOCK_COUNT %0d during traffic, expected %0d to %0d", value, low, high));
     reg_read32(STALL_COUNT, value);
-    if (longint'(value) > stall_bound_history[reg_cycle % 8])
+    if (longint'(value) > stall_bound_history[(reg_ack_cycle + 1) % 16])
       fail($sformatf("STALL_COUNT %0d exceeds the %0d cycles with frag_ready low", value,
-                     stall_bound_history[reg_cycle % 8]));
+                     stall_bound_history[(reg_ack_cycle + 1) % 16]));
   endtask
 
   task automatic check_counters_quiet(input string when);
@@ -953,7 +980,11 @@ module castro_cce_tb;
     end
   endfunction
 
+  // The watchdog counts from the start of a stream, which may wait for the
+  // core to take up a set enable.
   task automatic send(input span_t list[$]);
+    if (frag_queue.size() == 0 && !frag_busy)
+      last_progress_cycle = cycle;
     foreach (list[i])
       frag_queue.push_back(list[i]);
   endtask
@@ -1566,8 +1597,9 @@ module castro_cce_tb;
   localparam int CUT_READ = 4;
   localparam int CUT_KINDS = 5;
   localparam int CUT_PHASES = 7;
-  localparam int CUT_COMPLETE_FROM = 5;     // phases from here fall after the host saw reg_ack
   localparam int CUT_LATE_EDGES = 4;        // clk edge 3 after the pin, 4 if late
+  localparam real CUT_HOLD_PERIODS = 7.0;   // a pin this soon after reg_ack keeps the enable out
+  localparam int CUT_SWEEP = 14;
 
   // Watch stages: 1 from the cut until software sets the enable again, 2 over
   // a write that sets it, 3 over a write that clears it with one span offered.
@@ -1606,7 +1638,7 @@ module castro_cce_tb;
         cut_last_high_at = cut_edge;
         if (frag_valid)
           cut_span_taken_at = cut_edge;
-      end else if (cut_edge - cut_pin_edge <= cut_high_allowed) begin
+      end else if (cut_high_allowed != 0 && cut_edge - cut_pin_edge <= cut_high_allowed) begin
         cut_high_taken_up++;
         cut_spans_taken_up += frag_valid;
       end else begin
@@ -1633,57 +1665,75 @@ module castro_cce_tb;
     endcase
   endfunction
 
-  // The core takes up a set enable at the seventh clk edge after the rise of
-  // reg_ack, so frag_ready is sampled low at edges 1 to 8 and high at edge 10.
+  // The core takes up a set enable at the tenth clk edge after the rise of
+  // reg_ack, so frag_ready is sampled low at edges 1 to 11 and high at edge 13.
   task automatic enable_checked(input string when);
     int rise;
     cut_rise_at = 0;
     cut_stage = 2;
     reg_write32(CTRL, 32'h1);
-    while (cut_edge - cut_ack_edge < 10)
+    while (cut_edge - cut_ack_edge < 13)
       @(negedge clk);
     cut_stage = 0;
     rise = cut_rise_at - cut_ack_edge;
-    if (cut_rise_at != 0 && rise <= 8)
-      fail($sformatf("%s: frag_ready high at clk edge %0d after the rise of reg_ack of the CTRL write, before edge 9",
+    if (cut_rise_at != 0 && rise <= 11)
+      fail($sformatf("%s: frag_ready high at clk edge %0d after the rise of reg_ack of the CTRL write, before edge 12",
                      when, rise), "enable rise timing");
     if (cut_rise_at == 0)
-      fail($sformatf("%s: frag_ready still low at clk edge 10 after the rise of reg_ack of the CTRL write", when),
+      fail($sformatf("%s: frag_ready still low at clk edge 13 after the rise of reg_ack of the CTRL write", when),
            "enable rise timing");
   endtask
 
-  // The host raises reg_req half a reg_clk cycle ahead of edge n, and the pin
-  // falls at an offset from edge n. A host that has seen reg_ack at edge n+1.5
-  // drops reg_req there. Otherwise it keeps the transfer until the register
-  // side has seen the reset, and drops it before the reset ends, so that it is
-  // not served again.
+  // The host raises reg_req REG_DRIVE after edge n-1, and the pin falls at an
+  // offset from edge n. The host's own capture at edge n+2 decides whether the
+  // write is complete. If it captured reg_ack, it drops reg_req REG_DRIVE after
+  // that edge. Otherwise it keeps the transfer until the register side has seen
+  // the reset, and drops it before the reset ends, so that it is not served
+  // again. A captured write of 1 may reach the core when the pin falls seven clk
+  // periods or more after the rise of reg_ack.
+  bit cut_captured;
+
   task automatic cut_transfer(input int kind, input real offset, input real length, input bit now = 0);
     logic [7:0] addr;
     bit write;
+    bit dropped;
     real edge_n;
     addr = kind == CUT_ENABLE || kind == CUT_DISABLE ? CTRL : kind == CUT_PITCH ? SURF_PITCH : SURF_BASE;
     write = kind != CUT_READ;
     cut_data = kind == CUT_ENABLE ? 32'h1 : kind == CUT_DISABLE ? 32'h0 : rng_main.next();
-    if (!now)
-      @(negedge reg_clk);
-    edge_n = $realtime + REG_PERIOD / 2.0;
+    if (!now || !at_host_step())
+      host_step();
+    edge_n = $realtime - REG_DRIVE + REG_PERIOD;
     reg_write = write;
     reg_addr = addr;
     reg_wdata = cut_data;
     reg_req = 1'b1;
     host_reading = !write;
+    cut_captured = 0;
+    dropped = 0;
 
-    if (offset > 1.5 * REG_PERIOD) begin
-      repeat (2) @(negedge reg_clk);
-      if (reg_ack !== 1'b1)
-        fail($sformatf("%s: reg_ack %b at the host's sample, edge n+1.5", cut_name, reg_ack));
-      if (!write && reg_rdata !== reg_surf_base)
-        fail($sformatf("%s: reg_rdata %08h at the host's sample, SURF_BASE holds %08h", cut_name, reg_rdata,
+    // The host's capture at edge n+2
+    if (offset > 2.0 * REG_PERIOD + 0.001) begin
+      #(edge_n + 2.0 * REG_PERIOD + 0.001 - $realtime);
+      cut_captured = host_ack === 1'b1;
+      if (!cut_captured)
+        fail($sformatf("%s: reg_ack %b at the host's capture, edge n+2", cut_name, host_ack));
+      if (!write && host_rdata !== reg_surf_base)
+        fail($sformatf("%s: reg_rdata %08h at the host's capture, SURF_BASE holds %08h", cut_name, host_rdata,
                        reg_surf_base));
-      reg_req = 1'b0;
-      reg_write = rng_reg.next() & 1;
-      reg_addr = 8'(rng_reg.next());
-      reg_wdata = rng_reg.next();
+      if (cut_captured && kind == CUT_ENABLE && offset - REG_PERIOD >= CUT_HOLD_PERIODS * period_ns) begin
+        cut_high_allowed = CUT_LATE_EDGES;
+        core_base = reg_surf_base;
+        core_pitch = reg_surf_pitch;
+      end
+      if (offset > 2.0 * REG_PERIOD + REG_DRIVE) begin
+        #(edge_n + 2.0 * REG_PERIOD + REG_DRIVE - $realtime);
+        reg_req = 1'b0;
+        reg_write = rng_reg.next() & 1;
+        reg_addr = 8'(rng_reg.next());
+        reg_wdata = rng_reg.next();
+        dropped = 1;
+      end
     end
     #(edge_n + offset - $realtime);
 
@@ -1695,9 +1745,15 @@ module castro_cce_tb;
     register_reset_event();
     fork
       #(length);
-      if (offset < 1.5 * REG_PERIOD) begin
-        repeat (3) @(posedge reg_clk);
-        @(negedge reg_clk);
+      if (!dropped) begin
+        if (cut_captured) begin
+          #(edge_n + 2.0 * REG_PERIOD + REG_DRIVE - $realtime);
+        end else begin
+          repeat (3) @(posedge reg_clk);
+          #(REG_DRIVE);
+          if (host_ack !== 1'b0)
+            fail($sformatf("%s: the host captured reg_ack after the pin fell", cut_name));
+        end
         reg_req = 1'b0;
         reg_write = rng_reg.next() & 1;
         reg_addr = 8'(rng_reg.next());
@@ -1708,8 +1764,7 @@ module castro_cce_tb;
     reg_rise_time = $realtime;
   endtask
 
-  task automatic cut_case(input int kind, input bit enabled, input int phase, input real offset, input real length,
-                          input int number);
+  task automatic cut_case(input int kind, input bit enabled, input real offset, input real length, input int number);
     span_t list [$];
     span_t waiting [$];
     logic [31:0] value;
@@ -1718,12 +1773,10 @@ module castro_cce_tb;
     int waited;
     string state;
     string seen;
-    bit complete;
-    complete = phase >= CUT_COMPLETE_FROM;
     state = enabled ? "while enabled" : "with the enable low";
-    seen = complete ? ", after the host saw reg_ack" : "";
-    cut_name = $sformatf("cut %0d (%s %s, reg_rst_n falls %0.3f ns after edge n, low %0.1f ns%s)", number,
-                         cut_kind_name(kind), state, offset, length, seen);
+    seen = offset > 2.0 * REG_PERIOD ? ", after the host's capture" : "";
+    cut_name = $sformatf("cut %0d (%s %s, clk %0.3f ns, reg_rst_n falls %0.3f ns after edge n, low %0.1f ns%s)",
+                         number, cut_kind_name(kind), state, period_ns, offset, length, seen);
     cut_high_in_reset = 0;
     cut_spans_in_reset = 0;
     cut_high_after = 0;
@@ -1731,9 +1784,12 @@ module castro_cce_tb;
     cut_high_taken_up = 0;
     cut_spans_taken_up = 0;
 
-    // A write of 1 that the host saw acknowledged may reach the core, unless
-    // the pin fell less than four clk periods after the rise of reg_ack.
-    cut_high_allowed = kind == CUT_ENABLE && complete && offset - REG_PERIOD >= 4.0 * period_ns ? CUT_LATE_EDGES : 0;
+    // A write of 1 that the host captured may reach the core, unless the pin
+    // fell less than seven clk periods after the rise of reg_ack. The host's
+    // capture sets the allowance, and the core may then be enabled from its
+    // take-up until CUT_LATE_EDGES after the pin.
+    cut_high_allowed = 0;
+    cut_pin_edge = 1 << 30;
 
     // The case's own watch judges frag_ready until software sets the enable.
     ready_low_from = 1.0e12;
@@ -1756,10 +1812,6 @@ module castro_cce_tb;
       reg_write32(SURF_BASE, rng_main.next());
       reg_write32(SURF_PITCH, rng_main.next());
       add_block(waiting, block_at(number, 4), random_normal());
-      if (cut_high_allowed != 0) begin
-        core_base = reg_surf_base;
-        core_pitch = reg_surf_pitch;
-      end
       cut_stage = 1;
       send(waiting);
       clocks(4);
@@ -1879,7 +1931,7 @@ module castro_cce_tb;
   endtask
 
   // One span offered around the edge where a CTRL write of 0 stops
-  // frag_ready, read by back-to-back STATUS reads that start 0 to 2 reg_clk
+  // frag_ready, read by back-to-back STATUS reads that start 0 to 4 reg_clk
   // cycles after the write, so that every reg_clk edge from n+4 on is read.
   // With pulse set, the write of 0 follows a write of 1 at the earliest next
   // transfer, so that its request to the core may find the echo still out.
@@ -1910,7 +1962,7 @@ module castro_cce_tb;
         reg_write32(CTRL, 32'h0);
       begin
         if (!pulse)
-          @(negedge reg_clk);
+          host_step();
         repeat (offer) @(posedge clk);
         send(first);
       end
@@ -1947,12 +1999,12 @@ module castro_cce_tb;
                                           surface_blocks[b][11:0], 2'(k)))
               fail($sformatf("%s: out_addr %08h uses the cut SURF_BASE %08h", cut_name, out_addr, cut_data));
 
-  task automatic surface_cut_case(input int phase, input real offset, input real length, input int number);
+  task automatic surface_cut_case(input real offset, input real length, input int number);
     span_t list [$];
     string seen;
-    seen = phase >= CUT_COMPLETE_FROM ? ", after the host saw reg_ack" : "";
-    cut_name = $sformatf("surface cut %0d (SURF_BASE write after CTRL set, reg_rst_n falls %0.3f ns after edge n, low %0.1f ns%s)",
-                         number, offset, length, seen);
+    seen = offset > 2.0 * REG_PERIOD ? ", after the host's capture" : "";
+    cut_name = $sformatf("surface cut %0d (SURF_BASE write after CTRL set, clk %0.3f ns, reg_rst_n falls %0.3f ns after edge n, low %0.1f ns%s)",
+                         number, period_ns, offset, length, seen);
     cut_high_in_reset = 0;
     cut_spans_in_reset = 0;
     cut_high_after = 0;
@@ -2013,7 +2065,7 @@ module castro_cce_tb;
         for (int kind = 0; kind < CUT_KINDS; kind++) begin
           bit enabled;
           enabled = kind == CUT_DISABLE || (kind != CUT_ENABLE && (phase + l) % 2 == 1);
-          cut_case(kind, enabled, phase, offsets[phase], lengths[l], number);
+          cut_case(kind, enabled, offsets[phase], lengths[l], number);
           number++;
         end
     $display("castro_cce_tb: %0d register transfers cut by reg_rst_n, %0d writes of 1 taken up by the core",
@@ -2026,7 +2078,7 @@ module castro_cce_tb;
     exact = 0;
     for (int pulse = 0; pulse < 2; pulse++)
       for (int offer = 6; offer <= 14; offer++)
-        for (int delay = 0; delay < 3; delay++) begin
+        for (int delay = 0; delay < 5; delay++) begin
           bit hit;
           idle_edge_case(offer, delay, pulse, number, hit);
           exact += hit;
@@ -2040,10 +2092,60 @@ module castro_cce_tb;
     number = 0;
     foreach (lengths[l])
       for (int phase = 0; phase < CUT_PHASES; phase++) begin
-        surface_cut_case(phase, offsets[phase], lengths[l], number);
+        surface_cut_case(offsets[phase], lengths[l], number);
         number++;
       end
     $display("castro_cce_tb: %0d SURF_BASE writes cut after CTRL was set", number);
+
+    cut_taken_up_cases = 0;
+    number = 0;
+    cut_sweep(number);
+    switch_grade(period_ns < 0.9 ? 0.943 : 0.870);
+    cut_sweep(number);
+    $display("castro_cce_tb: %0d transfers in the sweep at 870 and 943 ps, %0d writes of 1 taken up by the core", number,
+             cut_taken_up_cases);
+  endtask
+
+  // CUT SWEEP
+  // The pin falls from 0.5 to 8 ns after the rise of reg_ack, on either side of
+  // the host's capture 5 ns after it and of the bounds of four and seven clk
+  // periods at 870 and 943 ps.
+  task automatic cut_sweep(inout int number);
+    real after_ack [CUT_SWEEP];
+    real lengths [2];
+    after_ack = '{0.5, 3.3, 3.6, 3.9, 4.6, 4.97, 5.03, 5.5, 6.0, 6.2, 6.5, 6.7, 7.3, 8.0};
+    lengths = '{reset_length, 26.5};
+    foreach (lengths[l])
+      foreach (after_ack[p]) begin
+        cut_case(CUT_ENABLE, 0, REG_PERIOD + after_ack[p], lengths[l], 1000 + number);
+        number++;
+        cut_case(p % 2 == 0 ? CUT_BASE : CUT_PITCH, (p + l) % 2 == 1, REG_PERIOD + after_ack[p], lengths[l],
+                 1000 + number);
+        number++;
+        surface_cut_case(REG_PERIOD + after_ack[p], lengths[l], 1000 + number);
+        number++;
+      end
+  endtask
+
+  // The clock changes grade while both resets are low, with the block idle.
+  task automatic switch_grade(input real grade_ns);
+    to_mid_cycle();
+    clear_of_clk();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    register_reset_event();
+    period_ns = grade_ns;
+    clk_high = $itor($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    clk_low = period_ns - clk_high;
+    reset_length = RESET_NS > 16.0 * period_ns ? RESET_NS : 16.0 * period_ns;
+    #(2.0 * reset_length);
+    clear_of_clk();
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    reg_rise_time = $realtime;
+    last_progress_cycle = cycle;
+    reg_clocks(4);
+    $display("castro_cce_tb: clk %0.3f ns from %0.3f ns", period_ns, $realtime);
   endtask
 
   // BOTH RESETS
@@ -2098,7 +2200,7 @@ module castro_cce_tb;
     wait_drained();
 
     // Both resets in every half cycle of a register transfer
-    for (int phase = 0; phase < 10; phase++) begin
+    for (int phase = 0; phase < 11; phase++) begin
       out_percent = 30 + rng_main.below(71);
       new_blocks(list, 12, 1 + 2 * phase);
       send(list);
@@ -2110,7 +2212,7 @@ module castro_cce_tb;
         else
           reg_access(1'b0, SPAN_COUNT, 32'h0, value);
         begin
-          @(negedge reg_clk);
+          host_step();
           #($itor(phase) * REG_PERIOD / 2.0 + 0.7);
           both_resets(restart);
         end
