@@ -75,12 +75,13 @@ module cce_regs (
   // ENABLE HOLD
   // The register reset reaches the core two reg_clk edges after its pin, later
   // than a write's enable, so the pin is also synchronized here. A set enable
-  // is taken up only after five cycles with the pin seen high, and the seen pin
-  // also gates the enable directly. A pin that falls less than four core cycles
-  // after the write's reg_ack rose then keeps the write's enable out of the
-  // core. The hold leaves rst_n alone, so that the core takes up a standing
-  // enable as soon as its own reset ends.
-  localparam logic [2:0] HOLD_CYCLES = 3'd4;   // counted after the enable is seen
+  // is taken up only after eight cycles with the pin seen high, and the seen
+  // pin also gates the enable directly. A pin that falls less than seven core
+  // cycles after the write's reg_ack rose (6.09 ns at 870 ps) then keeps the
+  // write's enable out of the core, which covers a host that captures reg_ack
+  // at the reg_clk edge 5 ns after it rose. The hold leaves rst_n alone, so
+  // that the core takes up a standing enable as soon as its own reset ends.
+  localparam logic [2:0] HOLD_CYCLES = 3'd7;   // counted after the enable is seen
 
   logic       reg_pin_seen_n;
   logic [2:0] hold_count;
