@@ -2422,6 +2422,113 @@ module castro_cce_tb;
     wait_drained();
   endtask
 
+  // BANK CHOICE AS AN INGEST HOLD ENDS
+  // Every slot is busy with open blocks when X and Y complete just ahead of
+  // span M of a new block, so M misses in I2 and ingest holds until X's slot is
+  // released. Ingest then writes M, with F in I1 and G in I0. A third block
+  // completed ahead of M would stop frag_ready before M, and no hold follows.
+  // Each setup runs twice, with F in the other bank than M and then in M's
+  // bank. Ingest writes M next throughout the hold, so the scheduler must read
+  // alike in both runs, and STALL_COUNT must rise alike over the hold. A
+  // scheduler that avoids F's bank reads in another order in the first run.
+  task automatic hold_end_round(input span_t opening[$], input span_t last[$], input span_t rest[$], input int round,
+                                output int stalls);
+    logic [31:0] stalls_before;
+    logic [31:0] value;
+    int longest;
+    send(opening);
+    wait_sent();
+    clocks(40);
+    settle();
+    reg_read32(STALL_COUNT, stalls_before);
+
+    send(last);
+    wait_sent();
+    longest = 0;
+    repeat (100) begin
+      @(posedge clk);
+      if (ready_low_streak > longest)
+        longest = ready_low_streak;
+    end
+    settle();
+    reg_read32(STALL_COUNT, value);
+    stalls = int'(value - stalls_before);
+    if (longest < 8)
+      fail($sformatf("bench fault: hold end round %0d held frag_ready low for %0d cycles at most, no ingest hold",
+                     round, longest));
+    send(rest);
+    wait_drained();
+  endtask
+
+  task automatic test_hold_end();
+    int differ = 0;
+    int total = 0;
+    for (int pair = 0; pair < 8; pair++) begin
+      int pool [65];
+      int order [64];
+      int first [64];
+      int m;
+      int g;
+      int stalls [2];
+      foreach (pool[b])
+        pool[b] = random_normal();
+      foreach (order[b])
+        order[b] = b;
+      for (int i = 63; i > 0; i--) begin
+        int j;
+        int item;
+        j = rng_main.below(i + 1);
+        item = order[i];
+        order[i] = order[j];
+        order[j] = item;
+      end
+      foreach (first[b])
+        first[b] = rng_main.below(8);
+      m = pair % 2;
+      g = 4 + rng_main.below(4);
+
+      // 62 blocks with one span, X and Y with all but one
+      for (int run = 0; run < 2; run++) begin
+        span_t opening [$];
+        span_t last [$];
+        span_t rest [$];
+        int row;
+        int f;
+        row = 200 + 4 * pair + 2 * run;
+        foreach (order[i]) begin
+          int b;
+          b = order[i];
+          for (int span = 0; span < 8; span++)
+            if (b < 62 ? span == first[b] : span != first[b])
+              opening.push_back(make_span(block_at(row, b), span, pool[b]));
+            else if (b < 62)
+              rest.push_back(make_span(block_at(row, b), span, pool[b]));
+        end
+        for (int b = 62; b < 64; b++)
+          last.push_back(make_span(block_at(row, b), first[b], pool[b]));
+
+        // M in bank m, F in the other bank and then in the same, then G
+        f = run == 0 ? (m == 0 ? 1 : 3) : (m == 0 ? 3 : 2);
+        last.push_back(make_span(block_at(row + 1, 0), m, pool[64]));
+        last.push_back(make_span(block_at(row + 1, 0), f, pool[64]));
+        last.push_back(make_span(block_at(row + 1, 0), g, pool[64]));
+        for (int span = 0; span < 8; span++)
+          if (span != m && span != f && span != g)
+            rest.push_back(make_span(block_at(row + 1, 0), span, pool[64]));
+        hold_end_round(opening, last, rest, 2 * pair + run, stalls[run]);
+      end
+      $display("castro_cce_tb: hold end pair %0d (M span %0d): %0d conflict stalls with F in the other bank, %0d with F in M's bank",
+               pair, m, stalls[0], stalls[1]);
+      total += stalls[0];
+      if (stalls[0] != stalls[1]) begin
+        differ++;
+        fail($sformatf("hold end pair %0d (M span %0d): STALL_COUNT rose by %0d with F in the other bank and by %0d with F in M's bank",
+                       pair, m, stalls[0], stalls[1]), "hold end stall");
+      end
+    end
+    $display("castro_cce_tb: %0d of 8 hold end pairs differ, %0d conflict stalls with F in the other bank", differ, total);
+  endtask
+
   // BANK STEERING
   // The throughput model gives the load, each span's accept cycle counted from the first
   // accept, and the stall count. Blocks are read while ingest writes bank 1, so their later
@@ -2505,6 +2612,7 @@ module castro_cce_tb;
         test_steering();
         disable_and_wait_idle("after the steering load");
         test_conflicts();
+        test_hold_end();
       end
       "registers": test_registers();
       "core_reset": test_core_reset();
