@@ -75,10 +75,10 @@ output backpressure, no conflicts and slots to spare, a span is taken in every
 cycle. After a write that clears ``CTRL.enable``, ``frag_ready`` falls at the
 third ``clk`` edge after the rise of ``reg_ack`` (the fourth if the
 synchronizer's first stage resolves late). A span taken at or before that
-edge is processed normally. The core takes up a set enable only after five ``clk``
+edge is processed normally. The core takes up a set enable only after eight ``clk``
 cycles in which it saw the enable and the ``reg_rst_n`` pin high (Resets), so
-after a write that sets ``CTRL.enable``, ``frag_ready`` rises at the eighth
-``clk`` edge after the rise of ``reg_ack``, or the ninth.
+after a write that sets ``CTRL.enable``, ``frag_ready`` rises at the eleventh
+``clk`` edge after the rise of ``reg_ack``, or the twelfth.
 
 Output stream
 -------------
@@ -233,7 +233,7 @@ Requests that meet
    * - ``CTRL`` write
      - takes effect in the register at the rise of ``reg_ack``, and at ``frag_ready`` as given under Fragment input. Spans taken before ``frag_ready`` falls are processed
    * - register transfer cut by ``reg_rst_n``
-     - abandoned. The value of a cut ``SURF_*`` write never reaches the core, nor the enable of a cut ``CTRL`` write when the pin falls less than four ``clk`` periods after the rise of ``reg_ack``, as given under Resets
+     - abandoned when the pin falls before the host's capture of ``reg_ack``. The write then never reaches the core. A write whose ``reg_ack`` the host captured is complete, as given under Resets
    * - STATUS W1C at the edge that sets the same flag
      - the flag stays set
    * - flag event while either domain is in reset, or whose toggle reaches ``reg_clk`` within 2 ``reg_clk`` cycles after
@@ -305,13 +305,13 @@ samples the pin low, as above, and edges n and n+1 as under Register port:
   takes effect in the register, and every register returns to 0 at edge 3
   (edge 4 if late);
 * the core synchronizes the ``reg_rst_n`` pin itself, and the pin it has seen
-  gates the enable. A set ``CTRL.enable`` is taken up only after five ``clk``
+  gates the enable. A set ``CTRL.enable`` is taken up only after eight ``clk``
   cycles in which the core saw the enable and the pin high. When the pin falls
-  less than four ``clk`` periods after the rise of ``reg_ack`` (3.48 ns at
-  870 ps), the core sees it first, so the enable of that write never reaches
-  the core, and the core takes no ``SURF_*`` and no span. When it falls later,
-  the core may take up the enable for a few cycles, depending on the phases of
-  the two clocks;
+  less than seven ``clk`` periods after the rise of ``reg_ack`` (6.09 ns at
+  870 ps, 6.60 ns at 943 ps), the core sees it first, so the enable of that
+  write never reaches the core, and the core takes no ``SURF_*`` and no span.
+  When it falls later, the core may take up the enable for a few cycles,
+  depending on the phases of the two clocks;
 * after a write that clears ``CTRL.enable``, ``frag_ready`` falls as under
   Fragment input, and after the pin falls at ``clk`` edge 3, whichever comes
   first;
@@ -319,18 +319,28 @@ samples the pin low, as above, and edges n and n+1 as under Register port:
   write of ``SURF_BASE`` or ``SURF_PITCH`` is never taken. A cut read changes
   nothing.
 
-A host that samples ``reg_ack`` at the falling edge of ``reg_clk``, half a
-period after its rise, sees it for every write whose enable can reach the
-core. The block decides by its own synchronizers' samples, so such a host can
-also see ``reg_ack`` for a write that the block treats as cut, when the pin
-falls after the host's sample and less than four ``clk`` periods after the
-rise. The registers then read 0 after the reset, as after any ``reg_rst_n``.
-When the pin falls just after edge n+1, ``reg_ack`` and ``reg_rdata`` show a
-pulse from the edge to the fall of the pin.
-A host that samples ``reg_ack`` later can miss it for a write whose enable
-reached the core. Such a write acts as a complete one. The core may see the
-enable for a few cycles, take ``SURF_*`` and take spans, and a block opened
-then waits, as after any ``reg_rst_n`` of an enabled core.
+The host captures ``reg_ack`` at the ``reg_clk`` edge after its rise, 5 ns
+later, as the port's output budget gives. For every phase of the pin, a write
+cut before that capture never reaches the core, because the pin then falls
+less than seven ``clk`` periods after the rise of ``reg_ack`` at either grade.
+The core takes no ``SURF_*``, no span and no enable. A write whose ``reg_ack`` the host
+captured is complete, and the reset that follows acts as ``reg_rst_n`` alone
+above. When the pin falls less than seven ``clk`` periods after the rise, the
+core never sees the enable, which is the same as a reset just after the
+enable rose with no span taken. When it falls later, the core may take
+``SURF_*`` and spans, and a block opened then waits, as after any
+``reg_rst_n`` of an enabled core, until software sets ``CTRL.enable`` again or
+resets the core. ``STATUS.idle`` returns in every case once the core has
+drained. When the pin falls just after edge n+1, ``reg_ack`` and ``reg_rdata``
+show a pulse from the edge to the fall of the pin, which the host does not
+capture.
+
+We hold the enable in the core rather than commit the write at the
+handshake's third phase, so that a write still takes effect in the register
+at edge n+1, and the outcome does not depend on when the host drops
+``reg_req``. A host that drops ``reg_req`` as it abandons a transfer would
+otherwise commit a write that it treats as cut. The hold delays only the
+first span after an enable rise, by three ``clk`` cycles.
 
 This holds with either reset alone or both, because ``rst_n`` does not act on
 the hold, and ``frag_ready`` is low at the pin while ``rst_n`` is low.

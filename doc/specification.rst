@@ -857,16 +857,17 @@ The register reset reaches the core through two synchronizers in series, the
 enable through one. A write that ``reg_rst_n`` cuts just after it took effect
 would otherwise turn the core on for a few cycles. The core therefore also
 synchronizes the ``reg_rst_n`` pin in two flops of its own, gates the enable
-with it, and takes up a set enable only after five cycles in which the enable
-and the pin were both seen high. That covers a pin that falls up to four core
-cycles after the rise of ``reg_ack`` (3.48 ns at 870 ps, 3.77 ns at 943 ps),
-beyond the half ``reg_clk`` period at which a host that samples ``reg_ack``
-at the falling edge sees it. A hold long enough for a host that samples at the
-next rising edge would make ``frag_ready`` rise more than 8 ns after
-``reg_ack``, later than the top-level testbench allows after a surface is
-configured. With five cycles ``frag_ready`` rises at the eighth core edge, 7.5
-ns after ``reg_ack`` at 943 ps. The hold adds six flops to the core side and is
-not cleared by ``rst_n`` (release 1.3).
+with it, and takes up a set enable only after eight cycles in which the enable
+and the pin were both seen high. That covers a pin that falls up to seven core
+cycles after the rise of ``reg_ack`` (6.09 ns at 870 ps, 6.60 ns at 943 ps),
+beyond the ``reg_clk`` edge 5 ns after the rise, at which the host that the
+port's output budget describes captures ``reg_ack``. A write that this host
+saw as cut therefore never reaches the core. The margin of 1.09 ns at 870 ps
+covers the pin's input path and the difference in clock insertion between
+the two domains. ``frag_ready`` rises at the eleventh core edge after ``reg_ack``, or the
+twelfth, at most 11.3 ns after it at 943 ps. Release 1.3 held the enable for five cycles, which
+covered only a host that samples at the falling edge. The hold adds six flops
+to the core side and is not cleared by ``rst_n``.
 
 =========================  ================================================
 reset                      effect
