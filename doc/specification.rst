@@ -653,13 +653,21 @@ A metal-only ECO on this layout is made as follows:
   spares' pins, destroys the wires of every net whose pins changed, ends the
   incremental route and runs the detailed router. It places, sizes and
   removes nothing, and leaves the fill in place.
-* Only the signal layers M2 to M7 and their vias may change. The cells, the
-  fill, M1, the M8 and M9 supply mesh and the pins stay as they are.
+* Only the signal layers M2 to M7 and their vias may change, with the V1 vias
+  onto the reconnected pins. The cells, the fill, the M8 and M9 supply mesh
+  and the pins stay as they are.
 * The ECO's sign-off configuration carries a ``[frozen]`` table whose start is
   the release's final DEF, with keep ``base_layers`` (the same cells in the
   same places, fill too), ``clock_tree``, ``ports``, ``pins``, ``pin_order``
-  and ``outline``, and with layers M1, M8 and M9 frozen. Its ``files.synth``
-  is the netlist of the changed RTL, as for any functional ECO.
+  and ``outline``, and with layers M8 and M9 frozen. M1 can't be frozen,
+  because the check counts the new V1 via on a reconnected pin as an M1
+  change. Its ``files.synth`` is the netlist of the changed RTL, as for any
+  functional ECO.
+
+A trial of these steps on run r23's final layout put two spare inverters in
+series in front of a flop's D pin. It routed without a violation, and the
+``[frozen]`` table above passed with 0 cells added, removed, resized or moved
+and 4 nets rerouted.
 
 The 595 spares raise the cells after placement and repair by 609 and their
 area by 86 um2, or 0.24 points of utilization. The figures below are from run r23, whose final layout is the

@@ -92,14 +92,44 @@ tie cells, 105 free flops and 35 dont_touch tie nets, as the list says.
    PASS touchable: fails on spare_dont_touch: 1 problems: spare_c00_xnor2_0 is not dont_touch
    PASS unlisted: fails on spare_inputs: ... No such file or directory: 'build/spares_bad/missing.tsv'
 
+Metal-only trial
+----------------
+
+A trial script, run in the router on the final ECO layout with spares and not kept in the repository,
+cleared dont_touch on ``spare_c17_inv_0``, ``spare_c17_inv_1`` and ``spare_c17_low``, and put the two
+inverters in series in front of the D pin of ``u_scheduler.g_context[0].map_bits[43]``, 3.7 um from the
+cluster. It opened an incremental global route, reconnected the pins, destroyed the wires of the flop's old
+data net and the tie net, closed the incremental route and ran the detailed router, which ended with 0
+violations and no cell changed. Sign-off's frozen group then ran on a copy of the configuration whose
+``[frozen]`` start was the ECO layout, with keep ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline``. With M1, M8 and M9 as frozen layers it failed on M1 alone::
+
+   fail layer/M1: 4 changes: spare_c17_low (VIA12 gone from 123.957 80.955), spare_trial_middle (VIA12 new at
+        123.957 80.811), spare_trial_output (VIA12 new at 123.849 80.775), u_scheduler._04372_ (VIA12 new ...)
+
+A reconnected pin needs a new V1 via, which the check counts on M1, so the plan freezes M8 and M9 alone. With
+those it passed::
+
+   PASS  frozen       8 of 8 items passed, 104 s
+   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
+
+The trial keeps the function, but neither equivalence nor timing was checked on it.
+
+CI steps
+--------
+
+On the placed layout with spares, ``make early`` passed (lock, placement, constrained, exceptions and sdc),
+as did the equivalence of the placed netlist, ``make placed-check``, ``make spares-placed`` and ``make
+floorplan-check``. ``make tools-check`` and ``make signoff-bench`` were not run, since no RTL changed.
+
 Not checked
 -----------
 
 - No whole sign-off ran on either layout, only the slack and electrical groups on the one with spares. No
   layout was built twice, so the timing rows rest on one placement draw each.
 - None of the project's own checks ran on the layout without spares.
-- No metal-only ECO was tried on the spares, so the procedure in the specification is not yet shown to route
-  or to pass ``[frozen]`` with ``base_layers``.
+- The metal-only trial used two inverters on one net. No fix of release 1.3's size was laid out on the
+  spares, and no trial was timed or proved equal.
 - The dont_touch item reads the flags that the hook wrote after placement. That they hold in the final
   database was read once by hand, not by the check.
 - The slack shares behind the 40 um reach come from an own timing report of the final layout without spares,
