@@ -599,8 +599,14 @@ TIELOx1         1            35          \-                      \-
 TIEHIx1         1            35          \-                      \-
 ==============  ===========  ==========  ======================  ================
 
-A fix of release 1.3's size thus takes the nearest two clusters, and two such
-fixes at one place the nearest four. The 35 clusters hold the cells of 17
+The bank-choice change that has since gone into the RTL (ingest names the span
+that writes next, chosen by ``advance``) fits this mix. As a patch on a frozen
+layout it takes two 2:1 selects for the next valid and bank, which are two AO22
+and one INV for the inverse of ``advance``. The bank's XOR already stands in the
+netlist, and the scheduler's two ``stall_q`` selects are bypassed by rewiring
+their loads and are left in place. A fix of release 1.3's size, or this one,
+thus takes the nearest two clusters, and two such fixes at one place the
+nearest four. The 35 clusters hold the cells of 17
 such fixes over the whole core.
 
 The spread follows from the wire that a fix can afford. We take the flow's
