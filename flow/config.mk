@@ -50,7 +50,8 @@ export PDN_TCL = $(CHECKOUT_DIR)/flow/pdn.tcl
 # repair, over three placement draws each.
 export PLACE_DENSITY = 0.50
 
-# The chains are stitched by location once the cells have their places.
+# Once the cells have their places, the spare clusters are added and the
+# chains stitched by location.
 export POST_GLOBAL_PLACE_TCL = $(CHECKOUT_DIR)/flow/global_place_hooks.tcl
 
 # The output buffer's write data gets its feed buffers once the packer's
