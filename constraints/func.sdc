@@ -80,6 +80,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $reg_clk_period
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# The core's own synchronizer of reg_rst_n must see a cut write's reset before the enable hold ends, seven clk
+# periods after reg_ack rises, while the host captures reg_ack 5 ns after. The pin's path into it takes half a
+# clk period of the 1.09 ns left at 870 ps, and the rest is for clock skew and the synchronizers' apertures.
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk] [expr {$clk_period / 2.0}]
+
 # CLOCK CROSSINGS
 # clk and reg_clk are asynchronous. Every path between them ends on a synchronizer or on data that a synchronized
 # enable qualifies (Gray counts, toggles, the surface registers taken at the enable rise). Each is bounded by one
