@@ -78,7 +78,7 @@ synchronizer's first stage resolves late). A span taken at or before that
 edge is processed normally. The core takes up a set enable only after eight ``clk``
 cycles in which it saw the enable and the ``reg_rst_n`` pin high (Resets), so
 after a write that sets ``CTRL.enable``, ``frag_ready`` rises at the eleventh
-``clk`` edge after the rise of ``reg_ack``, or the twelfth.
+``clk`` edge after ``reg_clk`` edge n+1 (Register port), or the twelfth.
 
 Output stream
 -------------
@@ -307,11 +307,11 @@ samples the pin low, as above, and edges n and n+1 as under Register port:
 * the core synchronizes the ``reg_rst_n`` pin itself, and the pin it has seen
   gates the enable. A set ``CTRL.enable`` is taken up only after eight ``clk``
   cycles in which the core saw the enable and the pin high. When the pin falls
-  less than seven ``clk`` periods after the rise of ``reg_ack`` (6.09 ns at
-  870 ps, 6.60 ns at 943 ps), the core sees it first, so the enable of that
-  write never reaches the core, and the core takes no ``SURF_*`` and no span.
-  When it falls later, the core may take up the enable for a few cycles,
-  depending on the phases of the two clocks;
+  less than seven ``clk`` periods after edge n+1 (6.09 ns at 870 ps, 6.60 ns at
+  943 ps), the core sees it first, so the enable of that write never reaches
+  the core, and the core takes no ``SURF_*`` and no span. When it falls
+  later, the core may take up the enable for a few cycles, depending on the
+  phases of the two clocks;
 * after a write that clears ``CTRL.enable``, ``frag_ready`` falls as under
   Fragment input, and after the pin falls at ``clk`` edge 3, whichever comes
   first;
@@ -319,28 +319,36 @@ samples the pin low, as above, and edges n and n+1 as under Register port:
   write of ``SURF_BASE`` or ``SURF_PITCH`` is never taken. A cut read changes
   nothing.
 
-The host captures ``reg_ack`` at the ``reg_clk`` edge after its rise, 5 ns
-later, as the port's output budget gives. For every phase of the pin, a write
-cut before that capture never reaches the core, because the pin then falls
-less than seven ``clk`` periods after the rise of ``reg_ack`` at either grade.
-The core takes no ``SURF_*``, no span and no enable. A write whose ``reg_ack`` the host
-captured is complete, and the reset that follows acts as ``reg_rst_n`` alone
-above. When the pin falls less than seven ``clk`` periods after the rise, the
-core never sees the enable, which is the same as a reset just after the
-enable rose with no span taken. When it falls later, the core may take
-``SURF_*`` and spans, and a block opened then waits, as after any
-``reg_rst_n`` of an enabled core, until software sets ``CTRL.enable`` again or
-resets the core. ``STATUS.idle`` returns in every case once the core has
-drained. When the pin falls just after edge n+1, ``reg_ack`` and ``reg_rdata``
-show a pulse from the edge to the fall of the pin, which the host does not
-capture.
+The host captures ``reg_ack`` at edge n+2, 5 ns after edge n+1, as the
+port's output budget gives. For every phase of the pin, a write of 1 to
+``CTRL.enable`` or a write of ``SURF_*`` that is cut before that capture never
+reaches the core, because the pin then falls less than seven ``clk`` periods
+after edge n+1 at either grade. The core takes no ``SURF_*``, no span and no
+enable. A cut write of 0 to ``CTRL.enable`` can still drop ``frag_ready``
+before the reset does, as in the third bullet above. A write whose ``reg_ack``
+the host captured is complete, and the reset that follows acts as
+``reg_rst_n`` alone above. When the pin falls less than seven ``clk`` periods
+after edge n+1, the core never sees the enable and keeps the ``SURF_*`` that
+it took at its last enable rise, which software that follows Surfaces never
+sees. When the pin falls later, the core may take ``SURF_*`` and spans, and a
+block opened then waits, as after any ``reg_rst_n`` of an enabled core, until
+software sets ``CTRL.enable`` again or resets the core. ``STATUS.idle``
+returns in every case once the core has drained. When the pin falls just
+after edge n+1, ``reg_ack`` and ``reg_rdata`` show a pulse from the edge to
+the fall of the pin, which the host does not capture.
+
+The rule needs the ``reg_clk`` period to be shorter than seven ``clk``
+periods less the pin's path into the core, which the constraints bound to
+half a ``clk`` period. It holds for ``reg_clk`` at 5 ns with ``clk`` at
+870 ps or 943 ps. A slower register clock or a core clock faster than about
+780 ps needs a longer hold.
 
 We hold the enable in the core rather than commit the write at the
 handshake's third phase, so that a write still takes effect in the register
 at edge n+1, and the outcome does not depend on when the host drops
 ``reg_req``. A host that drops ``reg_req`` as it abandons a transfer would
-otherwise commit a write that it treats as cut. The hold delays only the
-first span after an enable rise, by three ``clk`` cycles.
+otherwise commit a write that it treats as cut. The hold delays the first
+span after an enable rise by three ``clk`` cycles more than in release 1.3.
 
 This holds with either reset alone or both, because ``rst_n`` does not act on
 the hold, and ``frag_ready`` is low at the pin while ``rst_n`` is low.

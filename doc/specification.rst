@@ -873,15 +873,21 @@ would otherwise turn the core on for a few cycles. The core therefore also
 synchronizes the ``reg_rst_n`` pin in two flops of its own, gates the enable
 with it, and takes up a set enable only after eight cycles in which the enable
 and the pin were both seen high. That covers a pin that falls up to seven core
-cycles after the rise of ``reg_ack`` (6.09 ns at 870 ps, 6.60 ns at 943 ps),
-beyond the ``reg_clk`` edge 5 ns after the rise, at which the host that the
-port's output budget describes captures ``reg_ack``. A write that this host
-saw as cut therefore never reaches the core. The margin of 1.09 ns at 870 ps
-covers the pin's input path and the difference in clock insertion between
-the two domains. ``frag_ready`` rises at the eleventh core edge after ``reg_ack``, or the
-twelfth, at most 11.3 ns after it at 943 ps. Release 1.3 held the enable for five cycles, which
-covered only a host that samples at the falling edge. The hold adds six flops
-to the core side and is not cleared by ``rst_n``.
+cycles after the ``reg_clk`` edge at which ``reg_ack`` rises (6.09 ns at
+870 ps, 6.60 ns at 943 ps), beyond the next ``reg_clk`` edge, 5 ns later, at
+which the host that the port's output budget describes captures ``reg_ack``.
+A write that this host saw as cut therefore never reaches the core, and the
+enable does not even pulse inside it. Seven cycles is the bound for no pulse,
+and the core could take up the enable only from eight cycles on. Of the
+margin of 1.09 ns at 870 ps, the constraints give the pin's path into the
+core's synchronizer half a ``clk`` period (55 ps at SS in run r19). The rest
+covers the skew of each clock at the two synchronizers and their apertures.
+The clocks' insertion delays do not count, because the phase between them is
+free anyway. ``frag_ready`` rises at the eleventh core edge after that
+``reg_clk`` edge, or the twelfth, at most 11.3 ns after it at 943 ps. Release
+1.3 held the enable for five cycles, which covered only a host that samples at
+the falling edge. The hold adds six flops to the core side and is not
+cleared by ``rst_n``.
 
 =========================  ================================================
 reset                      effect
