@@ -188,7 +188,18 @@ Not run
 * The sign-off command's guide keeps all runs under 40 s together. They now take about 46 s, of which
   ``reg_reset_cut`` takes 27 s and ``conflicts`` 3.4 s.
 * The sign-off bench check (``signoff run signoff/castro_cce.toml --only lock,design,bench -j 3``) at
-  9d33d93 passed lock (3 of 3) and design (14 of 14). Its build of the bench compiles the generated C++
-  at ``-O1``, and that compile had run for more than 25 minutes without finishing when this record was
-  written. The generated C++ of the bench grew from 17.8 MB at e03fb3c to 24.4 MB at 9d33d93, because
-  every call of a register access is expanded in place.
+  9d33d93 ended in SIGNOFF FAIL after 2,051 s, nearly all of it the compile of the bench's generated C++
+  at ``-O1`` (24.4 MB at 9d33d93, 17.8 MB at e03fb3c, because every call of a register access is expanded
+  in place). Lock passed 3 of 3 and design 14 of 14. The bench passed 15 of 17 items, ``reg_reset_cut``
+  among them. ``run/test=conflicts`` failed on the hold end pairs as above, and the pending row did not
+  match it because its key lacked ``run/``. The key is corrected, and the check has not been run again.
+
+.. code-block:: text
+
+   FAIL  bench        15 of 17 items passed, 2051 s
+           fail run/test=conflicts: BENCH FAIL 8 errors, after: ERROR 4358.265 ns cycle 5009: hold end
+             pair 0 (M span 0): STALL_COUNT rose by 0 with F in the other bank and by 1 with F in M's bank
+           fail pending/test=conflicts: nothing fails under the pending row
+             castro_cce:bench:test=conflicts: remove the row
+   figures: bench_spans_per_kcycle=940 bench_lanes=8 bench_cycles=18308 bench_latency_cycles=30
+     bench_stress_spans_per_kcycle=953
