@@ -303,4 +303,101 @@ again. The run ``reg_reset_cut`` is in the ECO's copy of the bench
        as its next write, and the scheduler avoids that bank in every cycle of
        a hold, the last one included. The select comes from ingest's stall and
        hold registers, so the pick gains no late input.
-     - not tested
+     - ``conflicts``, eight pairs of an ingest hold with the next span in
+       either bank, which expect equal ``STALL_COUNT`` steps (they differ on
+       the scheduler of release 1.3, run record r22)
+
+Release 1.4: the cut rule for a host that captures at the rising edge
+---------------------------------------------------------------------
+
+The constraints describe a host that captures ``reg_ack`` at the ``reg_clk``
+edge after its rise, 5 ns later, while release 1.3 kept a cut write's enable
+out of the core only for a pin that fell within four ``clk`` periods. The
+release 1.4 change, a hold of seven cycles after the enable is seen, was
+reviewed once by an engineer who had no part in it and got the requirements,
+the interface and the change (the RTL patch and the document diff). The
+review counted the edges through the register unit and ran a scratch
+simulation of that unit alone with a synchronizer model that resolves at
+random within 15 ps of an edge: pin phases from -12 to +11 ns around edge
+n+1, resets of 20 to 39.5 ns, four kinds of write, 400 runs per grade for the
+take-up edges. It did not run the project's bench, gate-level simulation or
+timing. No cut write of 1 or of ``SURF_*`` reached the core in that
+simulation while the pin's extra path stayed under 2.0 ns at 870 ps and 2.4 ns
+at 943 ps. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 24 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1 bench checks the old hold
+     - The top-level bench read by the reviewer still expected ``frag_ready``
+       at ``clk`` edge 10 and sampled ``reg_ack`` at the falling edge, so no
+       case cut between the falling and the next rising edge.
+     - serious
+     - The bench's host captures ``reg_ack`` at the rising edge, the take-up
+       check expects edge 11 or 12, and ``reg_rst_n`` is swept from 0.5 to
+       8 ns after ``reg_ack`` at both grades.
+     - ``reg_reset_cut``, which fails on release 1.3's hold (run record r22)
+   * - F-2 pin path unbounded
+     - The rule rests on the pin reaching the core's synchronizer well within
+       the 1.09 ns left at 870 ps, but the constraints bounded it only by one
+       ``reg_clk`` period. In the scratch simulation an extra pin delay of
+       2.2 ns let a cut write reach the core at 870 ps.
+     - serious
+     - A ``set_max_delay`` of half a ``clk`` period from ``reg_rst_n`` to
+       ``clk``, with its reason in the constraints.
+     - sign-off's slack group on the release layout
+   * - F-3 margin explained wrongly
+     - The specification said the margin covers the clock insertion, which
+       cancels, and did not say that seven periods is the bound for no pulse
+       while take-up needs eight.
+     - minor
+     - Specification, Resets, names what uses the margin and both bounds.
+     - reading
+   * - F-4 cut write of 0
+     - The text said that no cut write reaches the core, but a cut write of 0
+       to ``CTRL.enable`` drops ``frag_ready`` before the reset can.
+     - text
+     - The rule names writes of 1 and of ``SURF_*``, and points to the bullet
+       for a write of 0.
+     - reading
+   * - F-5 surface kept
+     - A write that never reaches the core leaves the core's last ``SURF_*``,
+       which differs from a reset after an enable rise.
+     - text
+     - Interface, Resets, says so.
+     - reading
+   * - F-6 reference edge
+     - Counts were given from the rise of ``reg_ack``, which at the pin can
+       be up to 2.8 ns after the ``reg_clk`` edge that launches it.
+     - minor
+     - Counts and times are given from ``reg_clk`` edge n+1.
+     - reading; the bench counts from the edge in RTL, where both agree
+   * - F-7 clock ratio
+     - The rule needs the ``reg_clk`` period under seven ``clk`` periods less
+       the pin path, which the text did not say.
+     - minor
+     - Stated in the interface and the integration notes.
+     - reading
+   * - F-8 short enable at 943 ps
+     - With a host that samples at the falling edge, a write of 1 followed at
+       once by a write of 0 left ``frag_ready`` high for 7 cycles at 943 ps,
+       so an 8-span block can stay open. The interface allows this.
+     - minor
+     - None. With the host of the constraints the two acknowledges are 25 ns
+       apart and ``frag_ready`` is high for 18 to 21 cycles.
+     - ``reg_reset_cut`` enable-clear cases, every run also at 943 ps by hand
+       (run record r22)
+   * - F-9 runt on the enable
+     - When the core sees the pin fall at the edge at which the hold ends,
+       the core's enable, an AND of four flops, can pulse. Flops and the
+       latch-based gates ignore it. Release 1.3 had the same case at four to
+       five periods.
+     - minor
+     - None.
+     - not tested; gate simulation has no delays
