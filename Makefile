@@ -94,6 +94,7 @@ signoff:
 	step views flow-eco $(MAKE) --no-print-directory views; \
 	step signoff flow-eco signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); \
 	step project-checks flow-eco $(MAKE) --no-print-directory project-checks; \
+	step views-check views $(MAKE) --no-print-directory views-check; \
 	step lef-check views $(MAKE) --no-print-directory lef-check; \
 	echo "signoff: passed$$passed"; \
 	if (( $${#failed[@]} )); then echo "signoff: failed $${failed[*]}"; exit 1; fi
