@@ -310,11 +310,14 @@ interface, section Resets). The points that matter most to the top are these:
   ``reg_clk`` edge and acknowledged at the fourth.
 * A reset of the register port alone clears ``CTRL.enable``, so the core stops
   taking spans and drains its complete blocks.
-* A register transfer that ``reg_rst_n`` cuts is abandoned. The enable of a
-  cut write never reaches the core when the pin falls less than four ``clk``
-  periods after ``reg_ack`` rises, so the host should sample ``reg_ack`` at
-  the falling edge of ``reg_clk``. Release 1.2 could turn the core on for a few
-  cycles in that case.
+* A register transfer that ``reg_rst_n`` cuts is abandoned. The host
+  captures ``reg_ack`` at the ``reg_clk`` edge after the one that raised it,
+  as the port's output budget gives. A write of 1 to ``CTRL.enable`` or of
+  ``SURF_*`` cut before that capture never reaches the core, and a write whose
+  ``reg_ack`` the host captured is complete. This needs the ``reg_clk`` period
+  to be shorter than seven ``clk`` periods less the pin's path, which holds
+  for 5 ns with ``clk`` at 870 or 943 ps. A slower register clock or a core
+  clock faster than about 780 ps needs a longer hold in the block.
 
 Each of these bounds is one edge later when a synchronizer's first stage
 resolves late.
@@ -325,8 +328,8 @@ Surfaces):
 #. Write ``SURF_BASE`` and ``SURF_PITCH`` while ``CTRL.enable`` is low and
    ``STATUS.idle`` is set.
 #. Set ``CTRL.enable``. The core takes both surface registers when its
-   enable rises, and ``frag_ready`` follows at the eighth ``clk`` edge after
-   ``reg_ack`` rises.
+   enable rises, and ``frag_ready`` follows at the eleventh ``clk`` edge after
+   the ``reg_clk`` edge that raises ``reg_ack``, or the twelfth.
 #. Once the render output unit has sent the last pixel of the surface, clear
    ``CTRL.enable`` and wait for ``STATUS.idle`` before the next surface.
 
@@ -392,8 +395,8 @@ check repeats that figure. A test controller must allow for this spread when
 Hand-off views
 --------------
 
-The views are written from the final layout of the functional ECO of release
-1.3, which patches the routed layout of release 1.2. The abstract,
+The views are written from the final layout of release 1.4, after the ECO
+stage that closes hold and setup on the routed database. The abstract,
 the timing models and the constraints are committed in ``views/``. They are
 what a top reads, and the sign-off command checks that they match the ones
 rebuilt from the layout. The netlists, parasitics and GDS are built into
@@ -446,30 +449,24 @@ That timer passes no rising edge through an ``ICGx1`` whose enable or test
 enable is constant, and most flops and every macro of the block then lose
 their clock.
 
-Release 1.3 changes only cells inside the block. A top that integrated release
-1.2 keeps these views unchanged:
+Release 1.4 lays the block out again from RTL in the outline, pins, pin order
+and macro places of release 1.3. A top that integrated release 1.3 keeps the
+abstract ``castro_cce.lef``, whose outline, pins, pin order and pin shapes
+``make lef-check`` finds equal to release 1.3's (the obstructions and antenna
+figures may differ), and the ports and clocks. It must take these again:
 
-* the abstract ``castro_cce.lef``, which equals release 1.2's line for line
-  (``make eco-lef``), with the same outline, pins, pin order and obstructions;
-* both view constraints, ``castro_cce_func.sdc`` and ``castro_cce_shift.sdc``;
-* the ports, their budgets and the clocks.
-
-It must take these again:
-
-* the netlists ``castro_cce.v`` and ``castro_cce_pg.v``, with 20 added cells
-  (``eco/cells.txt``);
-* the parasitics ``castro_cce.spef`` and the GDS;
-* the four timing models. ``reg_rst_n`` gains a setup check against ``clk``
-  for the core's own synchronizer of the pin (-195.5 to -104.3 ps at SS), its
-  setup against ``reg_clk`` moves by up to 18 ps at SS, and its arcs to
-  ``reg_rdata`` grow by up to 4.5 ps at FF. Every other arc moves by less than
-  1 ps.
+* the netlists, the parasitics and the GDS of the new layout, which also holds
+  the spare cells (instances ``spare_*``, Castro-CCE specification, Spare
+  cells);
+* the four timing models, and the functional view constraints, which add a
+  bound of half a ``clk`` period from ``reg_rst_n`` to ``clk`` and carry the
+  new mean clock arrivals in their port budgets.
 
 Software and the register host see the changes of the interface document
 (Castro-CCE interface, sections Fragment input and Resets). ``frag_ready``
-rises at the eighth ``clk`` edge after a write that sets ``CTRL.enable``
-instead of the third, and a host should sample ``reg_ack`` at the falling edge
-of ``reg_clk``.
+rises at the eleventh ``clk`` edge after a write that sets ``CTRL.enable``,
+three edges later than in release 1.3, and the host captures ``reg_ack`` at the
+rising edge of ``reg_clk``, as the constraints always described.
 
 From a clean checkout, the views are built and checked as follows:
 
@@ -477,7 +474,6 @@ From a clean checkout, the views are built and checked as follows:
 
    make flow-final      # synthesis and the layout flow to the routed GDS
    make flow-eco        # the ECO stage on the routed database
-   make flow-eco1       # the functional ECO of release 1.3
    make views           # all views into build/views, with build/views/SHA256SUMS
    make views-check     # the models and the abstract against flat timing
    make views-update    # copy the abstract, models and constraints into views/
@@ -485,7 +481,7 @@ From a clean checkout, the views are built and checked as follows:
 Each view is also a target of its own, named by its path (for example
 ``make build/views/castro_cce_SS.lib``), and is rebuilt from the final layout
 with what it depends on. ``make signoff`` runs the first four commands, the
-sign-off command on both configurations and the project's own checks.
+sign-off command, the project's own checks and ``make lef-check``.
 
 The views check times a top with a flop on each port, in both modes at SS and
 FF, once on that mode's models and the abstract and once flat on the netlist
