@@ -22,7 +22,12 @@ add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 10.45 -pitch 21.06 -off
 add_pdn_connect -grid core -layers {M1 M2}
 # The cut pitch keeps V6 and V8 at the spacing that the rule deck asks for,
 # which pdngen's default arrays break above M6.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
+# A stack stands on every second rail under each M9 strap. Four columns of
+# cuts closed the gcell column beneath to M5 and M7 and left M3 3 of its 12
+# tracks, and two columns reopen part of each. The M4 and M6 pads are moved
+# onto routing tracks, because a pad between two tracks takes both. The drop
+# rises by about an eighth, from the fewer cuts.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M4 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
@@ -39,7 +44,10 @@ define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x256} \
 add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 3.984 -pitch 8.4 -offset 1.0
 add_pdn_stripe -grid srams -layer M8 -width 0.4 -spacing 4.6 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.114
+# One row of cuts keeps the M6 pad of each M5 to M8 stack about one track
+# high. Cut rows over the whole 0.4 um of the M8 strap took all but 0 to 3 of
+# the 6 M6 tracks that the global route has at the stack.
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.114 -max_rows 1
 add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name register_files -macro -cells {fakeregfile_64x64} \
