@@ -25,8 +25,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 # A stack stands on every second rail under each M9 strap. Four columns of
 # cuts closed the gcell column beneath to M5 and M7 and left M3 3 of its 12
 # tracks, and two columns reopen part of each. The M4 and M6 pads are moved
-# onto routing tracks, because a pad between two tracks takes both. The drop
-# rises by about an eighth, from the fewer cuts.
+# onto routing tracks, because a pad between two tracks takes both. The fewer
+# cuts raise the worst drop of the flow's own analysis by about an eighth.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M4 M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
