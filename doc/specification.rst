@@ -575,10 +575,25 @@ r24). The limit of five direct pins in twelve stays. Four in twelve gave 271
 feeds in the single column, and the upper band's pin edge then ended the
 first route 2 edges over and the route after repair 1.
 
-The first route of release 1.4 still ends 3 edges over and the route after
-repair 1, none of them at the output buffer. Two lie over the partial-buffer
-macros, where the via stacks of the macro grid leave M6 1 to 3 tracks in a
-gcell, and one lies in the east strip (run r24).
+The first layouts of release 1.4 still ended 1 to 3 edges over after each
+route, none of them at the output buffer's pin edge (run r24). Each lay beside
+a via stack of the power grid. Over the partial-buffer macros, the macro
+grid's stacks from M5 to M8 had cuts over the whole height of the M8 strap,
+and the global route kept 0 to 3 of its 6 M6 tracks beside them. Under each
+core M9 strap, a stack from M2 to M9 on every second rail closed a gcell
+column to M5 and M7 and took 2 M4 and up to 3 M6 tracks from the edges beside
+it. Where the output register's store flops stood in such a column in the
+east strip, their pins left on M2 and the edge beside it ended over (run r25).
+
+The macro grid's stacks now have one row of cuts, and the core stacks two
+columns with their M4 and M6 pads on routing tracks. The least M6 capacity
+beside a macro-grid stack rose to 3 to 5 tracks, and the core column keeps 8
+M3, 3 M5 and 3 M7 tracks. Both routes of the release layout end without
+overflow. Of three other placement draws, one still ended 1 edge over after
+each route, in a core column of the east strip. The fewer cuts raise the
+worst drop of the flow's own analysis by about an eighth on the same
+placement, while sign-off's drop group reads 1.66% on VDD and 2.36% on VSS,
+as in release 1.2 (run r25).
 
 Spare cells
 ~~~~~~~~~~~
