@@ -25,3 +25,7 @@ r24a,1d3b93d with the enable hold of seven cycles (uncommitted),routed with ECO 
 r24b,e767012 with the same RTL,routed with ECO at 870 ps; sign-off groups slack and electrical,8,47046,51.2,0.0,9.0,1,0,37550,45.69,r24_output_buffer_route.rst
 r24c,e767012 with the same RTL; placement seed 7 as a test,routed with ECO at 870 ps; flow reports only,8,47188,0.26,,13.07,0,0,37550,,r24_output_buffer_route.rst
 r24d,e767012 with 5a3d329 merged in a scratch clone; same RTL,routed with ECO at 870 ps; flow reports only,8,47894,30.89,0.0,13.06,1,0,37550,,r24_output_buffer_route.rst
+r25a,ab5e5c3,routed with ECO at 870 ps; flow reports only,8,47436,27.06,,13.06,2,0,37550,45.98,r25_route_overflow.rst
+r25b,ab5e5c3 with two core cut columns and one SRAM cut row (uncommitted),routed with ECO at 870 ps; sign-off groups slack and electrical,8,47475,37.7,,9.8,0,0,37550,45.98,r25_route_overflow.rst
+r25c,0d3ed4e,routed with ECO at 870 ps; flow reports only,8,47363,20.91,,13.05,0,0,37550,45.98,r25_route_overflow.rst
+r25d,0d3ed4e,routed with ECO at 870 ps; sign-off groups slack and electrical,8,47363,28.7,,12.0,0,0,37550,45.98,r25_route_overflow.rst
