@@ -31,3 +31,16 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 puts "Macro clock gates taken off the tree: [llength $::macro_clock_pins]"
+
+# SPARE CELLS
+# Timing repair also moves cells off the supply rails that sag most, and it
+# took spare flops, which are not dont_touch, up to 30 um out of their
+# clusters. The spares are held where placement left them from here on.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "Spare cells held in place: $spares"
