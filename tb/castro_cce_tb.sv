@@ -227,32 +227,44 @@ module castro_cce_tb;
   int errors = 0;
   longint cycle = 0;
 
-  int errors_of_kind [string];
-  int printed = 0;
+  // The report is a class method because Verilator compiles a class method
+  // once, where it copies a module function into each of its call sites.
+  class ErrorReport;
+    static int of_kind [string];
+    static int printed = 0;
 
-  // Errors of one kind are printed three times and counted after that.
+    // Errors of one kind are printed three times and counted after that.
+    static function void print(string message, string kind, longint cycle);
+      if (kind != "") begin
+        if (!of_kind.exists(kind))
+          of_kind[kind] = 0;
+        of_kind[kind]++;
+        if (of_kind[kind] == 4)
+          $display("ERROR further errors of kind '%s' are counted, not printed", kind);
+        if (of_kind[kind] > 3)
+          return;
+      end
+      printed++;
+      if (printed <= 60)
+        $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+      if (printed == 60)
+        $display("ERROR further errors are counted, not printed");
+    endfunction
+
+    static function void stop(string message, int errors);
+      $display("BENCH FAIL %0d errors, stopped: %s", errors, message);
+      $finish;
+    endfunction
+  endclass
+
   function automatic void fail(string message, string kind = "");
     errors++;
-    if (kind != "") begin
-      if (!errors_of_kind.exists(kind))
-        errors_of_kind[kind] = 0;
-      errors_of_kind[kind]++;
-      if (errors_of_kind[kind] == 4)
-        $display("ERROR further errors of kind '%s' are counted, not printed", kind);
-      if (errors_of_kind[kind] > 3)
-        return;
-    end
-    printed++;
-    if (printed <= 60)
-      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
-    if (printed == 60)
-      $display("ERROR further errors are counted, not printed");
+    ErrorReport::print(message, kind, cycle);
   endfunction
 
   function automatic void fatal(string message);
     fail(message);
-    $display("BENCH FAIL %0d errors, stopped: %s", errors, message);
-    $finish;
+    ErrorReport::stop(message, errors);
   endfunction
 
   // SPANS AND BLOCKS
@@ -734,60 +746,69 @@ module castro_cce_tb;
     return since > REG_DRIVE - 0.001 && since < REG_DRIVE + 0.001;
   endfunction
 
+  // The access body is a class method for the same reason as the error
+  // report. It runs in the caller's process, so its timing is unchanged.
+  class RegisterHost;
+    static task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                                 output logic [31:0] rdata, input bit now);
+      int waited;
+      real start;
+      reg_aborted = 0;
+      rdata = '0;
+      if (!now || !at_host_step())
+        host_step();
+      start = $realtime;
+      reg_write = write;
+      reg_addr = addr;
+      reg_wdata = wdata;
+      reg_req = 1'b1;
+      host_reading = !write;
+
+      // A reg_ack captured before the pin fell completes the access, even where
+      // the pin is low by the time the host acts on it.
+      waited = 0;
+      do begin
+        host_step();
+        waited++;
+        if (host_ack !== 1'b1 && !reg_rst_n) begin
+          reg_req = 1'b0;
+          reg_aborted = 1;
+          return;
+        end
+        if (waited > 12)
+          fatal($sformatf("no reg_ack for register %02h", addr));
+      end while (host_ack !== 1'b1);
+      reg_ack_time = $realtime - REG_DRIVE - REG_PERIOD;
+      reg_ack_cycle = reg_cycle - 1;
+      rdata = host_rdata;
+      if (reg_exact_timing && !now && start - reg_rise_time > 4.0 * REG_PERIOD && waited != 3)
+        fail($sformatf("reg_ack for register %02h captured %0d rising edges after reg_req rose, not 3", addr, waited),
+             "reg_ack rise timing");
+      if (write)
+        note_write(addr, wdata);
+
+      // The inputs are free once reg_ack is captured.
+      reg_addr = 8'(rng_reg.next());
+      reg_wdata = rng_reg.next();
+      reg_write = rng_reg.next() & 1;
+      reg_req = 1'b0;
+      waited = 0;
+      do begin
+        host_step();
+        waited++;
+        if (!reg_rst_n)
+          return;
+        if (waited > 12)
+          fatal($sformatf("reg_ack stays high after reg_req fell, register %02h", addr));
+      end while (host_ack !== 1'b0);
+      if (reg_exact_timing && start - reg_rise_time > 4.0 * REG_PERIOD && waited != 2)
+        fail($sformatf("reg_ack captured low %0d rising edges after reg_req fell, not 2", waited), "reg_ack fall timing");
+    endtask
+  endclass
+
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit now = 0);
-    int waited;
-    real start;
-    reg_aborted = 0;
-    rdata = '0;
-    if (!now || !at_host_step())
-      host_step();
-    start = $realtime;
-    reg_write = write;
-    reg_addr = addr;
-    reg_wdata = wdata;
-    reg_req = 1'b1;
-    host_reading = !write;
-
-    // A reg_ack captured before the pin fell completes the access, even where
-    // the pin is low by the time the host acts on it.
-    waited = 0;
-    do begin
-      host_step();
-      waited++;
-      if (host_ack !== 1'b1 && !reg_rst_n) begin
-        reg_req = 1'b0;
-        reg_aborted = 1;
-        return;
-      end
-      if (waited > 12)
-        fatal($sformatf("no reg_ack for register %02h", addr));
-    end while (host_ack !== 1'b1);
-    reg_ack_time = $realtime - REG_DRIVE - REG_PERIOD;
-    reg_ack_cycle = reg_cycle - 1;
-    rdata = host_rdata;
-    if (reg_exact_timing && !now && start - reg_rise_time > 4.0 * REG_PERIOD && waited != 3)
-      fail($sformatf("reg_ack for register %02h captured %0d rising edges after reg_req rose, not 3", addr, waited),
-           "reg_ack rise timing");
-    if (write)
-      note_write(addr, wdata);
-
-    // The inputs are free once reg_ack is captured.
-    reg_addr = 8'(rng_reg.next());
-    reg_wdata = rng_reg.next();
-    reg_write = rng_reg.next() & 1;
-    reg_req = 1'b0;
-    waited = 0;
-    do begin
-      host_step();
-      waited++;
-      if (!reg_rst_n)
-        return;
-      if (waited > 12)
-        fatal($sformatf("reg_ack stays high after reg_req fell, register %02h", addr));
-    end while (host_ack !== 1'b0);
-    if (reg_exact_timing && start - reg_rise_time > 4.0 * REG_PERIOD && waited != 2)
-      fail($sformatf("reg_ack captured low %0d rising edges after reg_req fell, not 2", waited), "reg_ack fall timing");
+    RegisterHost::access(write, addr, wdata, rdata, now);
   endtask
 
   function automatic void note_write(logic [7:0] addr, logic [31:0] data);
@@ -1046,6 +1067,9 @@ module castro_cce_tb;
   endfunction
 
   // TESTS
+  // Loops that call tasks are kept rolled (unroll_disable). Verilator unrolls
+  // short constant loops, and every copy would carry the inlined task bodies.
+
   // WORKLOAD
   task automatic test_workload();
     span_t list [$];
@@ -1200,6 +1224,7 @@ module castro_cce_tb;
     // Seven spans of each block, then one last span and a new block right behind it
     list.delete();
     rest.delete();
+    /*verilator unroll_disable*/
     for (int b = 0; b < 64; b++) begin
       pool[b] = random_normal();
       last_span[b] = rng_main.below(8);
@@ -1217,6 +1242,7 @@ module castro_cce_tb;
     list.delete();
     list.push_back(make_span(block_at(8 + chosen / 8, chosen % 8), last_span[chosen], pool[chosen]));
     list.push_back(make_span(block_at(16, 0), 0, newcomer));
+    /*verilator unroll_disable*/
     for (int b = 0; b < 64; b++)
       if (b != chosen)
         rest.push_back(make_span(block_at(8 + b / 8, b % 8), last_span[b], pool[b]));
@@ -1237,16 +1263,19 @@ module castro_cce_tb;
     configure(rng_main.next(), 32'h0008_0000);
 
     // Single blocks in raster order, alternate ones differing only in the top row bit
+    /*verilator unroll_disable*/
     for (int b = 0; b < 96; b++)
       add_block(list, block_at((b / 32) | ((b % 2) << 11), b % 32), random_normal());
 
     // New blocks four at a time with their spans interleaved
+    /*verilator unroll_disable*/
     for (int g = 0; g < 8; g++)
       for (int span = 0; span < 8; span++)
         for (int b = 0; b < 4; b++)
           list.push_back(make_span(block_at(4 + g, b), span, (g * 4 + b) % normal_blocks));
 
     // Raster again with pairs of a block's spans in reverse
+    /*verilator unroll_disable*/
     for (int b = 0; b < 32; b++) begin
       int pool;
       pool = random_normal();
@@ -1256,6 +1285,7 @@ module castro_cce_tb;
 
     // Four blocks at a time, every bank 0 span before any bank 1 span, so the
     // writes stay in one bank for 16 cycles while complete blocks are read
+    /*verilator unroll_disable*/
     for (int g = 0; g < 12; g++) begin
       int pool [4];
       foreach (pool[b])
@@ -1308,6 +1338,7 @@ module castro_cce_tb;
     expect_register(STATUS, IDLE, "STATUS after reset");
 
     // Read-write registers
+    /*verilator unroll_disable*/
     foreach (pattern[i]) begin
       reg_write32(SURF_BASE, pattern[i]);
       reg_write32(SURF_PITCH, ~pattern[i]);
@@ -1352,6 +1383,7 @@ module castro_cce_tb;
     out_percent = 60;
     add_random_groups(list, 48, 4, 0);
     send(list);
+    /*verilator unroll_disable*/
     repeat (3) begin
       reg_clocks(20);
       check_counters_in_traffic();
@@ -1366,6 +1398,7 @@ module castro_cce_tb;
     wait_sent();
     clocks(60);
     reg_write32(CTRL, 32'h0);
+    /*verilator unroll_disable*/
     repeat (8) begin
       reg_read32(STATUS, value);
       if (value[0])
@@ -1393,6 +1426,7 @@ module castro_cce_tb;
     clocks(100);
     if (open_blocks.exists(open_addr) && open_blocks[open_addr].mask != 8'h07)
       fail("spans of an open block were taken while CTRL.enable was low");
+    /*verilator unroll_disable*/
     repeat (3) begin
       reg_read32(STATUS, value);
       if (value[0])
@@ -1407,6 +1441,7 @@ module castro_cce_tb;
     out_mode = OUT_ALWAYS;
     list.delete();
     add_random_groups(list, 32, 4, 0);
+    /*verilator unroll_disable*/
     for (int b = 0; b < 8; b++)
       add_block(list, block_at(4095 - b, 4095 - 3 * b), random_normal());
     send(list);
@@ -1536,6 +1571,7 @@ module castro_cce_tb;
     // Complete blocks held on the stream, open blocks, and a read cut by the reset
     out_mode = OUT_HOLD;
     new_blocks(list, 8, 1);
+    /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++) begin
       int pool;
       pool = random_normal();
@@ -1968,6 +2004,7 @@ module castro_cce_tb;
       end
     join
     reg_clocks(delay);
+    /*verilator unroll_disable*/
     for (int r = 0; r < 12; r++) begin
       reg_access(1'b0, STATUS, 32'h0, value, 1);
       if (reg_aborted)
@@ -2060,41 +2097,55 @@ module castro_cce_tb;
     lengths = '{reset_length, 26.5};
     out_mode = OUT_ALWAYS;
     number = 0;
-    foreach (lengths[l])
-      for (int phase = 0; phase < CUT_PHASES; phase++)
+    /*verilator unroll_disable*/
+    foreach (lengths[l]) begin
+      /*verilator unroll_disable*/
+      for (int phase = 0; phase < CUT_PHASES; phase++) begin
+        /*verilator unroll_disable*/
         for (int kind = 0; kind < CUT_KINDS; kind++) begin
           bit enabled;
           enabled = kind == CUT_DISABLE || (kind != CUT_ENABLE && (phase + l) % 2 == 1);
           cut_case(kind, enabled, offsets[phase], lengths[l], number);
           number++;
         end
+      end
+    end
     $display("castro_cce_tb: %0d register transfers cut by reg_rst_n, %0d writes of 1 taken up by the core",
              number, cut_taken_up_cases);
 
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++)
       enable_clear_case(i);
 
     number = 0;
     exact = 0;
-    for (int pulse = 0; pulse < 2; pulse++)
-      for (int offer = 6; offer <= 14; offer++)
+    /*verilator unroll_disable*/
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      /*verilator unroll_disable*/
+      for (int offer = 6; offer <= 14; offer++) begin
+        /*verilator unroll_disable*/
         for (int delay = 0; delay < 5; delay++) begin
           bit hit;
           idle_edge_case(offer, delay, pulse, number, hit);
           exact += hit;
           number++;
         end
+      end
+    end
     if (exact == 0)
       fail("bench fault: no span was taken at the last edge with frag_ready high before the enable fell");
     $display("castro_cce_tb: %0d of %0d idle edge cases took the span at the last edge with frag_ready high", exact,
              number);
 
     number = 0;
-    foreach (lengths[l])
+    /*verilator unroll_disable*/
+    foreach (lengths[l]) begin
+      /*verilator unroll_disable*/
       for (int phase = 0; phase < CUT_PHASES; phase++) begin
         surface_cut_case(offsets[phase], lengths[l], number);
         number++;
       end
+    end
     $display("castro_cce_tb: %0d SURF_BASE writes cut after CTRL was set", number);
 
     cut_taken_up_cases = 0;
@@ -2115,7 +2166,9 @@ module castro_cce_tb;
     real lengths [2];
     after_ack = '{0.5, 3.3, 3.6, 3.9, 4.6, 4.97, 5.03, 5.5, 6.0, 6.2, 6.5, 6.7, 7.3, 8.0};
     lengths = '{reset_length, 26.5};
-    foreach (lengths[l])
+    /*verilator unroll_disable*/
+    foreach (lengths[l]) begin
+      /*verilator unroll_disable*/
       foreach (after_ack[p]) begin
         cut_case(CUT_ENABLE, 0, REG_PERIOD + after_ack[p], lengths[l], 1000 + number);
         number++;
@@ -2125,6 +2178,7 @@ module castro_cce_tb;
         surface_cut_case(REG_PERIOD + after_ack[p], lengths[l], 1000 + number);
         number++;
       end
+    end
   endtask
 
   // The clock changes grade while both resets are low, with the block idle.
@@ -2200,6 +2254,7 @@ module castro_cce_tb;
     wait_drained();
 
     // Both resets in every half cycle of a register transfer
+    /*verilator unroll_disable*/
     for (int phase = 0; phase < 11; phase++) begin
       out_percent = 30 + rng_main.below(71);
       new_blocks(list, 12, 1 + 2 * phase);
@@ -2344,6 +2399,7 @@ module castro_cce_tb;
 
     // A 65th open block
     list.delete();
+    /*verilator unroll_disable*/
     for (int b = 0; b < 64; b++)
       list.push_back(make_span(block_at(4 + b / 8, b % 8), rng_main.below(8), random_normal()));
     first = spans_total;
@@ -2359,6 +2415,7 @@ module castro_cce_tb;
     clocks(4);
     ready_high_watch = 0;
     list.delete();
+    /*verilator unroll_disable*/
     for (int b = 0; b < 64; b++) begin
       Block block;
       block = open_blocks[block_at(4 + b / 8, b % 8)];
@@ -2463,6 +2520,7 @@ module castro_cce_tb;
   task automatic test_hold_end();
     int differ = 0;
     int total = 0;
+    /*verilator unroll_disable*/
     for (int pair = 0; pair < 8; pair++) begin
       int pool [65];
       int order [64];
@@ -2488,6 +2546,7 @@ module castro_cce_tb;
       g = 4 + rng_main.below(4);
 
       // 62 blocks with one span, X and Y with all but one
+      /*verilator unroll_disable*/
       for (int run = 0; run < 2; run++) begin
         span_t opening [$];
         span_t last [$];
@@ -2495,6 +2554,7 @@ module castro_cce_tb;
         int row;
         int f;
         row = 200 + 4 * pair + 2 * run;
+        /*verilator unroll_disable*/
         foreach (order[i]) begin
           int b;
           b = order[i];
