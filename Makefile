@@ -60,6 +60,16 @@ equivalence: $(EQUIVALENCE_RESULT)
 bench-verilator:
 	tb/run_bench.sh
 
+# Unit benches of ingest, footprint, planner and registers. regs-hold-test shows the register unit's bench
+# fail on a copy of the unit whose enable hold is one cycle short.
+.PHONY: unit-front regs-hold-test
+
+unit-front:
+	tb/unit/run_front.sh
+
+regs-hold-test:
+	tests/regs_hold_bad/run.sh $(BUILD)/regs_hold_bad
+
 # SIGN-OFF
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_bench

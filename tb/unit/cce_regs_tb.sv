@@ -51,6 +51,7 @@ module cce_regs_tb;
   cce_regs dut (
     .reg_clk       (reg_clk),
     .reg_rst_n     (regs_rst_n),
+    .reg_rst_pin_n (reg_rst_pin),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -275,6 +276,42 @@ module cce_regs_tb;
     expect_reg(8'h06, stall_true, {what, " STALL_COUNT"});
   endtask
 
+  // ENABLE TAKE-UP
+  // The core takes up a set enable after eight clk cycles with the enable and
+  // the reset pin seen high, which is clk edge 10 after the rise of reg_ack,
+  // or 11 if a synchronizer resolves late. frag_ready, a register behind it,
+  // then rises at edge 11 or 12.
+  int clk_edge = 0;
+  int ack_edge = 0;
+  int enable_edge = 0;
+
+  always @(posedge clk)
+    clk_edge++;
+
+  always @(posedge reg_ack)
+    ack_edge = clk_edge;
+
+  always @(posedge enable)
+    enable_edge = clk_edge;
+
+  task automatic enable_taken_up(input string what);
+    int waited;
+    waited = 0;
+    while (!enable && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!enable) begin
+      fail($sformatf("%s: enable not taken up by clk edge %0d after reg_ack", what, clk_edge - ack_edge));
+    end else if (enable_edge - ack_edge < 10 || enable_edge - ack_edge > 11) begin
+      fail($sformatf("%s: enable taken up at clk edge %0d after reg_ack, expected 10 or 11", what,
+                     enable_edge - ack_edge));
+    end
+
+    // The surface is taken at the clk edge after the take-up
+    @(negedge clk);
+  endtask
+
   // RESETS
   // Each pulse is the minimum length of 20 ns.
   task automatic core_reset(input real length);
@@ -348,6 +385,7 @@ module cce_regs_tb;
 
     // Enable crossing and surface capture
     write_reg(8'h00, 32'd1);
+    enable_taken_up("first enable");
     expect_reg(8'h00, 32'd1, "CTRL");
     if (!enable || surf_base !== 32'h8000_1000 || surf_pitch !== 32'h0000_4000) begin
       fail("core did not take enable and the surface");
@@ -361,6 +399,7 @@ module cce_regs_tb;
     write_reg(8'h00, 32'd0);
     wait_idle("disable");
     write_reg(8'h00, 32'd1);
+    enable_taken_up("second enable");
     if (surf_base !== 32'h1234_5678) begin
       fail("surface not taken at the next enable rise");
     end
