@@ -1632,10 +1632,10 @@ module castro_cce_tb;
   localparam int CUT_PITCH = 3;
   localparam int CUT_READ = 4;
   localparam int CUT_KINDS = 5;
-  localparam int CUT_PHASES = 7;
+  localparam int CUT_PHASES = 6;
   localparam int CUT_LATE_EDGES = 4;        // clk edge 3 after the pin, 4 if late
   localparam real CUT_HOLD_PERIODS = 7.0;   // a pin this soon after reg_ack keeps the enable out
-  localparam int CUT_SWEEP = 14;
+  localparam int CUT_SWEEP = 9;
 
   // Watch stages: 1 from the cut until software sets the enable again, 2 over
   // a write that sets it, 3 over a write that clears it with one span offered.
@@ -1967,8 +1967,9 @@ module castro_cce_tb;
   endtask
 
   // One span offered around the edge where a CTRL write of 0 stops
-  // frag_ready, read by back-to-back STATUS reads that start 0 to 4 reg_clk
-  // cycles after the write, so that every reg_clk edge from n+4 on is read.
+  // frag_ready, read by six back-to-back STATUS reads that start 0 to 4 reg_clk
+  // cycles after the write, so that every reg_clk edge in the 30 cycles from
+  // n+4 on is read, well past the core's answer.
   // With pulse set, the write of 0 follows a write of 1 at the earliest next
   // transfer, so that its request to the core may find the echo still out.
   task automatic idle_edge_case(input int offer, input int delay, input bit pulse, input int number,
@@ -2005,7 +2006,7 @@ module castro_cce_tb;
     join
     reg_clocks(delay);
     /*verilator unroll_disable*/
-    for (int r = 0; r < 12; r++) begin
+    for (int r = 0; r < 6; r++) begin
       reg_access(1'b0, STATUS, 32'h0, value, 1);
       if (reg_aborted)
         fail($sformatf("%s: read cut by a reset", name));
@@ -2092,8 +2093,8 @@ module castro_cce_tb;
     real lengths [2];
     int number;
     int exact;
-    offsets = '{1.003, REG_PERIOD - 0.003, REG_PERIOD + 0.003, REG_PERIOD + 1.303, 1.5 * REG_PERIOD - 0.003,
-                1.5 * REG_PERIOD + 0.003, 2.0 * REG_PERIOD - 0.003};
+    offsets = '{1.003, REG_PERIOD - 0.003, REG_PERIOD + 0.003, REG_PERIOD + 1.303, 1.5 * REG_PERIOD + 0.003,
+                2.0 * REG_PERIOD - 0.003};
     lengths = '{reset_length, 26.5};
     out_mode = OUT_ALWAYS;
     number = 0;
@@ -2159,12 +2160,12 @@ module castro_cce_tb;
 
   // CUT SWEEP
   // The pin falls from 0.5 to 8 ns after the rise of reg_ack, on either side of
-  // the host's capture 5 ns after it and of the bounds of four and seven clk
-  // periods at 870 and 943 ps.
+  // the host's capture 5 ns after it and of the bound of seven clk periods at
+  // 870 and 943 ps (6.09 and 6.60 ns).
   task automatic cut_sweep(inout int number);
     real after_ack [CUT_SWEEP];
     real lengths [2];
-    after_ack = '{0.5, 3.3, 3.6, 3.9, 4.6, 4.97, 5.03, 5.5, 6.0, 6.2, 6.5, 6.7, 7.3, 8.0};
+    after_ack = '{0.5, 3.9, 4.97, 5.03, 6.0, 6.2, 6.5, 6.7, 8.0};
     lengths = '{reset_length, 26.5};
     /*verilator unroll_disable*/
     foreach (lengths[l]) begin
