@@ -203,3 +203,66 @@ Not run
              castro_cce:bench:test=conflicts: remove the row
    figures: bench_spans_per_kcycle=940 bench_lanes=8 bench_cycles=18308 bench_latency_cycles=30
      bench_stress_spans_per_kcycle=953
+
+Build and run time
+------------------
+
+The bench's generated C++ had grown to 29.2 MB, 24.5 MB of it in one file, and its build at ``-O1``
+took about 33 minutes. Verilator copies a module task or function into every call site, and it also
+unrolls short loops with constant bounds, so the register access, the error report and the stream
+builders of the hold end and conflict tests were copied hundreds of times into one coroutine. We made
+three changes (commit 672e75b):
+
+* the register access body and the error report are static methods of small classes, which Verilator
+  compiles once. The access still runs in the caller's process, so no edge or sampling time moves;
+* loops that call tasks carry ``unroll_disable``;
+* the module tasks keep their names, so no call site changed.
+
+The twelve runs at 870 ps print the same lines as before the change, including the reset and clock
+figures that the sign-off command's probes print. At 46fccda every run passes at 870 and 943 ps, in
+Verilator and in the four-state simulator (``make bench``, and by hand with ``+period_ns=0.943``).
+
+To bring the runs under the 40 s of the sign-off guide we took points out of classes that others cover
+(commit 46fccda):
+
+* cut offset 7.497 ns goes, because 7.497 and 7.503 ns are one class for a host that captures at
+  edge n+2. Six offsets remain, so 60 cuts and 12 cut ``SURF_BASE`` writes;
+* the sweep keeps 0.5, 3.9, 4.97, 5.03, 6.0, 6.2, 6.5, 6.7 and 8.0 ns after ``reg_ack``. It drops 3.3,
+  3.6, 4.6, 5.5 and 7.3 ns, which were inside the classes around the old four-period bound, ahead of the
+  capture, and past the seven-period bound. Both sides of the capture and of 6.09 and 6.60 ns stay, at
+  20 ns and 26.5 ns resets and at both grades, so 54 transfers at each grade;
+* each idle edge case reads ``STATUS`` six times instead of twelve. The reads still cover 30
+  ``reg_clk`` cycles from edge n+4, well past the core's answer.
+
+==================================================  ==================  ==================
+measure                                             before (7163d15)    after (46fccda)
+==================================================  ==================  ==================
+generated C++, total (largest file)                 29.2 MB (24.5 MB)   9.9 MB (5.9 MB)
+bench build at ``-O1``, sign-off command            about 33 min        about 80 s
+``reg_reset_cut`` simulated time                    163.5 us            119.2 us
+``reg_reset_cut``, sign-off build                   2.0 s               1.4 s
+twelve runs, sign-off build                         4.2 s               3.4 s
+twelve runs, ``tb/run_bench.sh`` (``-O0``, 2 jobs)  50.3 s              42.7 s
+``reg_reset_cut``, ``tb/run_bench.sh``              32.0 s              22.8 s
+==================================================  ==================  ==================
+
+The ``-O0`` figures were taken on a shared machine, and ``workload`` alone moved from 3.0 to 4.3 s
+between the two, so they vary by several seconds. The earlier figure of 46 s came from the same script.
+
+``signoff run signoff/castro_cce.toml --only lock,design,bench -j 4`` at 46fccda took 95 s:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 93 s
+   SIGNOFF PARTIAL castro_cce (not signed off): 3 passed; not run: coverage, mutants, gatesim, ...
+
+The register unit's bench ``tb/unit/cce_regs_tb.sv`` failed at 64d495b. It did not drive the unit's
+``reg_rst_pin_n``, and it expected the enable in the core as soon as the write returned. It now drives the
+pin and waits for the take-up at ``clk`` edge 10 after ``reg_ack`` (11 if late), and passes.
+``make regs-hold-test`` builds it on a copy of the unit with ``HOLD_CYCLES`` 6, which fails with
+``first enable: enable taken up at clk edge 9 after reg_ack, expected 10 or 11``.
+
+Not run here: coverage, mutants and the gate-level runs on the changed bench. The ``-O0`` total stays
+above 40 s on this machine, while the sign-off command's own runs take 3.4 s.
