@@ -227,8 +227,10 @@ again. The run ``reg_reset_cut`` is in the ECO's copy of the bench
        takes up a set enable after five cycles with both seen high, so a pin
        that falls less than four ``clk`` periods after ``reg_ack`` rises
        keeps the enable out.
-     - ``reg_reset_cut`` cuts at 1.003, 4.997, 5.003, 6.303 and 7.497 ns
-       after edge n; it fails on release 1.2 (r18)
+     - ``reg_reset_cut`` cut at 1.003, 4.997, 5.003, 6.303 and 7.497 ns
+       after edge n in release 1.3 and failed on release 1.2 (r18). Release
+       1.4 keeps all but 7.497 ns, which lies in one class with 7.503 ns
+       (r22), and the hold is now seven cycles (F-1)
    * - E-2 cut ``SURF_*`` write inside the hold
      - With the register-side hold, a ``SURF_BASE`` write in the four edges
        after ``CTRL`` was set, cut by the pin, was still taken by the core,
