@@ -13,6 +13,11 @@ ECO_INPUT = $(FLOW_RESULTS)/6_final.odb
 ECO_HOLD_AIM ?= 13
 ECO_HOLD_MARGIN ?= 12
 ECO_SETUP_MARGIN ?= 0
+# Setup is repaired towards 28 ps, above the 25 ps that the layout keeps at
+# sign-off, by swaps of the same footprint and buffers. A shortfall that the
+# repair can't close is left to sign-off to judge, so only negative slack stops
+# the stage.
+ECO_SETUP_AIM ?= 28
 ECO_REPAIR ?= 1
 ECO_SHIFT_SDC = $(abspath constraints/shift.sdc)
 
@@ -24,14 +29,14 @@ ECO_SHIFT_SDC = $(abspath constraints/shift.sdc)
 $(ECO_RESULTS)/.inputs: FORCE
 	$(call content_stamp,$(ECO_INPUT) $(FLOW_RESULTS)/6_final.sdc tools/eco.tcl flow/config.mk $(FLOW_SDC) \
 	  constraints/func.sdc constraints/shift.sdc $(SIGNOFF_HELPER),$(shell $(LAYPNR) -version) \
-	  hold=$(ECO_HOLD_MARGIN) aim=$(ECO_HOLD_AIM) setup=$(ECO_SETUP_MARGIN) repair=$(ECO_REPAIR) threads=$(FLOW_THREADS))
+	  hold=$(ECO_HOLD_MARGIN) aim=$(ECO_HOLD_AIM) setup=$(ECO_SETUP_MARGIN) setup_aim=$(ECO_SETUP_AIM) repair=$(ECO_REPAIR) threads=$(FLOW_THREADS))
 
 # The script writes no database when a miss is left after the repair.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/.inputs
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_*
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_AIM=$(ECO_HOLD_AIM) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_INPUT=$(ECO_INPUT) ECO_OUTPUT=$@ ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_AIM=$(ECO_HOLD_AIM) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_AIM=$(ECO_SETUP_AIM) \
 	  ECO_REPAIR=$(ECO_REPAIR) ECO_SHIFT_SDC=$(ECO_SHIFT_SDC) \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  > /dev/null || { grep '^ECO' $(ECO_LOGS)/6_0_eco.log; tail -5 $(ECO_LOGS)/6_0_eco.log; exit 1; }

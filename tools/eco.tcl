@@ -3,6 +3,7 @@ set block_output $::env(ECO_OUTPUT)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set hold_aim $::env(ECO_HOLD_AIM)
 set setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_aim $::env(ECO_SETUP_AIM)
 set repair_enabled $::env(ECO_REPAIR)
 set shift_sdc $::env(ECO_SHIFT_SDC)
 set started [clock seconds]
@@ -44,11 +45,13 @@ proc load_parasitics {spef} {
 # kinds of check that miss, setup and hold.
 proc judge {label} {
   set misses {}
+  set ::worst_setup 1e9
   foreach scene [sta::scenes] {
     set name [$scene name]
     set setup [worst_slack -max -scene $name]
     set hold [worst_slack -min -scene $name]
     puts [format "ECO %s %-10s setup %8.2f ps  hold %8.2f ps" $label $name $setup $hold]
+    set ::worst_setup [expr {min($::worst_setup, $setup)}]
     if {$setup < $::setup_margin && "setup" ni $misses} {
       lappend misses setup
     }
@@ -108,12 +111,13 @@ if {$shift_sdc ne ""} {
   puts "ECO shift mode not judged: ECO_SHIFT_SDC is not set"
 }
 
-puts "ECO margins: setup $setup_margin ps, hold $hold_margin ps (repair aims at $hold_aim ps)"
+puts "ECO margins: setup $setup_margin ps, hold $hold_margin ps (repair aims at $setup_aim and $hold_aim ps)"
 set misses [judge before]
+set setup_short [expr {$::worst_setup < $setup_aim}]
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 2
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 2
 
-if {[llength $misses] == 0} {
+if {[llength $misses] == 0 && !$setup_short} {
   puts "ECO had nothing to do: every scene meets the margins, so the output is the input database"
   set source [open $block_input rb]
   set target [open $block_output wb]
@@ -123,7 +127,7 @@ if {[llength $misses] == 0} {
   puts "ECO run time [expr {[clock seconds] - $started}] s"
   exit 0
 }
-puts "ECO misses: $misses"
+puts "ECO misses: $misses[expr {$setup_short ? {, setup short of its aim} : {}}]"
 if {!$repair_enabled} {
   puts "ECO FAILED: repair is turned off (ECO_REPAIR=0) and the misses stand"
   exit 1
@@ -147,8 +151,8 @@ foreach inst [$block getInsts] {
 # The repair may add and swap cells of the same footprint, but must not take
 # cells out, rebuild logic, move cells or touch the clock tree.
 global_route -start_incremental
-if {"setup" in $misses} {
-  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_remap \
+if {"setup" in $misses || $setup_short} {
+  repair_timing -setup -setup_margin $setup_aim -match_cell_footprint -skip_remap \
     -skip_buffer_removal -skip_cell_moves -skip_last_gasp -verbose
 }
 repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_margin -hold_missed_only \
