@@ -137,7 +137,7 @@ floorplan-check-test: $(FLOW_RESULTS)/3_5_place_dp.def
 
 layout-picture: $(FLOW_RESULTS)/3_5_place_dp.def
 	mkdir -p doc
-	DEF_FILE=$< IMAGE_FILE=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$< IMAGE_FILE=doc/layout_placed.png HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(FLOW_LOGS)/layout_picture.log 2>&1
 
 # ECO_RESULTS is set after this file is read, so the routed DEF is named in the recipe.
