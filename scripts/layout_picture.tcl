@@ -17,6 +17,13 @@ proc draw_placement {image} {
   gui::set_display_controls "Shape Types/Routing/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  if {[info exists ::env(HIGHLIGHT)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $::env(HIGHLIGHT) [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 1
+      }
+    }
+  }
   save_image -width 640 $image
 }
 gui::show [list draw_placement [file normalize $::env(IMAGE_FILE)]] false
