@@ -1,28 +1,28 @@
 name,figure,value
-castro_cce,bench_cycles,18195
+castro_cce,bench_cycles,18308
 castro_cce,bench_lanes,8
 castro_cce,bench_latency_cycles,30
 castro_cce,bench_spans_per_kcycle,940
-castro_cce,bench_steady_from_ns,3753
-castro_cce,bench_steady_to_ns,15121
+castro_cce,bench_steady_from_ns,3786
+castro_cce,bench_steady_to_ns,15154
 castro_cce,bench_steering_last_accept,185
 castro_cce,bench_steering_stalls,28
 castro_cce,bench_stress_spans_per_kcycle,953
-castro_cce,cell_area_um2,7888.55
+castro_cce,cell_area_um2,7995.19
 castro_cce,core_area_um2,36532.1
 castro_cce,die_area_um2,37550.4
-castro_cce,excepted_endpoints,828
-castro_cce,exceptions,18
-castro_cce,hold_slack_ns,0.011843
+castro_cce,excepted_endpoints,833
+castro_cce,exceptions,19
+castro_cce,hold_slack_ns,0.010804
 castro_cce,latency_over_limit_cycles,-2
-castro_cce,max_delays_ns,15.87
+castro_cce,max_delays_ns,16.305
 castro_cce,period_ns,0.87
-castro_cce,power_mw,63.3273
-castro_cce,setup_slack_ns,0.052468
-castro_cce,synth_cells,39976
+castro_cce,power_mw,63.1852
+castro_cce,setup_slack_ns,0.028196
+castro_cce,synth_cells,39945
 castro_cce,throughput_of_lane_rate,0.94
-castro_cce,timed_endpoints,49266
-castro_cce,wire_length_um,405299
+castro_cce,timed_endpoints,49494
+castro_cce,wire_length_um,406385
 castro_cce_eco1,bench_cycles,18195
 castro_cce_eco1,bench_lanes,8
 castro_cce_eco1,bench_latency_cycles,30
