@@ -714,19 +714,30 @@ series in front of a flop's D pin. It routed without a violation, and the
 ``[frozen]`` table above passed with 0 cells added, removed, resized or moved
 and 4 nets rerouted.
 
-The 595 spares raise the cells after placement and repair by 609 and their
-area by 86 um2, or 0.24 points of utilization. The figures below are from run r23, whose final layout is the
-flow's and not yet a release's:
+Timing repair after the tree also moves cells off the supply rails that sag
+most, and in the release layout it took spare flops up to 30 um out of their
+clusters. The clock tree hook therefore holds every spare in place from the
+tree on.
+
+The release layout (run r26) has 34 clusters, because one of the 35 tiles
+held no standard cell after global placement, with 578 spares: 408 gates, 68 tie cells
+and 102 flops. The spares add 578 cells and 82 um2, or 0.22 points of
+utilization. The column without spares is the same layout less its spares:
 
 =================================  ===================  ===================
 figure                             without spares       with spares
 =================================  ===================  ===================
-cells after placement and repair   43,936               44,545
-cell area after repair             7,523 um2            7,609 um2
-utilization after repair           45.77%               46.01%
-cells in the routed layout         47,511               47,971
-cell area in the routed layout     7,894 um2            8,019 um2
+cells after placement and repair   43,968               44,546
+cell area after repair             7,528 um2            7,610 um2
+utilization after repair           45.79%               46.01%
+cells in the final layout          47,051               47,629
+cell area in the final layout      7,913 um2            7,995 um2
+utilization in the final layout    46.84%               47.06%
 =================================  ===================  ===================
+
+Run r23 laid the block out once without spares and once with them, from one
+synthesis at three threads. There the spares added 609 cells after repair,
+because the two placement draws differ.
 
 Clocking and timing budgets
 ---------------------------
