@@ -13,7 +13,7 @@ gds = "build/flow/results/asap7/castro_cce/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/castro_cce/base/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the ECO stage adds buffers to the routed layout and moves, resizes or removes none of its cells"
+reason = "the ECO stage adds buffers to the routed layout and swaps cells for others of the same footprint, and moves or removes none of its cells"
 
 # TIMING MARGINS
 # A top that times the block flat reads hold inside it 4 to 6 ps worse than the block alone, so the block
