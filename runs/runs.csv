@@ -29,3 +29,6 @@ r25a,ab5e5c3,routed with ECO at 870 ps; flow reports only,8,47436,27.06,,13.06,2
 r25b,ab5e5c3 with two core cut columns and one SRAM cut row (uncommitted),routed with ECO at 870 ps; sign-off groups slack and electrical,8,47475,37.7,,9.8,0,0,37550,45.98,r25_route_overflow.rst
 r25c,0d3ed4e,routed with ECO at 870 ps; flow reports only,8,47363,20.91,,13.05,0,0,37550,45.98,r25_route_overflow.rst
 r25d,0d3ed4e,routed with ECO at 870 ps; sign-off groups slack and electrical,8,47363,28.7,,12.0,0,0,37550,45.98,r25_route_overflow.rst
+r26a,b1f7bcf,routed with ECO at 870 ps; flow reports only; spare check failed on the final layout (repair moved spare flops),8,,29.09,0.0,13.05,0,0,37550,46.01,r26_whole_signoff_1_4.rst
+r26b,9ba04e4,routed with ECO at 870 ps; sign-off groups slack and electrical (setup 24.0 ps below the goal),8,,24.0,0.0,10.8,0,0,37550,46.01,r26_whole_signoff_1_4.rst
+r26c,7467a04,release layout with the ECO stage's setup aim; whole sign-off with --record: SIGNOFF PASS,8,47629,28.2,0.0,10.8,0,0,37550,46.01,r26_whole_signoff_1_4.rst
