@@ -13,9 +13,9 @@ interface), and the function in the specification (Castro-CCE specification).
 
 We give here what chip integration needs to place, connect, time and test the
 block. The outline, pins and power grid were measured on the final layout of
-commit cc36e1e (release 1.0, run r09), and releases 1.1 and 1.2 keep them. The
-clocks, the port budgets and the power were measured on the release 1.2 layout
-(run r16), and say so.
+commit cc36e1e (release 1.0, run r09), and every later release keeps them.
+Figures of the clocks, the port budgets and the power name the run and release
+that measured them, run r26 for release 1.4.
 
 Outline and layers
 ------------------
@@ -76,14 +76,15 @@ testbench's sustained workload (``test=workload``) and the SRAM power of the
 specification's estimates (3 mW per ``fakeram_256x128``, 2 mW per
 ``fakeram7_64x256``, 1 mW per ``fakeregfile_64x64``).
 
-In release 1.2 (run r16, 870 ps) the block's own static drop was 1.66% on
-``VDD`` (11.6 mV) and 2.35% on ``VSS`` (16.5 mV), with 63.33 mW in total.
+In release 1.4 (run r26, 870 ps) the block's own static drop is 1.66% on
+``VDD`` (11.6 mV) and 2.36% on ``VSS`` (16.5 mV), with 63.19 mW in total.
+Release 1.2 read 1.66% and 2.35% at 63.33 mW (run r16).
 Release 1.1 read 1.59% and 2.21% at 59.53 mW (run r13, 943 ps). Release 1.0
 read 2.65% and 2.76% at 71.85 mW (run r09).
 
 These are estimates, because the SRAM power is. The drop in the top's grid down
 to the block's straps adds to them. If the chip holds the specification's 3% per
-rail as a total, that leaves the top 1.34% on ``VDD`` and 0.65% on ``VSS``.
+rail as a total, that leaves the top 1.34% on ``VDD`` and 0.64% on ``VSS``.
 
 Clocks
 ------
@@ -91,9 +92,10 @@ Clocks
 The two clocks have their own trees, each built from its pin at the middle of
 the south edge. The table gives the clock arrivals at the block's registers,
 from a flat timing of the hand-off netlist and parasitics in the views check
-(release 1.1 layout, run r13). The release 1.2 means are 241.5 ps at SS and
-145.8 ps at FF on ``clk`` and 74.8 ps and 46.0 ps on ``reg_clk`` (run r16);
-the rest of the table was not measured again. Arrivals count from an ideal edge at the pin,
+(release 1.1 layout, run r13). The release 1.4 means are 229.0 ps at SS and
+138.6 ps at FF on ``clk`` and 75.7 ps and 46.4 ps on ``reg_clk`` (run r26),
+and release 1.2's were 241.5, 145.8, 74.8 and 46.0 ps (run r16). The rest of
+the table was not measured again. Arrivals count from an ideal edge at the pin,
 because the views leave the clock pins undriven, and carry the 5% derate
 (early 0.95, late 1.05). The mean register arrival is the one that the
 hand-off constraints resolve, midway between early and late. The insertion rows
@@ -128,19 +130,22 @@ The models give the insertion against the slew at ``clk``. At SS it grows from
 The project's own clock-tree check drives ``clk`` with a ``BUFx4_ASAP7_75t_L``
 as the functional constraints do, so its figures include 13.1 ps at SS from the
 clock edge to the first cells on the ``clk`` net. It measures an
-insertion of 292.7 ps and a skew of 30.2 ps at SS, and 174.3 ps and 19.2 ps at
-FF, against the specification's 350 ps and 80 ps (release 1.2, run r16).
+insertion of 278.9 ps and a skew of 31.3 ps at SS, and 165.1 ps and 22.7 ps at
+FF, against the specification's 350 ps and 80 ps (release 1.4, run r26).
+Release 1.2 measured 292.7 ps and 30.2 ps at SS, and 174.3 ps and 19.2 ps at
+FF (run r16).
 Release 1.1 measured 280.1 ps and 25.0 ps at SS, and 165.0 ps and 18.9 ps at
 FF (run r13). In
 release 1.0 it measured 311.5 ps and 63.1 ps at SS, because six macro clock
 buffers hung directly on one branch of the tree. The sign-off command reads a
 skew of 26.5 ps, and holds the port registers within 12.4 ps of their mean at
-SS (limit 43.5 ps, 5% of the 870 ps period) in release 1.2 (run r16), against
+SS (limit 43.5 ps, 5% of the 870 ps period) in release 1.2 (run r16) and
+within 13.7 ps in release 1.4 (run r26), against
 21.8 ps and 10.0 ps in release 1.1 and 59.0 ps and 29.0 ps in release 1.0.
 
 The top should balance its registers at the block's ports to the block's mean
-register arrival, 241.5 ps at SS and 145.8 ps at FF behind the ``clk`` pin,
-because the port budgets count from it.
+register arrival, 229.0 ps at SS and 138.6 ps at FF behind the ``clk`` pin in
+release 1.4, because the port budgets count from it.
 
 Port budgets
 ------------
@@ -148,11 +153,14 @@ Port budgets
 Each budget is the time outside the block, counted from the mean arrival of
 the port's clock at the block's registers, late (``-max``) and early (``-min``).
 The early budget is 0 on all ports. The hand-off constraints resolve the mean
-arrival into numbers, taking the late bounds from the SS mean (241.5 ps on
-``clk``, 74.8 ps on ``reg_clk``) and the early bounds from the FF mean
-(145.8 ps and 46.0 ps). Release 1.1 had 231.7, 77.1, 139.1 and 47.5 ps. An input delay is then the budget plus the mean and an
+arrival into numbers, taking the late bounds from the SS mean (229.0 ps on
+``clk``, 75.7 ps on ``reg_clk`` in release 1.4) and the early bounds from the
+FF mean (138.6 ps and 46.4 ps). Release 1.2 had 241.5, 74.8, 145.8 and
+46.0 ps, and release 1.1 had 231.7, 77.1, 139.1 and 47.5 ps. An input delay is then the budget plus the mean and an
 output delay the budget less the mean. The figures below are those of
-``castro_cce_func.sdc`` (release 1.2, run r16). The scan ports' functional
+``castro_cce_func.sdc`` of release 1.2 (run r16). The committed view
+constraints hold release 1.4's, which follow from the same budgets and the
+means above. The scan ports' functional
 budget is half the period, 435 ps at 870 ps (471.5 ps in release 1.1).
 
 .. list-table::
