@@ -32,3 +32,5 @@ r25d,0d3ed4e,routed with ECO at 870 ps; sign-off groups slack and electrical,8,4
 r26a,b1f7bcf,routed with ECO at 870 ps; flow reports only; spare check failed on the final layout (repair moved spare flops),8,,29.09,0.0,13.05,0,0,37550,46.01,r26_whole_signoff_1_4.rst
 r26b,9ba04e4,routed with ECO at 870 ps; sign-off groups slack and electrical (setup 24.0 ps below the goal),8,,24.0,0.0,10.8,0,0,37550,46.01,r26_whole_signoff_1_4.rst
 r26c,7467a04,release layout with the ECO stage's setup aim; whole sign-off with --record: SIGNOFF PASS,8,47629,28.2,0.0,10.8,0,0,37550,46.01,r26_whole_signoff_1_4.rst
+r27a,c06ce96,release run of release 1.4: make signoff --release from a clean checkout; SIGNOFF PASS,8,47629,28.2,0.0,10.8,0,0,37550,46.01,r27_release_1_4.rst
+r27b,60029d2,release run of release 1.4: make signoff --release from a clean checkout; SIGNOFF PASS,8,47629,28.2,0.0,10.8,0,0,37550,46.01,r27_release_1_4.rst
