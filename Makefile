@@ -54,6 +54,37 @@ PLACED_NETLIST ?= $(FLOW_RESULTS)/3_4_place_resized.v
 
 # EQUIVALENCE OF THE SYNTHESIZED NETLIST
 equivalence: $(EQUIVALENCE_RESULT)
+# ECO SOURCES
+# Release 1.5 patches release 1.4's routed layout in metal alone. Its RTL is a copy of rtl/ with
+# eco/rtl.patch applied, so that release 1.4's sources stay as they are, and its bench is the locked bench
+# unchanged. A patch that no longer applies exactly stops the build.
+ECO2_SRC := $(BUILD)/eco2/src
+ECO2_PATCHES := eco/rtl.patch
+
+.PHONY: eco-sources
+eco-sources: $(ECO2_SRC)/.done
+
+$(ECO2_SRC)/.inputs: FORCE
+	$(call content_stamp,$(RTL_FILES) $(ECO2_PATCHES),)
+
+$(ECO2_SRC)/.done: $(ECO2_SRC)/.inputs
+	rm -rf $(ECO2_SRC)/next
+	mkdir -p $(ECO2_SRC)/next
+	cp -r rtl $(ECO2_SRC)/next/rtl
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -F0 --no-backup-if-mismatch -d $(ECO2_SRC)/next < $$patch; done
+	rm -rf $(ECO2_SRC)/rtl
+	mv $(ECO2_SRC)/next/rtl $(ECO2_SRC)/
+	rmdir $(ECO2_SRC)/next
+	touch $@
+
+ifneq ($(wildcard tools/eco2.mk),)
+include tools/eco2.mk
+else
+.PHONY: flow-eco2
+flow-eco2:
+	@echo "tools/eco2.mk is missing, so the ECO stage of release 1.5 can't run" >&2; exit 1
+endif
+
 
 # BENCH IN VERILATOR
 # The bench's own script runs every entry in Verilator, as sign-off builds it, with a summary line a run.
