@@ -93,16 +93,25 @@ bench-verilator:
 
 # Unit benches of ingest, footprint, planner and registers. regs-hold-test shows the register unit's bench
 # fail on a copy of the unit whose enable hold is one cycle short.
-.PHONY: unit-front regs-hold-test
+.PHONY: unit-front regs-hold-test planner-reads planner-reads-test
 
 unit-front:
-	tb/unit/run_front.sh
+	FRONT_BUILD=$(BUILD)/rtl_front tb/unit/run_front.sh
 
 regs-hold-test:
 	tests/regs_hold_bad/run.sh $(BUILD)/regs_hold_bad
 
 # SIGN-OFF
 signoff-bench:
+# Release 1.5 reads the plan state only for totals that P1 takes from the register file. planner-reads runs
+# the planner bench with that limit on the patched copy, and planner-reads-test shows the bench failing on
+# release 1.4's RTL and on four other bad inputs.
+planner-reads: eco-sources
+	RTL=$(ECO2_SRC)/rtl FRONT_BUILD=$(BUILD)/planner_reads UNUSED_READ_LIMIT=1 tb/unit/run_front.sh cce_planner_tb
+
+planner-reads-test:
+	tests/planner_reads_bad/run.sh $(BUILD)/planner_reads_bad
+
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_bench
 
 early:

@@ -4,8 +4,10 @@
 Usage: planner_vectors.py OUT_DIR [SEED]
 Writes OUT_DIR/planner_events.hex (one event per line: valid, slot, span, rate,
 first, last), OUT_DIR/planner_expect.hex (slot and entry of each completed
-block, in completion order) and OUT_DIR/planner_counts.hex (the two line counts). Entries come from the reference model's
-block_costs and first_fit.
+block, in completion order), the same two for the directed corner cases
+(planner_corner_events.hex, planner_corner_expect.hex) and
+OUT_DIR/planner_counts.hex (the four line counts). Entries come from the
+reference model's block_costs and first_fit.
 """
 import os
 import random
@@ -35,6 +37,125 @@ def block_rates(rng, kind):
     if kind == "coarse":
         return [6] * 16
     return cce_model.random_rates(rng)
+
+
+# CORNER CASES
+# A corner word holds an event in bits 17:0, a stall in bits 20:18 that the bench raises for that many cycles
+# from the cycle that takes the event, an operation in bits 22:21 and its length in cycles in bits 27:23.
+EVENT, RESET, SCAN = 0, 1, 2
+
+
+class Corners:
+    def __init__(self, rng):
+        self.rng = rng
+        self.words = []
+        self.expect = []
+        self.free = list(range(64))
+
+    def word(self, event, stall=0, op=EVENT, length=0):
+        self.words.append(length << 23 | op << 21 | stall << 18 | event)
+
+    def open(self, kind="random"):
+        self.rng.shuffle(self.free)
+        order = list(range(8))
+        self.rng.shuffle(order)
+        return dict(slot=self.free.pop(), rates=block_rates(self.rng, kind), order=order, sent=0)
+
+    def span_event(self, block):
+        span = block["order"][block["sent"]]
+        sr, sc = span >> 1, span & 1
+        rate = block["rates"][4 * sr + 2 * sc] | block["rates"][4 * sr + 2 * sc + 1] << 3
+        first = int(block["sent"] == 0)
+        last = int(block["sent"] == 7)
+        return 1 << 17 | block["slot"] << 11 | span << 8 | rate << 2 | first << 1 | last
+
+    def span(self, block, stall=0):
+        self.word(self.span_event(block), stall)
+        block["sent"] += 1
+        if block["sent"] == 8:
+            entry = cce_model.first_fit(cce_model.block_costs(block["rates"]))
+            self.expect.append(block["slot"] << 2 | entry)
+            self.free.append(block["slot"])
+
+    def idle(self, stall=0):
+        self.word(0, stall)
+
+    # Blocks picked at random, with a stall of one to four cycles on a fifth of the events.
+    def mixed(self, count):
+        blocks = []
+        while count or blocks:
+            while count and len(blocks) < self.rng.choice((1, 2, 3)):
+                blocks.append(self.open(self.rng.choice(("random", "flat", "coarse", "at_budget"))))
+                count -= 1
+            block = self.rng.choice(blocks)
+            stall = self.rng.choice((1, 2, 3, 4)) if self.rng.random() < 0.2 else 0
+            self.span(block, stall)
+            if block["sent"] == 8:
+                blocks.remove(block)
+            if self.rng.random() < 0.1:
+                self.idle()
+
+    # The open spans of a block that a reset or a scan shift cuts off, back to back or three apart. The slots of
+    # every block are free again after the reset.
+    def cut(self, spans, stall, apart=False):
+        block = self.open()
+        for index in range(spans):
+            if apart and index > 0:
+                self.idle()
+                self.idle()
+            self.span(block, stall if index == spans - 1 else 0)
+        self.free = list(range(64))
+        return block
+
+
+def corner_vectors(rng):
+    corners = Corners(rng)
+
+    # Back to back, without and with a stall on each span in turn
+    block = corners.open()
+    for _ in range(8):
+        corners.span(block)
+    for stalled in range(8):
+        block = corners.open()
+        for index in range(8):
+            corners.span(block, 1 + stalled % 3 if index == stalled else 0)
+
+    # Two cycles behind: P1 takes the copy in P3, behind another block or an empty cycle
+    for stalled in range(8):
+        first, second = corners.open(), corners.open()
+        for index in range(8):
+            corners.span(first, 2 if index == stalled else 0)
+            if stalled % 2:
+                corners.idle()
+            else:
+                corners.span(second, 1 if index == 7 - stalled else 0)
+        if stalled % 2:
+            for _ in range(8):
+                corners.span(second)
+
+    # Three apart, so every total comes from the file, and stalls of an empty P1
+    blocks = [corners.open() for _ in range(3)]
+    for index in range(8):
+        for number, block in enumerate(blocks):
+            corners.span(block, 3 if index == number + 2 else 0)
+    corners.idle(2)
+    corners.mixed(12)
+
+    # Reset under a stall with spans in flight, and a first span in the first cycle after it
+    corners.cut(3, 2, apart=True)
+    corners.word(0, op=RESET, length=3)
+    corners.mixed(12)
+
+    # Reset without a stall, one cycle long
+    corners.cut(4, 0)
+    corners.word(0, op=RESET, length=1)
+    corners.mixed(8)
+
+    # Scan shift with spans in flight, then a reset
+    block = corners.cut(3, 0)
+    corners.word(corners.span_event(block), op=SCAN, length=6)
+    corners.mixed(16)
+    return corners.words, corners.expect
 
 
 def main():
@@ -84,9 +205,15 @@ def main():
         f.writelines("%05x\n" % e for e in events)
     with open(os.path.join(out_dir, "planner_expect.hex"), "w") as f:
         f.writelines("%02x\n" % e for e in expect)
+    corner_events, corner_expect = corner_vectors(rng)
+    with open(os.path.join(out_dir, "planner_corner_events.hex"), "w") as f:
+        f.writelines("%07x\n" % e for e in corner_events)
+    with open(os.path.join(out_dir, "planner_corner_expect.hex"), "w") as f:
+        f.writelines("%02x\n" % e for e in corner_expect)
     with open(os.path.join(out_dir, "planner_counts.hex"), "w") as f:
-        f.write("%x\n%x\n" % (len(events), len(expect)))
-    print("planner vectors: %d events, %d blocks" % (len(events), len(expect)))
+        f.write("%x\n%x\n%x\n%x\n" % (len(events), len(expect), len(corner_events), len(corner_expect)))
+    print("planner vectors: %d events, %d blocks, corner cases %d words, %d blocks"
+          % (len(events), len(expect), len(corner_events), len(corner_expect)))
 
 
 if __name__ == "__main__":

@@ -3,23 +3,34 @@
 set -o pipefail
 cd "$(dirname "$0")/../.."
 
-BUILD=build/rtl_front
+BUILD=${FRONT_BUILD:-build/rtl_front}
+# A patched copy of the units can stand in for rtl/.
+RTL=${RTL:-rtl}
 JOBS=${JOBS:-2}
 SEED=${SEED:-1}
+BENCHES=${*:-cce_ingest_tb cce_footprint_tb cce_planner_tb cce_regs_tb}
 mkdir -p "$BUILD"
 
 MODELS="sim/macros/ICGx1_ASAP7_75t_L.sv sim/macros/fakeregfile_64x64.sv"
-COMMON="rtl/cce_clock_gate.sv rtl/cce_sync.sv rtl/cce_reset_sync.sv"
+COMMON="$RTL/cce_clock_gate.sv $RTL/cce_sync.sv $RTL/cce_reset_sync.sv"
 
 python3 tb/unit/planner_vectors.py "$BUILD" "$SEED" || exit 1
 
+# The limit holds the planner to no plan-state read whose total P1 takes from P2 or P3, as release 1.5 does.
+PLANNER_ARGS="+vectors=$BUILD"
+if [ "${UNUSED_READ_LIMIT:-0}" = 1 ]; then
+  PLANNER_ARGS="$PLANNER_ARGS +unused_read_limit"
+fi
+
 status=0
-for bench in cce_ingest_tb cce_footprint_tb cce_planner_tb cce_regs_tb; do
+for bench in $BENCHES; do
+  arguments=""
   case $bench in
-    cce_ingest_tb) unit="rtl/cce_ingest.sv" ;;
-    cce_footprint_tb) unit="rtl/cce_footprint.sv rtl/cce_map_rf.sv" ;;
-    cce_planner_tb) unit="rtl/cce_planner.sv rtl/cce_plan_rf.sv" ;;
-    cce_regs_tb) unit="rtl/cce_regs.sv" ;;
+    cce_ingest_tb) unit="$RTL/cce_ingest.sv" ;;
+    cce_footprint_tb) unit="$RTL/cce_footprint.sv $RTL/cce_map_rf.sv" ;;
+    cce_planner_tb) unit="$RTL/cce_planner.sv $RTL/cce_plan_rf.sv"; arguments=$PLANNER_ARGS ;;
+    cce_regs_tb) unit="$RTL/cce_regs.sv" ;;
+    *) echo "$bench: no such bench"; status=1; continue ;;
   esac
   out=$BUILD/$bench
   if ! verilator --binary --timing --assert -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
@@ -28,7 +39,9 @@ for bench in cce_ingest_tb cce_footprint_tb cce_planner_tb cce_regs_tb; do
     status=1
     continue
   fi
-  timeout 600 "$out/V$bench" +verilator+seed+"$SEED" > "$out.log" 2>&1
+  # shellcheck disable=SC2086
+  timeout 600 "$out/V$bench" +verilator+seed+"$SEED" $arguments > "$out.log" 2>&1
+  grep -E "^plan reads" "$out.log"
   if grep -q "^PASS $bench" "$out.log"; then
     echo "$bench: PASS"
   else
