@@ -272,7 +272,8 @@ spare-cells:
 # ACTIVITY
 # Access rates of the macros in the bench's workload, counted by monitors bound into the macro wrappers and set
 # against the activity and power of the sign-off run in ACTIVITY_SIGNOFF, and the ungated registers that hold,
-# from that run and the final netlist. Each script must then fail on its bad inputs.
+# from that run and the final netlist. Each script must then fail on its bad inputs. ACTIVITY_RTL can name an
+# ECO's patched copy of rtl/ for the workload.
 ACTIVITY_DIR ?= $(BUILD)/activity
 ACTIVITY_SIGNOFF ?= $(SIGNOFF_DIR)
 ACTIVITY_NETLIST ?= $(ECO_RESULTS)/6_final.v
@@ -283,10 +284,10 @@ PINNED_THREADS = OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS)
 .PHONY: macro-access register-activity
 
 macro-access:
-	THREADS=$(THREADS) ACCESS_RUN='$(ACTIVITY_RUN)' tests/activity/macro_access.sh $(ACTIVITY_DIR)/workload \
-	    $(ACTIVITY_SIGNOFF)
-	THREADS=$(THREADS) tests/activity/access_bad.sh $(ACTIVITY_DIR)/access_bad $(ACTIVITY_SIGNOFF) \
-	    $(ACTIVITY_DIR)/workload/verilator
+	THREADS=$(THREADS) ACCESS_RUN='$(ACTIVITY_RUN)' ACCESS_RTL=$(ACTIVITY_RTL) tests/activity/macro_access.sh \
+	    $(ACTIVITY_DIR)/workload $(ACTIVITY_SIGNOFF)
+	THREADS=$(THREADS) ACCESS_RTL=$(ACTIVITY_RTL) tests/activity/access_bad.sh $(ACTIVITY_DIR)/access_bad \
+	    $(ACTIVITY_SIGNOFF) $(ACTIVITY_DIR)/workload/verilator
 
 register-activity:
 	mkdir -p $(ACTIVITY_DIR)
@@ -304,6 +305,7 @@ ci:
 	    "$(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)" early placed-check spares-placed floorplan-check; do \
 	    if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); break; fi; \
 	done; \
+ACTIVITY_RTL ?= rtl
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$(( failed > 0 ))
 

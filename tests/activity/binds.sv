@@ -44,13 +44,17 @@ bind cce_scheduler access_monitor #(
   .sample ({u_gate_prep2.enable, u_gate_s3.enable})
 );
 
-// The plan total is taken into P2 only when P1 does not bypass it from P2 or P3.
+// The plan total is taken into P2 only when P1 does not bypass it from P2 or P3. The other fields give the
+// cause of a read that is not taken.
 bind cce_planner access_monitor #(
-  .WIDTH  (1),
-  .FIELDS ("plan_capture")
+  .WIDTH  (4),
+  .FIELDS ("plan_capture plan_from_p2 plan_from_p3 plan_stalled")
 ) u_capture_monitor (
   .clk    (clk),
-  .sample (rst_n & u_gate_p2.enable & p1_valid & ~p1_first & ~p1_from_p2 & ~p1_from_p3)
+  .sample ({rst_n & u_gate_p2.enable & p1_valid & ~p1_first & ~p1_from_p2 & ~p1_from_p3,
+            rst_n & p1_valid & ~p1_first & p1_from_p2,
+            rst_n & p1_valid & ~p1_first & ~p1_from_p2 & p1_from_p3,
+            stall_q})
 );
 
 bind cce_output access_monitor #(

@@ -14,7 +14,9 @@ MACROS = [
     {"name": "u_map_rf.u_macro", "cell": "fakeregfile_64x64", "monitor": "u_map_rf.u_access_monitor",
      "read": "ren", "write": "wen", "capture": ("u_scheduler.u_capture_monitor", "map_capture")},
     {"name": "u_plan_rf.u_macro", "cell": "fakeregfile_64x64", "monitor": "u_plan_rf.u_access_monitor",
-     "read": "ren", "write": "wen", "capture": ("u_planner.u_capture_monitor", "plan_capture")},
+     "read": "ren", "write": "wen", "capture": ("u_planner.u_capture_monitor", "plan_capture"),
+     "causes": [("P1 takes P2", "plan_from_p2"), ("P1 takes P3", "plan_from_p3"),
+                ("repeated in a stall", "plan_stalled")]},
     {"name": "u_output.u_obuf.u_macro_even", "cell": "fakeram7_64x256", "monitor": "u_output.u_obuf.u_access_monitor",
      "select": "even.ce", "write": "even.we", "capture": ("u_output.u_capture_monitor", "even_capture")},
     {"name": "u_output.u_obuf.u_macro_odd", "cell": "fakeram7_64x256", "monitor": "u_output.u_obuf.u_access_monitor",
@@ -108,7 +110,7 @@ def read_clock_energy(libs, cell):
 
 
 # COUNTS
-def count(macro, columns, captures, first, last):
+def count(macro, columns, captures, causes, first, last):
     select = columns[macro["select"]] if "select" in macro else None
     write = columns[macro["write"]]
     if select is None:
@@ -117,7 +119,7 @@ def count(macro, columns, captures, first, last):
         read = [s and not w for s, w in zip(select, write)]
     capture = captures[macro["capture"]]
     result = {"cycles": 0, "reads": 0, "writes": 0, "both": 0, "idle": 0, "unused": 0,
-              "read_idle": 0, "write_idle": 0}
+              "read_idle": 0, "write_idle": 0, "causes": {}}
     for cycle in range(first, last + 1):
         result["cycles"] += 1
         result["reads"] += read[cycle]
@@ -128,6 +130,14 @@ def count(macro, columns, captures, first, last):
         result["write_idle"] += not write[cycle]
         if read[cycle] and (cycle + 1 == len(capture) or not capture[cycle + 1]):
             result["unused"] += 1
+            # An unused read goes to the first cause that holds in the next cycle.
+            if "causes" in macro:
+                cause = "other"
+                for name, field in macro["causes"]:
+                    if cycle + 1 < len(capture) and causes[field][cycle + 1]:
+                        cause = name
+                        break
+                result["causes"][cause] = result["causes"].get(cause, 0) + 1
     return result
 
 
@@ -169,9 +179,11 @@ def main():
         for field in (macro.get("read"), macro.get("select"), macro["write"]):
             if field and field not in traces[macro["monitor"]]:
                 raise InputError(f"the trace of {macro['monitor']} has no field {field}")
-        if macro["capture"][1] not in traces[macro["capture"][0]]:
-            raise InputError(f"the trace of {macro['capture'][0]} has no field {macro['capture'][1]}")
+        for field in [macro["capture"][1]] + [field for _, field in macro.get("causes", [])]:
+            if field not in traces[macro["capture"][0]]:
+                raise InputError(f"the trace of {macro['capture'][0]} has no field {field}")
     captures = {macro["capture"]: traces[macro["capture"][0]][macro["capture"][1]] for macro in MACROS}
+    causes = {field: traces[macro["capture"][0]][field] for macro in MACROS for _, field in macro.get("causes", [])}
     period_ns = (times[-1] - times[0]) / (len(times) - 1)
 
     # One bank of the partial buffer is read at a time, so its capture belongs to that bank.
@@ -188,8 +200,8 @@ def main():
     for macro in MACROS:
         columns = traces[macro["monitor"]]
         counts[macro["name"]] = {
-            "whole": count(macro, columns, captures, *whole),
-            "steady": count(macro, columns, captures, *steady),
+            "whole": count(macro, columns, captures, causes, *whole),
+            "steady": count(macro, columns, captures, causes, *steady),
         }
         if counts[macro["name"]]["whole"]["reads"] == 0 or counts[macro["name"]]["whole"]["writes"] == 0:
             raise InputError(f"{macro['name']}: no read or no write counted in the whole run")
@@ -234,6 +246,17 @@ def main():
         print_table(f"MACRO ACCESSES, {label}",
                     ["macro", "reads", "writes", "both", "idle", "unused reads", "reads/cyc", "writes/cyc",
                      "idle/cyc", "unused/cyc"], rows)
+
+    # Unused reads by cause
+    for macro in MACROS:
+        if "causes" not in macro:
+            continue
+        names = [name for name, _ in macro["causes"]] + ["other"]
+        rows = []
+        for window in ("whole", "steady"):
+            c = counts[macro["name"]][window]
+            rows.append([window, c["reads"], c["unused"]] + [c["causes"].get(name, 0) for name in names])
+        print_table(f"UNUSED READS OF {macro['name']} BY CAUSE", ["window", "reads", "unused"] + names, rows)
 
     # B. CROSS-CHECK OF THE ENABLES
     duration_ns = len(times) * period_ns

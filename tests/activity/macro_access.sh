@@ -10,17 +10,19 @@ threads=${THREADS:-4}
 mkdir -p "$out"
 
 # FILE LIST
-python3 - "$out" "$binds" <<'PYTHON'
+# ACCESS_RTL names a copy of rtl/ to build instead, such as an ECO's patched copy. The bench stays the same.
+python3 - "$out" "$binds" "${ACCESS_RTL:-rtl}" <<'PYTHON'
 import json
 import sys
 
-out, binds = sys.argv[1:3]
+out, binds, rtl = sys.argv[1:4]
 design = json.load(open("design.json"))
 bench = design["bench"]
+sources = [rtl + path[len("rtl"):] if path.startswith("rtl/") else path for path in design["files"]]
 models = ["sim/macros/%s.sv" % macro for macro in design["macros"]] + ["sim/macros/ICGx1_ASAP7_75t_L.sv"]
 monitors = ["tests/activity/access_monitor.sv", binds]
 with open(out + "/files.f", "w") as files:
-    files.write("\n".join(design["files"] + models + bench["files"] + monitors) + "\n")
+    files.write("\n".join(sources + models + bench["files"] + monitors) + "\n")
 workload = [words for words in bench["plusargs"] if words.split() == ["+test=workload"]]
 if len(workload) != 1:
     sys.exit("design.json's bench has no single +test=workload run")
