@@ -6,6 +6,7 @@ SHELL := /bin/bash
 TOP := castro_cce
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO2_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
 SIGNOFF_HELPER := /opt/signoff/sdc.tcl
 THREADS := 4
 LANES ?=
@@ -30,7 +31,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE ci signoff signoff-bench bench-verilator early equivalence clean
+.PHONY: FORCE ci signoff signoff-bench signoff-bench-eco2 bench-verilator early equivalence clean
 
 # STAGES
 include tools/tools.mk
@@ -43,17 +44,16 @@ else
 flow-place floorplan-check:
 	@echo "tools/flow.mk is missing, so the layout flow can't run" >&2; exit 1
 endif
-# The hand-off views are written from the final layout, after the ECO stage.
+# The hand-off views are written from the final layout of release 1.5's ECO.
+ECO2_RESULTS ?= $(FLOW_WORK)/results/asap7/castro_cce/eco2
 ifneq ($(wildcard tools/views.mk),)
-VIEWS_RESULTS = $(ECO_RESULTS)
+VIEWS_RESULTS = $(ECO2_RESULTS)
 include tools/views.mk
 endif
 
 PLACED_DEF ?= $(FLOW_RESULTS)/3_4_place_resized.def
 PLACED_NETLIST ?= $(FLOW_RESULTS)/3_4_place_resized.v
 
-# EQUIVALENCE OF THE SYNTHESIZED NETLIST
-equivalence: $(EQUIVALENCE_RESULT)
 # ECO SOURCES
 # Release 1.5 patches release 1.4's routed layout in metal alone. Its RTL is a copy of rtl/ with
 # eco/rtl.patch applied, so that release 1.4's sources stay as they are, and its bench is the locked bench
@@ -85,6 +85,8 @@ flow-eco2:
 	@echo "tools/eco2.mk is missing, so the ECO stage of release 1.5 can't run" >&2; exit 1
 endif
 
+# EQUIVALENCE OF THE SYNTHESIZED NETLIST
+equivalence: $(EQUIVALENCE_RESULT)
 
 # BENCH IN VERILATOR
 # The bench's own script runs every entry in Verilator, as sign-off builds it, with a summary line a run.
@@ -101,8 +103,6 @@ unit-front:
 regs-hold-test:
 	tests/regs_hold_bad/run.sh $(BUILD)/regs_hold_bad
 
-# SIGN-OFF
-signoff-bench:
 # Release 1.5 reads the plan state only for totals that P1 takes from the register file. planner-reads runs
 # the planner bench with that limit on the patched copy, and planner-reads-test shows the bench failing on
 # release 1.4's RTL and on four other bad inputs.
@@ -112,16 +112,24 @@ planner-reads: eco-sources
 planner-reads-test:
 	tests/planner_reads_bad/run.sh $(BUILD)/planner_reads_bad
 
+# SIGN-OFF
+signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_bench
+
+signoff-bench-eco2: eco-sources
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(BUILD)/ci/signoff_bench_eco2
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/signoff_early
 
-# The whole sign-off builds the layout from synthesis to GDS, the ECO stage on it and the views from the ECO's
-# layout. It then runs every check of the configuration and the project's own checks on the final layout. A
-# failing step does not stop the others, but a step whose layout could not be built is not run and counts as
-# failed.
+# The whole sign-off rebuilds release 1.4's layout from synthesis to GDS with its ECO stage, then release
+# 1.5's metal-only ECO on it and the views from that layout. It runs every check of both configurations,
+# release 1.4's first, the project's own checks on release 1.4's layout and the ECO's checks on the ECO's
+# layout. A failing step does not stop the others, but a step whose layout could not be built is not run and
+# counts as failed.
 SIGNOFF_DIR := $(BUILD)/signoff/full
+ECO2_SIGNOFF_DIR := $(BUILD)/signoff/eco2
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
 
 signoff:
@@ -141,9 +149,14 @@ signoff:
 	}; \
 	step flow-final - $(MAKE) --no-print-directory flow-final; \
 	step flow-eco flow-final $(MAKE) --no-print-directory flow-eco; \
-	step views flow-eco $(MAKE) --no-print-directory views; \
+	step eco-sources - $(MAKE) --no-print-directory eco-sources eco2-synth; \
+	step flow-eco2 flow-eco $(MAKE) --no-print-directory flow-eco2; \
+	step views flow-eco2 $(MAKE) --no-print-directory views; \
 	step signoff flow-eco signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); \
+	step signoff-eco2 flow-eco2,eco-sources signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF_DIR) \
+	    $(SIGNOFF_ARGS); \
 	step project-checks flow-eco $(MAKE) --no-print-directory project-checks; \
+	step eco-checks flow-eco2,eco-sources $(MAKE) --no-print-directory eco-checks; \
 	step views-check views $(MAKE) --no-print-directory views-check; \
 	step lef-check views $(MAKE) --no-print-directory lef-check; \
 	echo "signoff: passed$$passed"; \
@@ -204,11 +217,12 @@ hold-buffers:
 	         || tail -5 $(HOLD_BUFFERS_LOG); exit 1; }
 	@sed -n '/^hold buffers/,$$p' $(HOLD_BUFFERS_LOG)
 
-# ABSTRACT AGAINST RELEASE 1.3
-# The block is laid out again in release 1.3's outline, so its abstract must keep that release's outline, pins
-# and pin shapes. The reference is the committed abstract of release 1.3, taken from the repository's history.
-RELEASE_COMMIT := a9f1c6b
-RELEASE_LEF = $(BUILD)/release_1_3/$(TOP).lef
+# ABSTRACT AGAINST RELEASE 1.4
+# A top takes release 1.5 in place of release 1.4 without a change of floorplan, so the abstract must keep
+# release 1.4's outline, pins and pin shapes. The reference is the committed abstract of release 1.4, taken
+# from the repository's history.
+RELEASE_COMMIT := 31ab9f9
+RELEASE_LEF = $(BUILD)/release_1_4/$(TOP).lef
 LEF_CHECK_DIR ?= $(BUILD)/lef_check
 
 .PHONY: lef-check
@@ -237,6 +251,19 @@ own-checks-test: $(FINAL_DEF)
 .PHONY: views-check-test
 views-check-test:
 	tests/views_bad/run.sh $(VIEWS_DIR) $(BUILD)/views_bad $(THREADS)
+
+# ECO CHECKS
+# The ECO's netlist proved equal to the patched RTL, and both of the project's simulator checks on the ECO's
+# layout. Each runs even when one before it fails.
+ECO_CHECK_TARGETS := eco2-equivalence eco2-scan-shift eco2-netlist-x
+
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	for target in $(ECO_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # PLACED CHECK
 # Legal cells and macros and connected supplies on the detailed placement; placed-check-test shows each
@@ -278,6 +305,7 @@ ACTIVITY_DIR ?= $(BUILD)/activity
 ACTIVITY_SIGNOFF ?= $(SIGNOFF_DIR)
 ACTIVITY_NETLIST ?= $(ECO_RESULTS)/6_final.v
 ACTIVITY_RUN ?=
+ACTIVITY_RTL ?= rtl
 ACTIVITY_FILES = $(ACTIVITY_SIGNOFF)/activity/activity.tcl $(ACTIVITY_SIGNOFF)/power/instances.tsv
 PINNED_THREADS = OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS)
 
@@ -297,15 +325,21 @@ register-activity:
 	$(PINNED_THREADS) tests/activity/register_bad.sh $(ACTIVITY_DIR)/register_bad $(ACTIVITY_NETLIST) $(ACTIVITY_FILES)
 
 # CI
-# Each step must pass before the next starts.
+# Each step of the chain must pass before the next starts. The bench check of the ECO's configuration runs
+# beside the chain, so that CI takes little longer than the chain alone, and CI passes only when both pass.
+CI_ECO2_LOG = $(BUILD)/ci/signoff_bench_eco2.log
+
 ci:
 	mkdir -p $(BUILD)/ci
+	$(MAKE) --no-print-directory signoff-bench-eco2 > $(CI_ECO2_LOG) 2>&1 & eco2=$$!; \
 	passed=0; failed=0; \
 	for step in tools-check signoff-bench synth flow-place \
 	    "$(EQUIVALENCE_RESULT) EQUIVALENCE_NETLIST=$(PLACED_NETLIST)" early placed-check spares-placed floorplan-check; do \
 	    if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); break; fi; \
 	done; \
-ACTIVITY_RTL ?= rtl
+	echo "ci: waiting for the bench check of the ECO's configuration, log in $(CI_ECO2_LOG)"; \
+	if wait $$eco2; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	tail -3 $(CI_ECO2_LOG); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	exit $$(( failed > 0 ))
 

@@ -106,46 +106,3 @@ scheme = "qualified"
 from = ["u_regs.surf_base_reg", "u_regs.surf_pitch_reg"]
 to = ["u_regs.surf_base", "u_regs.surf_pitch"]
 reason = "SURF_BASE and SURF_PITCH are written only while the enable is low, and the core takes them through a clock gate at the rise of its synchronized enable"
-
-# HAND-OFF VIEWS
-# make views writes them from the final layout; the committed copies are what a top reads.
-[[rebuilt]]
-committed = "views/castro_cce.lef"
-built = "build/views/castro_cce.lef"
-
-[[rebuilt]]
-committed = "views/castro_cce_*.lib"
-built = "build/views/castro_cce_*.lib"
-
-[[rebuilt]]
-committed = "views/castro_cce_*.sdc"
-built = "build/views/castro_cce_*.sdc"
-
-# One setup arc of the slow model moved by 50 ps must fail the check of the views against flat timing.
-[[fault]]
-name = "moved_model_arc"
-build = "tclsh tests/views_bad/move_arc.tcl"
-command = "make views-check"
-says = "miss: func SS frag_data[0] setup"
-release = true
-needs = ["build/views/castro_cce.v", "build/views/castro_cce.spef"]
-
-# One late output delay of the functional view SDC moved by 20 ps must fail the check of the view SDCs' port
-# budgets against the flat run's mean clock arrivals.
-[[fault]]
-name = "moved_view_budget"
-build = "tclsh tests/views_bad/move_budget.tcl"
-command = "make views-check"
-says = "miss: func set_output_delay -max frag_ready"
-release = true
-needs = ["build/views/castro_cce.v", "build/views/castro_cce.spef"]
-
-# The early clock-to-output arc of scan_out[0] in the fast shift model moved 20 ps earlier, which would hide a
-# hold miss of the shift path at the top, must fail the check of the shift models against flat timing.
-[[fault]]
-name = "moved_shift_arc"
-build = "tclsh tests/views_bad/move_shift_arc.tcl"
-command = "make views-check"
-says = "miss: shift FF scan_out[0] hold"
-release = true
-needs = ["build/views/castro_cce.v", "build/views/castro_cce.spef", "build/views/castro_cce_shift_FF.lib"]
