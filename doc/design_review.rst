@@ -403,3 +403,188 @@ at 943 ps. The findings:
      - minor
      - None.
      - not tested; gate simulation has no delays
+
+Release 1.5: plan-state reads that P1 does not use
+--------------------------------------------------
+
+Release 1.5 stops the plan-state register file from being read when P1 will not
+take the data, so that the read port's clock gate stays closed. In an advancing
+cycle the read is dropped when the span in P1 is of the slot of the span in P0,
+because P1 then takes the P2 total. That term is the next state of
+``p1_from_p2``, reset included. In a stalled cycle the read is dropped when
+``p1_from_p2`` or ``p1_from_p3`` is set. The change was reviewed once by an
+engineer who had no part in it and got the requirements, the specification's
+pipeline, stall, memory and spare-cell sections, the RTL patch, the register
+file's wrapper and model, and the top level.
+
+The review worked each case below cycle by cycle from the RTL and then ran a
+scratch simulation of the planner and its register file alone, which is not
+part of the repository. Release 1.4's and release 1.5's planners ran in
+lockstep on one stimulus: random spans over one to six slots, with back-to-back
+spans of one slot and spans two cycles behind, random bank conflicts,
+``obuf_full`` for one to six cycles, resets of 1 to 30 cycles, ``scan_en``
+raised inside some resets, and spans in the first cycle after reset, earlier
+than ingest can give one. The span event held while the planner's stall copy
+was set, as ingest's event register does. Release 1.5 ran once on the project's
+register-file model and once on a strict model that returns a random word after
+every edge without a read, as the specification allows. In 20 seeds of
+1,000,000 cycles (12.2 million spans, 1.23 million blocks) release 1.5 gave
+release 1.4's plan results and P2 totals in every cycle, and every total that
+P1 took from the register file came from a read of its slot at the edge
+before. Release 1.5 issued 4.82 million reads against 8.05 million. The only
+reads that P1 did not use were those whose data landed in a stalled cycle
+(687,164) or in reset (30,032). Seven altered read terms and five directed
+scenarios (S1 to S5 in G-1 and G-2) showed which checks see a wrong term. The
+review also took a timing report of release 1.4's final layout at the slow
+corner, with its final constraints and parasitics.
+
+The following cases were worked through without a fault, by reading, and each
+was reached in the simulation:
+
+* Back-to-back spans of one slot. The span in P0 needs no read, because the
+  next cycle takes the P2 total. A stall in that next cycle holds P1, P2,
+  ``p1_from_p2`` and the P2 total, so the read is not needed after it either.
+* A stall with P1 alone valid. ``p1_from_p2`` is set only together with
+  ``p2_valid``, so it is clear. The read is dropped only for ``p1_from_p3``,
+  and P3 holds through the stall.
+* A stall with P1 and P2 valid drops the read only when P1 takes P2 or P3. A
+  stall with P2 alone valid, or with a first span in P1, reads in neither
+  release.
+* A write to the entry being read. Nothing is written in a stalled cycle. In
+  an advancing cycle the P0 match with P2 is the write conflict itself, so the
+  read was already dropped and ``p1_from_p3`` is set.
+* The P3 take, a span two cycles behind, with and without a stall between.
+* A block's first span. ``ev_first`` and ``p1_first`` keep the read off as
+  before, and a new block in the slot of P1's span starts from zero, because
+  ``take_loop`` excludes ``p1_first``.
+* A stall that begins or ends in the cycle of a back-to-back span (trace A).
+* Stale flags. ``p1_from_p2`` can be set with P1 empty, since its next state
+  leaves out ``ev_valid``, and ``p1_from_p3`` can be set with P1 empty. The
+  stalled term is used only under ``p1_valid``, and the advancing term reads
+  neither flag.
+* ``scan_en`` high. The wrapper holds the read enable low and the gate open as
+  before. The change can only clear the enable.
+* Core reset, asserted in mid-traffic and released. Every edge in reset empties
+  P1 and P2, so a read kept or dropped in reset has no use. A variant without
+  the reset in the advancing term gave the same results in every cycle. In a
+  four-state simulation from an unknown state, with the span event cleared at
+  the first edge in reset as ingest's is, the read enable was known from that
+  edge on.
+* The data that P1 takes after a stall comes from the read of the last stalled
+  cycle, never from a read before the stall (trace C).
+* Nothing changes at the block's ports or in the plan results.
+
+Trace A is five spans of slot 5 with ``obuf_full`` for one cycle, and trace C
+is a span of slot 3 that takes its total from the register file across a
+two-cycle stall. A row is a cycle, and a dash is an empty stage, no write or
+no read. A read dropped in both releases in an advancing cycle is a read of the
+entry being written.
+
+=====  ===========  =======  =======  ==  =====  =============  =========  =========
+trace  ``stall_q``  P0       P1       P2  write  P1 takes       read, 1.4  read, 1.5
+=====  ===========  =======  =======  ==  =====  =============  =========  =========
+A      0            5 first  \-       \-  \-     \-             \-         \-
+A      0            5        5 first  \-  \-     zero           5          \-
+A      0            5        5        5   5      P2             \-         \-
+A      1            5        5        5   \-     held           5          \-
+A      0            5        5        5   5      P2             \-         \-
+C      0            3        \-       \-  \-     \-             3          3
+C      1            9        3        \-  \-     held           3          3
+C      1            9        3        \-  \-     held           3          3
+C      0            9        3        \-  \-     register file  9          9
+C      0            3        9        3   3      register file  \-         \-
+C      0            \-       3        9   9      P3             \-         \-
+=====  ===========  =======  =======  ==  =====  =============  =========  =========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 24 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1 a dropped stalled read is not seen
+     - The register-file model returns X only at a read-clock edge without a
+       read, but the read enable also gates that clock, so outside scan shift
+       the model holds its last data. The specification says the outputs are
+       not held. A read wrongly dropped in a stalled cycle then returns the
+       data of the read before the stall, which is the right total, because
+       nothing is written during a stall. Three wrong stalled terms (every
+       stalled read dropped, the advancing term used in stalled cycles too, a
+       P0 match with P2 also dropping the read) gave release 1.4's results in
+       every cycle on the project's model over 5 seeds of 1,000,000 cycles,
+       and failed on the strict model. The other macro models are gated in
+       the same way.
+     - serious
+     - None in the RTL, which issues the read in every stalled cycle in which
+       P1 will take the register-file total. The planner's bench must check
+       the read itself.
+     - The planner's bench (make planner-reads) now fails on a total that
+       P1 takes from the register file without a read of that slot at the
+       edge before, a read of another slot or a read of the entry being
+       written, and its corner phase stalls P0 to P3 (509 to 609 times each)
+       and holds stalls of two or more cycles (144). A copy without the
+       repeated read fails it (make planner-reads-test). The review's
+       directed cases S1 to S3 are not in the bench as such: S1 takes slot 3
+       from the register file after a two-cycle ``obuf_full`` stall from its
+       entry into P0, S2 the same for slot 4 with a one-cycle stall and its
+       next span held in P0, S3 slot 6 with a one-cycle stall while slot 5's
+       next span waits in P0. On the project's model each wrong term failed
+       the assertion in at least one of them, and release 1.5 passed all
+       three
+   * - G-2 the saving is not tested
+     - A read kept that P1 does not use changes no result. Without the
+       advancing term, or without ``p1_from_p3`` in the stalled term, every
+       functional check above passed.
+     - minor
+     - None needed.
+     - The planner's bench counts every unused read by cause and, in make
+       planner-reads, fails on any read whose total P1 takes from P2 or P3.
+       On release 1.4's RTL it fails with 1,289 and 123 such reads. The
+       workload's count on the patched RTL is 8,393 reads with 144 unused,
+       all repeats in a stall, against 11,254 and 3,005 (make macro-access).
+       The review's read counts of S2, S4 (slots 10 and 11 opened, then 10,
+       10, 11, 11, 10, 10, 11, 11 back to back) and S5 (slot 12 stalled in P1
+       once taking P2 and once P3) are not in the bench as such
+   * - G-3 later read enable
+     - The read gate's enable arrives at 676 ps in release 1.4's final layout
+       at the slow corner,
+       274.5 ps inside its required time of 951 ps. The new term taps the
+       next state of ``p1_from_p2``, which arrives at 694 ps, led by the core
+       reset from its synchronizer through a buffer of fanout 19 (585 ps), not
+       by the slot compare (529 ps). The nearest spare cluster between the
+       two, c14, lies about 29 um from that net's driver and 17 um from the
+       gate. By the specification's wire model an inverter, a select and an
+       AND2 from it put the enable at about 850 to 880 ps, some 70 to 100 ps
+       inside its required time. ``ren_in`` follows through a 49 ps hold
+       buffer, with a required time of 998 ps. These are estimates, not a
+       routed result.
+     - minor
+     - None needed while the new paths keep the ECO's 25 ps. Leaving the
+       reset out of the term would take a copy of the five-input AND that
+       forms it, from spares of two clusters.
+     - The ECO stage's slack check on the new gates, and sign-off's slack on
+       the ECO layout, for the paths from the core reset synchronizer to
+       ``u_plan_rf.u_gate_read`` and to ``ren_in``
+   * - G-4 text behind the change
+     - The specification's Stall section says that any read whose data would
+       land in a stalled cycle is issued again, which release 1.5 does only
+       when P1 will take the register-file total, as the Pipeline section
+       now states. The model's comment says it returns X after a cycle
+       without a read, which its gated clock never gives outside scan shift.
+     - text
+     - The Stall section points to the Pipeline section's exceptions, and
+       the model's comment says that it holds its data behind the gate.
+     - The Stall section is changed. The model's comment is left, because
+       release 1.4's bench and sign-off read the same file
+
+The review did not work through or run the following: the 0.47 mW figure and
+the workload's read count, the ECO's own script and routed layout (not there
+to read), its equivalence proof and any netlist simulation, the top-level
+bench and the planner's own bench on the patched RTL, scan test coverage of the
+new gates, and a scan shift that leaves a random state. ``scan_en`` was raised
+only inside a reset. Reads whose data lands in a stalled cycle could also be
+left out, because the next stall is known one cycle ahead, but that is beyond
+this change.

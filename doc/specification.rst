@@ -261,6 +261,17 @@ first span of a slot starts from zero rather than from the register file. The
 plan is fixed when the eighth span is added, and the completion queue offers
 the block four cycles after its eighth partial-buffer write.
 
+The register file is read only for totals that P1 takes from it, because the
+read enable also gates the read port's clock. No read is issued for a block's
+first span, for a span whose entry P2 writes in the same cycle, or, from
+release 1.5 on, for a span right behind another of its block. In a stalled
+cycle the read is issued again for the span held in P1, since the macro
+promises its data only in the cycle after a read, unless that span takes the
+P2 totals or the P3 copy. In the workload this takes the plan file from
+11,254 reads to 8,393, and the 144 unused reads left are repeats in a stall
+(run r28). Release 1.5 makes the change in metal alone (Floorplan, Spare
+cells).
+
 Spans are split over two banks by bank = sr[0] ^ sc, so each bank holds four
 spans of every block at entry {slot, sr}. The scheduler keeps a window of two
 entries. A complete block is popped from the completion queue into a free
@@ -445,8 +456,9 @@ lost read is issued again, so every conflict costs exactly one cycle and no two
 consecutive cycles are stalled by a conflict. The stall holds neither the
 output buffer's read side nor ``cce_output`` nor ``cce_regs``, so a full buffer
 drains. A macro's clock runs only in cycles that access it, and its outputs
-are not held, so any read whose data would land in a stalled cycle is issued
-again.
+are not held, so a read whose data would land in a stalled cycle is issued
+again when the data is still needed. From release 1.5 the planner does not
+repeat the read of a span that takes the P2 totals or the P3 copy.
 
 The stall register is replicated in every unit and lane, one copy per about 64
 clock-gate enables. Every copy is computed from the same registered

@@ -5,10 +5,10 @@
    // leaves that case undefined. P1 then takes the total from P3 instead.
    // While stalled the read is issued again for the span held in P1.
 +  // A read whose total P1 will not take is not issued, so that the read clock
-+  // idles: in an advancing cycle when the span in P1 is of the same slot, since
-+  // P1 then takes the P2 total, and in a stalled cycle when P1 already takes
-+  // its total from P2 or P3. The term for an advancing cycle is the next state
-+  // of p1_from_p2, with the reset that clears it.
++  // idles. In an advancing cycle that is a span of the slot in P1, which will
++  // take the P2 total. In a stalled cycle it is a span in P1 that takes the P2
++  // total or the P3 copy. The advancing term is the next state of p1_from_p2,
++  // reset included.
    logic        p1_valid;
    logic [5:0]  p1_slot;
    logic        p1_first;
