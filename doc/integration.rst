@@ -15,7 +15,9 @@ We give here what chip integration needs to place, connect, time and test the
 block. The outline, pins and power grid were measured on the final layout of
 commit cc36e1e (release 1.0, run r09), and every later release keeps them.
 Figures of the clocks, the port budgets and the power name the run and release
-that measured them, run r26 for release 1.4.
+that measured them, run r26 for release 1.4. Release 1.5 changes signal wires
+alone (Hand-off views), so release 1.4's figures of the clocks, the port
+budgets and the supply hold for it, except the power (run r28).
 
 Outline and layers
 ------------------
@@ -403,8 +405,8 @@ check repeats that figure. A test controller must allow for this spread when
 Hand-off views
 --------------
 
-The views are written from the final layout of release 1.4, after the ECO
-stage that closes hold and setup on the routed database. The abstract,
+The views are written from the final layout of release 1.5, the metal-only
+ECO on release 1.4's final layout (run r28). The abstract,
 the timing models and the constraints are committed in ``views/``. They are
 what a top reads, and the sign-off command checks that they match the ones
 rebuilt from the layout. The netlists, parasitics and GDS are built into
@@ -427,6 +429,24 @@ netlist with supply pins                    ``castro_cce_pg.v``          built  
 parasitics                       SS and FF  ``castro_cce.spef``          built      ``flow/views_parasitics.tcl``
 layout                                      ``castro_cce.gds``           built      copy of the final GDS
 ========================  =====  =========  ===========================  =========  =============================
+
+Release 1.5 changes only signal wires on M2 to M7 and their vias inside the
+block. Three spare gates of release 1.4's layout now form the plan file's read
+enable, and every cell, the fill, the clock tree and the supply mesh on M8
+and M9 stay as they were (the sign-off command's frozen check, run r28). A top
+that holds release 1.4 takes the following again:
+
+* the netlists ``castro_cce.v`` and ``castro_cce_pg.v``, in which three spare
+  gates are connected and one NOR2 has lost its load;
+* the parasitics ``castro_cce.spef``, in which 12 nets are routed again;
+* the GDS, whose M2 to M7 and vias change around spare cluster 13;
+* the four timing models, whose delays and checks move by at most 0.26 ps
+  against release 1.4's (run r28), with the same arcs.
+
+The abstract and the two view constraint files are equal byte for byte to
+release 1.4's (run r28), so floorplan, pins and port budgets stay as they
+were. The clock tree and the power grid are release 1.4's, because no clock or
+supply wire changed.
 
 A top times each mode with that mode's constraints and models, the
 functional mode with ``castro_cce_func.sdc`` and ``castro_cce_SS.lib`` or
