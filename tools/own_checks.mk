@@ -43,3 +43,38 @@ netlist-x: $(OWN_NETLIST_DIR)/netlist.f
 	@grep -q '^NETLIST X PASS' $(OWN_CHECKS_DIR)/netlist_x.log && ! grep -q 'NETLIST X FAIL' $(OWN_CHECKS_DIR)/netlist_x.log \
 	  || { grep -E '^ERROR|NETLIST X' $(OWN_CHECKS_DIR)/netlist_x.log | head -20; exit 1; }
 	@grep -E '^(checked|NETLIST X)' $(OWN_CHECKS_DIR)/netlist_x.log
+
+# SPARE FLAGS
+# A DEF carries no dont_touch and OpenROAD can't read laypnr's database, so laypnr lists the spares' flags from
+# its own database of the layout, the .odb beside the DEF. Where there is none, the list says so and the spare
+# check reads the placement hook's list instead. The sign-off command's final.odb can't serve, because laypnr
+# refuses its older schema (ORD-0054) and OpenROAD finds no dont_touch in it. The cleared list comes from a
+# copy of the placed database with one gate's flag cleared, which the spare check must fail.
+LAYPNR ?= /usr/local/bin/laypnr
+SPARE_FLAGS_DIR ?= $(BUILD)/spare_flags
+SPARE_FLAGS_PLACED = $(SPARE_FLAGS_DIR)/placed.tsv
+SPARE_FLAGS_CLEARED = $(SPARE_FLAGS_DIR)/cleared.tsv
+SPARE_FLAGS_FINAL = $(OWN_CHECKS_DIR)/spare_flags.tsv
+SPARE_CLEARED ?= spare_c05_nand2_0
+SPARE_FLAGS_RUN = $(LAYPNR) -no_init -exit
+
+# A list is written again on every call, so that it always follows its database.
+$(SPARE_FLAGS_PLACED): FORCE
+	@mkdir -p $(@D)
+	ODB_FILE=$(FLOW_RESULTS)/3_5_place_dp.odb FLAGS_FILE=$@ $(SPARE_FLAGS_RUN) tools/spare_flags.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	@tail -1 $@.log
+
+$(SPARE_FLAGS_FINAL): FORCE
+	@mkdir -p $(@D)
+	ODB_FILE=$(basename $(OWN_CHECKS_DEF)).odb FLAGS_FILE=$@ $(SPARE_FLAGS_RUN) tools/spare_flags.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	@tail -1 $@.log
+
+$(SPARE_FLAGS_CLEARED): FORCE
+	@mkdir -p $(@D)
+	ODB_FILE=$(FLOW_RESULTS)/3_5_place_dp.odb COPY_FILE=$(SPARE_FLAGS_DIR)/cleared.odb SPARE=$(SPARE_CLEARED) \
+	  $(SPARE_FLAGS_RUN) tools/spare_flag_clear.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	ODB_FILE=$(SPARE_FLAGS_DIR)/cleared.odb FLAGS_FILE=$@ $(SPARE_FLAGS_RUN) tools/spare_flags.tcl >> $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+	@grep '^spare flags' $@.log
