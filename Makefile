@@ -276,23 +276,25 @@ placed-check-test: $(FLOW_RESULTS)/3_5_place_dp.def
 
 # SPARE CELLS
 # Spares by kind and cluster, their reach over the standard cells, their ties and dont_touch, on the placed
-# layout in CI and on the final layout in the project checks. A DEF carries no dont_touch, so the check reads
-# it from the list that the placement hook writes with the database's flags. spares-placed-test shows each
-# item fail on a broken copy.
+# layout in CI and on the final layout in the project checks. A DEF carries no dont_touch and OpenROAD can't
+# read the router's database, so the router lists the spares' flags from the database beside the DEF
+# (tools/own_checks.mk). Where no database holds the flags, the list that the placement hook writes stands in,
+# and the check says so. spares-placed-test shows each item fail on a broken copy.
 SPARE_LIST = $(FLOW_RESULTS)/spare_cells.tsv
 SPARE_CHECK = $(OPENROAD_SCRIPT) -python scripts/spare_cells.py
 
 .PHONY: spares-placed spares-placed-test spare-cells
 
-spares-placed: $(FLOW_RESULTS)/3_5_place_dp.def
-	$(SPARE_CHECK) --def $< --side $(SPARE_LIST)
+spares-placed: $(FLOW_RESULTS)/3_5_place_dp.def $(SPARE_FLAGS_PLACED)
+	$(SPARE_CHECK) --def $< --side $(SPARE_LIST) --flags $(SPARE_FLAGS_PLACED)
 
-spares-placed-test: $(FLOW_RESULTS)/3_5_place_dp.def
-	tests/spares_bad/run.sh $< $(SPARE_LIST) $(BUILD)/spares_bad
+spares-placed-test: $(FLOW_RESULTS)/3_5_place_dp.def $(SPARE_FLAGS_PLACED) $(SPARE_FLAGS_CLEARED)
+	tests/spares_bad/run.sh $< $(SPARE_LIST) $(BUILD)/spares_bad $(SPARE_FLAGS_PLACED) $(SPARE_FLAGS_CLEARED)
 
-spare-cells:
+spare-cells: $(SPARE_FLAGS_FINAL)
 	mkdir -p $(OWN_CHECKS_DIR)
-	$(SPARE_CHECK) --def $(OWN_CHECKS_DEF) --side $(SPARE_LIST) > $(OWN_CHECKS_DIR)/spare_cells.log 2>&1 \
+	$(SPARE_CHECK) --def $(OWN_CHECKS_DEF) --side $(SPARE_LIST) --flags $(SPARE_FLAGS_FINAL) \
+	    > $(OWN_CHECKS_DIR)/spare_cells.log 2>&1 \
 	    || { grep -E '^(FAIL|SPARE)' $(OWN_CHECKS_DIR)/spare_cells.log || tail -5 $(OWN_CHECKS_DIR)/spare_cells.log; exit 1; }
 	@tail -1 $(OWN_CHECKS_DIR)/spare_cells.log
 

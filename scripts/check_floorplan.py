@@ -1,11 +1,11 @@
 import argparse
-import os
 import re
 import sys
 import tomllib
 from pathlib import Path
 
 import odb
+from read_layout import read_block
 
 # The die was sized at the RTL freeze for 46% after placement and repair, and stays frozen, so the same die
 # may hold less logic since then, never more than half a point above the target.
@@ -18,8 +18,6 @@ CHAIN_LIMIT = 1000
 CHAIN_DOMAINS = {**{chain: "clk" for chain in range(16)}, 16: "reg_clk"}
 MIDDLE_SHARE = 0.25
 
-MACRO_LEFS = ["fakeram_256x128", "fakeregfile_64x64", "fakeram7_64x256"]
-CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a" for vt in ("L", "SL", "R")]
 SIDES = [
     (re.compile(r"^frag_"), "west"),
     (re.compile(r"^out_"), "east"),
@@ -426,20 +424,6 @@ def check_layers(report, block, settings, limits):
                 f"signals M2 to {top} in the settings, supply pins on {supply}")
 
 
-def read_database(lef_dir, def_file):
-    db = odb.dbDatabase.create()
-    odb.read_lef(db, str(lef_dir / "asap7_tech_1x_201209.lef"))
-    for name in CELL_LEFS + MACRO_LEFS:
-        odb.read_lef(db, str(lef_dir / f"{name}.lef"))
-    if odb.read_def(db.getTech(), def_file) is None or db.getChip() is None:
-        raise RuntimeError(f"{def_file} could not be read")
-    return db
-
-
-def read_block(lef_dir, def_file):
-    return read_database(lef_dir, def_file).getChip().getBlock()
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="legalized placement")
@@ -453,9 +437,8 @@ def main():
     try:
         settings = read_settings(args.config)
         limits = tomllib.loads(Path(args.limits).read_text())
-        lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
-        block = read_block(lef_dir, args.def_file)
-        repaired = read_block(lef_dir, args.repaired) if args.repaired else block
+        block = read_block(args.def_file)
+        repaired = read_block(args.repaired) if args.repaired else block
         halo_x = float(settings["MACRO_ROWS_HALO_X"])
         halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     except Exception as error:

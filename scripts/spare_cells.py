@@ -1,5 +1,4 @@
 import argparse
-import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -7,6 +6,7 @@ from pathlib import Path
 
 import numpy
 import odb
+from read_layout import read_block
 
 REACH_UM = 40.0
 CLUSTER_SPAN_UM = 10.0
@@ -29,8 +29,6 @@ CLUSTER_MIX = {
 SPARE = re.compile(r"^(spare_c\d+)_")
 OTHER_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
-MACRO_LEFS = ["fakeram_256x128", "fakeregfile_64x64", "fakeram7_64x256"]
-CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a" for vt in ("L", "SL", "R")]
 
 
 class Report:
@@ -40,17 +38,6 @@ class Report:
     def item(self, key, passed, text):
         print(f"{'PASS' if passed else 'FAIL'} {key}: {text}")
         self.failed |= not passed
-
-
-def read_block(def_file):
-    lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
-    db = odb.dbDatabase.create()
-    odb.read_lef(db, str(lef_dir / "asap7_tech_1x_201209.lef"))
-    for name in CELL_LEFS + MACRO_LEFS:
-        odb.read_lef(db, str(lef_dir / f"{name}.lef"))
-    if odb.read_def(db.getTech(), def_file) is None or db.getChip() is None:
-        raise RuntimeError(f"{def_file} could not be read")
-    return db.getChip().getBlock()
 
 
 def read_side_file(path):
@@ -64,6 +51,31 @@ def read_side_file(path):
             raise RuntimeError(f"{path} line {number} can't be read: {line!r}")
         entries[fields[0]] = {"master": fields[1], "cluster": fields[2], "dont_touch": fields[3] == "1"}
     return entries
+
+
+# The flags come from the router's database of the layout. The flow's list
+# stands in only where no database holds them, and the check says so.
+def read_flags(path, side):
+    if path is None:
+        return side, "no database was given"
+    lines = Path(path).read_text().splitlines()
+    head = lines[0].split("\t") if lines else []
+    if len(head) != 3 or head[0] != "database" or not (head[2] == "none" or head[2].isdigit()):
+        raise RuntimeError(f"{path} has no database line")
+    database, marked = head[1], head[2]
+    if marked == "none":
+        return side, f"there is no database at {database}"
+    if marked == "0":
+        return side, f"{database} holds no dont_touch flag on any cell"
+    if len(lines) < 2 or lines[1].split("\t") != ["name", "master", "dont_touch"]:
+        raise RuntimeError(f"{path} has no header line")
+    flags = {}
+    for number, line in enumerate(lines[2:], start=3):
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[2] not in ("0", "1"):
+            raise RuntimeError(f"{path} line {number} can't be read: {line!r}")
+        flags[fields[0]] = {"master": fields[1], "dont_touch": fields[2] == "1"}
+    return flags, database
 
 
 def microns(block, value):
@@ -251,22 +263,33 @@ def check_ties(report, clusters):
                 + (f"; {len(problems)} problems: {'; '.join(problems[:5])}" if problems else ""))
 
 
-def check_dont_touch(report, clusters, side):
+def check_dont_touch(report, clusters, side, flags, source):
+    from_database = flags is not side
     problems = []
+    marked = free = 0
     for members in clusters.values():
         for inst in members:
-            entry = side.get(inst.getName())
-            if entry is None:
-                continue
+            name = inst.getName()
+            master = inst.getMaster().getName()
             wanted = not kind(inst).startswith("SDF")
-            if entry["dont_touch"] != wanted:
-                problems.append(f"{inst.getName()} is {'' if entry['dont_touch'] else 'not '}dont_touch")
-            if entry["master"] != inst.getMaster().getName() and (wanted or plan_kind(inst) + SUFFIX != entry["master"]):
-                problems.append(f"{inst.getName()} is {inst.getMaster().getName()}, listed as {entry['master']}")
-    marked = sum(entry["dont_touch"] for entry in side.values())
-    report.item("spare_dont_touch", bool(side) and not problems,
-                f"{marked} gates and tie cells dont_touch and {len(side) - marked} flops free in the flow's list "
-                "of the database's flags after placement, with the layout's masters"
+            entry = side.get(name)
+            if entry is not None and entry["master"] != master and (wanted or plan_kind(inst) + SUFFIX != entry["master"]):
+                problems.append(f"{name} is {master}, listed as {entry['master']}")
+            flag = flags.get(name)
+            if flag is None:
+                if from_database:
+                    problems.append(f"{name} is not in the database")
+                continue
+            if from_database and flag["master"] != master:
+                problems.append(f"{name} is {flag['master']} in the database and {master} in the DEF")
+            if flag["dont_touch"] != wanted:
+                problems.append(f"{name} is {'' if flag['dont_touch'] else 'not '}dont_touch")
+            marked += flag["dont_touch"]
+            free += not flag["dont_touch"]
+    where = f"the router's database {source}" if from_database else "the flow's list after placement"
+    report.item("spare_dont_touch", bool(flags) and not problems,
+                f"{marked} gates and tie cells dont_touch and {free} flops free in {where}, with the layout's masters"
+                + ("" if from_database else f"; the list stands in for a database, because {source}")
                 + (f"; {len(problems)} problems: {'; '.join(problems[:5])}" if problems else ""))
 
 
@@ -274,12 +297,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--side", required=True, help="spare_cells.tsv written by the placement hook")
+    parser.add_argument("--flags", help="dont_touch of the spares, read from the router's database of the layout")
     args = parser.parse_args()
 
     report = Report()
     try:
         block = read_block(args.def_file)
         side = read_side_file(args.side)
+        flags, source = read_flags(args.flags, side)
     except Exception as error:
         print(f"FAIL spare_inputs: {error}")
         print("SPARE CELLS FAIL")
@@ -305,12 +330,13 @@ def main():
     for check in (lambda: check_kinds(report, clusters, side),
                   lambda: check_reach(report, block, clusters, cells, blocked),
                   lambda: check_ties(report, clusters),
-                  lambda: check_dont_touch(report, clusters, side)):
+                  lambda: check_dont_touch(report, clusters, side, flags, source)):
         try:
             check()
         except Exception as error:
             report.item("spare_error", False, f"a check stopped: {error!r}")
-    print(f"SPARE CELLS {'FAIL' if report.failed else 'PASS'}")
+    print(f"SPARE CELLS {'FAIL' if report.failed else 'PASS'}"
+          + ("" if flags is not side else ", with dont_touch from the flow's list because no database holds it"))
     return 1 if report.failed else 0
 
 

@@ -1,17 +1,15 @@
-import os
 import sys
 from pathlib import Path
 
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
-from check_floorplan import REGISTER, SYNC_FIRST_STAGE, read_database, trace_chains  # noqa: E402
-
-LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
+from check_floorplan import REGISTER, SYNC_FIRST_STAGE, trace_chains  # noqa: E402
+from read_layout import read_database  # noqa: E402
 
 
 def load(def_file):
-    db = read_database(LEF_DIR, def_file)
+    db = read_database(def_file)
     return db, db.getChip().getBlock()
 
 

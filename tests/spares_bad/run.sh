@@ -4,15 +4,18 @@ set -uo pipefail
 def=$1
 side=$2
 work=$3
+flags=$4
+cleared=$5
 mkdir -p "$work"
 run_python() {
   QT_QPA_PLATFORM=offscreen openroad -no_init -exit -python "$@"
 }
 
 expect_fail() {
-  local name=$1 item=$2 copy=$3 copy_side=$4
+  local name=$1 item=$2 copy=$3 copy_side=$4 copy_flags=${5:-}
   local log="$work/$name.log"
-  if run_python scripts/spare_cells.py --def "$copy" --side "$copy_side" > "$log" 2>&1; then
+  if run_python scripts/spare_cells.py --def "$copy" --side "$copy_side" ${copy_flags:+--flags "$copy_flags"} \
+      > "$log" 2>&1; then
     echo "FAIL $name: the check passed on a broken copy"
     return 1
   fi
@@ -26,11 +29,20 @@ expect_fail() {
 failed=0
 
 # GOOD COPY
-if ! run_python scripts/spare_cells.py --def "$def" --side "$side" > "$work/good.log" 2>&1; then
-  echo "FAIL good: the check fails on the good layout, see $work/good.log"
+# With the database's flags, and with the list standing in for them.
+if ! run_python scripts/spare_cells.py --def "$def" --side "$side" --flags "$flags" > "$work/good.log" 2>&1 \
+    || ! grep -q "^PASS spare_dont_touch: .* in the router's database" "$work/good.log"; then
+  echo "FAIL good: the check fails on the good layout or reads no database, see $work/good.log"
   exit 1
 fi
-echo "PASS good: the good layout passes"
+echo "PASS good: the good layout passes with the database's flags"
+if ! run_python scripts/spare_cells.py --def "$def" --side "$side" > "$work/good_list.log" 2>&1 \
+    || ! grep -q "^PASS spare_dont_touch: .* the list stands in" "$work/good_list.log"; then
+  echo "FAIL good_list: the check fails on the good layout without a database, or does not say so, see" \
+    "$work/good_list.log"
+  exit 1
+fi
+echo "PASS good_list: the good layout passes with the list standing in, and says so"
 
 # BROKEN LAYOUTS
 for entry in "removed spare_kinds" "untied spare_ties" "moved spare_reach"; do
@@ -41,15 +53,19 @@ for entry in "removed spare_kinds" "untied spare_ties" "moved spare_reach"; do
     failed=1
     continue
   fi
-  expect_fail "$name" "$item" "$work/$name.def" "$side" || failed=1
+  expect_fail "$name" "$item" "$work/$name.def" "$side" "$flags" || failed=1
   rm -f "$work/$name.def"
 done
 
 # BROKEN LISTS
-# A gate listed without dont_touch, and no list at all.
+# A gate listed without dont_touch, read where no database holds the flags, and no list at all.
 awk -F'\t' 'BEGIN {OFS = "\t"} !done && $1 ~ /_xnor2_0$/ {$4 = 0; done = 1} {print}' "$side" > "$work/touchable.tsv"
 expect_fail touchable spare_dont_touch "$def" "$work/touchable.tsv" || failed=1
-expect_fail unlisted spare_inputs "$def" "$work/missing.tsv" || failed=1
+expect_fail unlisted spare_inputs "$def" "$work/missing.tsv" "$flags" || failed=1
+
+# BROKEN DATABASE
+# The flags of a copy of the database with one gate's dont_touch cleared.
+expect_fail cleared spare_dont_touch "$def" "$side" "$cleared" || failed=1
 
 if ((failed)); then
   echo "SPARE CELL TESTS FAIL"
