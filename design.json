@@ -30,7 +30,7 @@
     "files": ["tb/castro_cce_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 12,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=stress16", "+test=backpressure", "+test=open64", "+test=conflicts", "+test=registers", "+test=core_reset", "+test=reg_reset_cut", "+test=both_resets", "+test=map_rules", "+test=random"]
   },
