@@ -27,36 +27,37 @@ The host now runs on ``reg_clk``. It captures ``reg_ack`` and ``reg_rdata`` at t
 ``reg_req`` and its inputs 1 ns after the edge, inside the 2.2 ns input delay (commit e03fb3c). It decides
 whether a cut write is complete by its own capture at edge n+2.
 
-``reg_reset_cut`` keeps its 70 cuts at seven offsets, its enable pulses, idle edge cases and cut
-``SURF_BASE`` writes, and adds a sweep. The pin falls at 14 points after the rise of ``reg_ack``:
+``reg_reset_cut`` keeps its transfers cut by ``reg_rst_n`` at fixed offsets (60, at six offsets), its
+enable pulses, idle edge cases and 12 cut ``SURF_BASE`` writes, and adds a sweep. The pin falls at nine
+points after the rise of ``reg_ack``:
 
 =========  ==============================================================
 after ack  reason
 =========  ==============================================================
 0.5 ns     early in the cycle after edge n+1
-3.3 ns     below four periods at 870 ps (3.48 ns)
-3.6 ns     between four periods at 870 ps and at 943 ps (3.77 ns)
-3.9 ns     above four periods at either grade
-4.6 ns     cut, well ahead of the capture
+3.9 ns     above four periods at either grade (3.48 and 3.77 ns)
 4.97 ns    30 ps before the host's capture
 5.03 ns    30 ps after the host's capture
-5.5 ns     captured, below seven periods at either grade
 6.0 ns     below seven periods at 870 ps (6.09 ns)
 6.2 ns     above seven periods at 870 ps
 6.5 ns     below seven periods at 943 ps (6.60 ns)
 6.7 ns     above seven periods at either grade
-7.3 ns     captured, the core may take up the enable
 8.0 ns     end of the sweep
 =========  ==============================================================
 
 At each point and at reset lengths of 20 ns and 26.5 ns we cut a ``CTRL`` write of 1 with the enable low and
 a span held, a ``SURF_BASE`` or ``SURF_PITCH`` write (enabled or not), and a ``SURF_BASE`` write right after
-``CTRL`` is set with blocks streaming. That is 84 transfers at each grade. The run sweeps at the grade that
+``CTRL`` is set with blocks streaming. That is 54 transfers at each grade. The run sweeps at the grade that
 it is given, then holds both resets, changes ``clk`` to the other grade (943 ps after 870 ps, 870 ps after
 943 ps) and sweeps again. ``design.json`` already lists twelve runs, the most that the sign-off bench check
 takes, so the second grade is carried inside the run. A plusargs entry can carry ``+period_ns=`` too,
 because the simulator takes the first match and the sign-off command appends its own value last, but a
 thirteenth entry is not allowed.
+
+The sweep was first written with 14 points, adding 3.3, 3.6, 4.6, 5.5 and 7.3 ns (84 transfers at each
+grade), and the fixed cuts with seven offsets (70 cuts, 14 ``SURF_BASE`` writes). The runs in `Current
+RTL`_ and `With the hold of seven`_ used that first form. We reduced it at commit 46fccda to bring the runs
+under the sign-off guide's 40 s, and `Build and run time`_ gives the reason for each point taken out.
 
 The watchdog now counts from the start of a stream. It counted from the last span or beat, so the first
 span offered after a quiet spell of more than 4,000 cycles had to be taken at once. With the longer hold
