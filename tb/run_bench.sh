@@ -3,7 +3,7 @@ set -eo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=build/tb
-JOBS=${JOBS:-2}
+JOBS=${JOBS:-3}
 mkdir -p "$BUILD"
 
 # KIT CLOCK GATE
@@ -45,15 +45,25 @@ PERIOD=$(cat "$BUILD/period.txt")
 TOP=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
 # BUILD
-# The C++ is compiled without optimisation: the build then takes well under a
-# minute instead of several, and the runs stay within a few seconds.
-verilator --binary --timing -j "$JOBS" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module "$TOP" -Mdir "$BUILD/verilator" -f "$BUILD/files.f" \
-  -MAKEFLAGS "OPT_FAST=${OPT:--O0} OPT_SLOW=${OPT:--O0}" > "$BUILD/build.log" 2>&1 || {
-  grep -E "%Error" "$BUILD/build.log" | head -n 20 >&2
+# Verilator writes the C++ and its makefile, and make builds them with the
+# options of tb/bench_build.mk. Objects built with other options are not
+# reused, since make does not see a change of options.
+build_failed() {
+  grep -E "%Error|error:" "$BUILD/build.log" | head -n 20 >&2
   echo "run_bench: build failed, see $BUILD/build.log" >&2
   exit 1
 }
+start=$(date +%s.%N)
+if ! cmp -s tb/bench_build.mk "$BUILD/verilator/bench_build.mk"; then
+  rm -rf "$BUILD/verilator"
+fi
+verilator --cc --exe --main --timing -j "$JOBS" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module "$TOP" -Mdir "$BUILD/verilator" -f "$BUILD/files.f" > "$BUILD/build.log" 2>&1 || build_failed
+cp tb/bench_build.mk "$BUILD/verilator/bench_build.mk"
+verilated=$(date +%s.%N)
+make -C "$BUILD/verilator" -f "V$TOP.mk" -f bench_build.mk -j "$JOBS" BENCH_TOP="$TOP" >> "$BUILD/build.log" 2>&1 \
+  || build_failed
+built=$(date +%s.%N)
 
 # RUNS
 run_one() {
@@ -78,6 +88,13 @@ else
   cp "$BUILD/runs.txt" "$BUILD/selected.txt"
 fi
 xargs -P "$JOBS" -I{} bash -c 'run_one "{}"' < "$BUILD/selected.txt" | tee "$BUILD/summary.txt"
+ran=$(date +%s.%N)
+
+# TIMES
+# The sign-off guide is on the runs' own times added up.
+printf 'run_bench: verilated in %.1f s, built in %.1f s, %d runs in %.1f s, %.1f s together\n' \
+  "$(echo "$verilated - $start" | bc)" "$(echo "$built - $verilated" | bc)" "$(wc -l < "$BUILD/summary.txt")" \
+  "$(echo "$ran - $built" | bc)" "$(awk '{sum += $2} END {print sum}' "$BUILD/summary.txt")"
 if grep -qv "BENCH PASS$" "$BUILD/summary.txt"; then
   exit 1
 fi
