@@ -130,6 +130,7 @@ early:
 # counts as failed.
 SIGNOFF_DIR := $(BUILD)/signoff/full
 ECO2_SIGNOFF_DIR := $(BUILD)/signoff/eco2
+ECO2_ACTIVITY_RUN ?= release 1.5 sign-off run
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
 
 signoff:
@@ -255,7 +256,8 @@ views-check-test:
 # ECO CHECKS
 # The ECO's netlist proved equal to the patched RTL, and both of the project's simulator checks on the ECO's
 # layout. Each runs even when one before it fails.
-ECO_CHECK_TARGETS := eco2-equivalence eco2-scan-shift eco2-netlist-x
+ECO_CHECK_TARGETS := eco2-equivalence eco2-scan-shift eco2-netlist-x eco2-spare-cells eco2-spare-cells-test \
+    planner-reads planner-reads-test eco2-macro-access
 
 .PHONY: eco-checks
 eco-checks:
@@ -264,6 +266,31 @@ eco-checks:
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# SPARES ON THE ECO'S LAYOUT
+# The spare check on the ECO's layout takes the spares that the stage connected from its change list, and
+# counts what is left free. eco2-spare-cells-test shows it failing without that list and with a list that
+# names a cell that is no spare.
+ECO2_CHANGES = $(ECO2_RESULTS)/eco2_changes.txt
+ECO2_OWN_CHECKS_DIR = $(BUILD)/eco2/own_checks
+
+.PHONY: eco2-spare-cells eco2-spare-cells-test
+
+eco2-spare-cells: $(ECO2_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory spare-cells OWN_CHECKS_DEF=$< OWN_CHECKS_DIR=$(ECO2_OWN_CHECKS_DIR) \
+	    SPARE_USED=$(ECO2_CHANGES)
+	@grep -E '^(PASS|FAIL) spare_used' $(ECO2_OWN_CHECKS_DIR)/spare_cells.log
+
+eco2-spare-cells-test: eco2-spare-cells
+	tests/spares_bad/eco_used.sh "$(SPARE_CHECK)" $(ECO2_RESULTS)/6_final.def $(SPARE_LIST) \
+	    $(ECO2_OWN_CHECKS_DIR)/spare_flags.tsv $(ECO2_CHANGES) $(BUILD)/eco2/spares_bad
+
+# ACCESS COUNTS OF THE ECO
+# The workload on the patched RTL, against the ECO configuration's sign-off run.
+.PHONY: eco2-macro-access
+eco2-macro-access: eco-sources
+	$(MAKE) --no-print-directory macro-access ACTIVITY_RTL=$(ECO2_SRC)/rtl ACTIVITY_SIGNOFF=$(ECO2_SIGNOFF_DIR) \
+	    ACTIVITY_DIR=$(BUILD)/eco2/activity ACTIVITY_RUN='$(ECO2_ACTIVITY_RUN)'
 
 # PLACED CHECK
 # Legal cells and macros and connected supplies on the detailed placement; placed-check-test shows each
@@ -294,7 +321,7 @@ spares-placed-test: $(FLOW_RESULTS)/3_5_place_dp.def $(SPARE_FLAGS_PLACED) $(SPA
 spare-cells: $(SPARE_FLAGS_FINAL)
 	mkdir -p $(OWN_CHECKS_DIR)
 	$(SPARE_CHECK) --def $(OWN_CHECKS_DEF) --side $(SPARE_LIST) --flags $(SPARE_FLAGS_FINAL) \
-	    > $(OWN_CHECKS_DIR)/spare_cells.log 2>&1 \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) > $(OWN_CHECKS_DIR)/spare_cells.log 2>&1 \
 	    || { grep -E '^(FAIL|SPARE)' $(OWN_CHECKS_DIR)/spare_cells.log || tail -5 $(OWN_CHECKS_DIR)/spare_cells.log; exit 1; }
 	@tail -1 $(OWN_CHECKS_DIR)/spare_cells.log
 

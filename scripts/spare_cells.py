@@ -214,7 +214,7 @@ def check_reach(report, block, clusters, cells, blocked):
                 + (f"; {'; '.join(problems[:5])}" if problems else ""))
 
 
-def check_ties(report, clusters):
+def check_ties(report, clusters, used):
     problems = []
     for name, members in sorted(clusters.items()):
         ties = {}
@@ -233,6 +233,15 @@ def check_ties(report, clusters):
         for inst in members:
             master = kind(inst)
             if master.startswith("TIE"):
+                continue
+            if inst.getName() in used:
+                for iterm in inst.getITerms():
+                    net = iterm.getNet()
+                    where = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                    if iterm.isInputSignal() and (net is None or net in ties.values()):
+                        problems.append(f"{where} is used by the ECO but still tied")
+                    elif iterm.isOutputSignal() and not loads(net):
+                        problems.append(f"{where} is used by the ECO but drives nothing")
                 continue
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
@@ -260,10 +269,11 @@ def check_ties(report, clusters):
     report.item("spare_ties", not problems,
                 "every spare input on its cluster's tie net (flops: clock, scan enable and chain), "
                 "gate outputs open, flop outputs on scan alone"
+                + (f", but for the {len(used)} spares that the ECO connected" if used else "")
                 + (f"; {len(problems)} problems: {'; '.join(problems[:5])}" if problems else ""))
 
 
-def check_dont_touch(report, clusters, side, flags, source):
+def check_dont_touch(report, clusters, side, flags, source, used):
     from_database = flags is not side
     problems = []
     marked = free = 0
@@ -271,7 +281,7 @@ def check_dont_touch(report, clusters, side, flags, source):
         for inst in members:
             name = inst.getName()
             master = inst.getMaster().getName()
-            wanted = not kind(inst).startswith("SDF")
+            wanted = not kind(inst).startswith("SDF") and name not in used
             entry = side.get(name)
             if entry is not None and entry["master"] != master and (wanted or plan_kind(inst) + SUFFIX != entry["master"]):
                 problems.append(f"{name} is {master}, listed as {entry['master']}")
@@ -288,9 +298,47 @@ def check_dont_touch(report, clusters, side, flags, source):
             free += not flag["dont_touch"]
     where = f"the router's database {source}" if from_database else "the flow's list after placement"
     report.item("spare_dont_touch", bool(flags) and not problems,
-                f"{marked} gates and tie cells dont_touch and {free} flops free in {where}, with the layout's masters"
+                f"{marked} gates and tie cells dont_touch and {free} flops"
+                + (f" and used gates" if used else "") + f" free in {where}, with the layout's masters"
                 + ("" if from_database else f"; the list stands in for a database, because {source}")
                 + (f"; {len(problems)} problems: {'; '.join(problems[:5])}" if problems else ""))
+
+
+def read_used(path):
+    if path is None:
+        return set()
+    used = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+        fields = line.split()
+        if fields and fields[0] == "spare":
+            if len(fields) != 5 or not SPARE.match(fields[1]):
+                raise RuntimeError(f"{path} line {number} can't be read: {line!r}")
+            used.add(fields[1])
+    if not used:
+        raise RuntimeError(f"{path} lists no spare")
+    return used
+
+
+# Spares that an ECO connected, and what is left free of each kind that it
+# took, by the reach of the free ones over the standard cells.
+def check_used(report, block, clusters, cells, used):
+    members = {inst.getName(): inst for insts in clusters.values() for inst in insts}
+    problems = [f"{name} is not a spare of the layout" for name in sorted(used - set(members))]
+    taken = Counter()
+    for name in sorted(used & set(members)):
+        taken[(SPARE.match(name).group(1), kind(members[name]))] += 1
+    points = numpy.array(cells)
+    lines = []
+    for spare_kind in sorted({spare_kind for _, spare_kind in taken}):
+        free = [centre(block, inst) for name, inst in members.items()
+                if kind(inst) == spare_kind and name not in used]
+        total = sum(kind(inst) == spare_kind for inst in members.values())
+        reach = numpy.abs(points[:, None, :] - numpy.array(free)[None, :, :]).sum(axis=2).min(axis=1).max()
+        lines.append(f"{spare_kind} {len(free)} of {total} free, within {reach:.1f} um")
+    text = ", ".join(f"{count} {spare_kind} of {cluster}" for (cluster, spare_kind), count in sorted(taken.items()))
+    report.item("spare_used", not problems,
+                f"{len(used)} spares connected by the ECO: {text}; left: {'; '.join(lines)}"
+                + (f"; {'; '.join(problems[:5])}" if problems else ""))
 
 
 def main():
@@ -298,6 +346,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--side", required=True, help="spare_cells.tsv written by the placement hook")
     parser.add_argument("--flags", help="dont_touch of the spares, read from the router's database of the layout")
+    parser.add_argument("--used", help="change list of an ECO, whose 'spare' lines name the spares it connected")
     args = parser.parse_args()
 
     report = Report()
@@ -305,6 +354,7 @@ def main():
         block = read_block(args.def_file)
         side = read_side_file(args.side)
         flags, source = read_flags(args.flags, side)
+        used = read_used(args.used)
     except Exception as error:
         print(f"FAIL spare_inputs: {error}")
         print("SPARE CELLS FAIL")
@@ -329,8 +379,9 @@ def main():
 
     for check in (lambda: check_kinds(report, clusters, side),
                   lambda: check_reach(report, block, clusters, cells, blocked),
-                  lambda: check_ties(report, clusters),
-                  lambda: check_dont_touch(report, clusters, side, flags, source)):
+                  lambda: check_ties(report, clusters, used),
+                  lambda: check_dont_touch(report, clusters, side, flags, source, used),
+                  *([lambda: check_used(report, block, clusters, cells, used)] if used else [])):
         try:
             check()
         except Exception as error:
