@@ -292,6 +292,17 @@ eco2-macro-access: eco-sources
 	$(MAKE) --no-print-directory macro-access ACTIVITY_RTL=$(ECO2_SRC)/rtl ACTIVITY_SIGNOFF=$(ECO2_SIGNOFF_DIR) \
 	    ACTIVITY_DIR=$(BUILD)/eco2/activity ACTIVITY_RUN='$(ECO2_ACTIVITY_RUN)'
 
+# PICTURE OF THE ECO
+# The planner's read-enable logic and spare cluster 13, with the nets that the ECO routed again.
+ECO2_PICTURE_NETS = eco2_* u_planner._0598_ u_planner._0151_ u_planner._0152_ u_planner._0147_ u_planner.stall_q \
+    u_planner._0161_ u_planner._0175_
+
+.PHONY: layout-picture-eco2
+layout-picture-eco2: $(ECO2_RESULTS)/6_final.def
+	mkdir -p doc $(BUILD)/eco2
+	DEF_FILE=$< IMAGE_FILE=doc/layout_eco2.png HIGHLIGHT='spare_c13_*' HIGHLIGHT_NETS='$(ECO2_PICTURE_NETS)' \
+	  AREA='62 104 98 134' $(OPENROAD_SCRIPT) scripts/layout_picture.tcl > $(BUILD)/eco2/layout_picture.log 2>&1
+
 # PLACED CHECK
 # Legal cells and macros and connected supplies on the detailed placement; placed-check-test shows each
 # item fail on a broken copy.

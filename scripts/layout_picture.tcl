@@ -24,6 +24,17 @@ proc draw_placement {image} {
       }
     }
   }
-  save_image -width 640 $image
+  if {[info exists ::env(HIGHLIGHT_NETS)]} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    foreach pattern $::env(HIGHLIGHT_NETS) {
+      select -type Net -name $pattern -highlight 1
+    }
+  }
+  if {[info exists ::env(AREA)]} {
+    save_image -area $::env(AREA) -width 640 $image
+  } else {
+    save_image -width 640 $image
+  }
 }
 gui::show [list draw_placement [file normalize $::env(IMAGE_FILE)]] false
