@@ -726,6 +726,16 @@ series in front of a flop's D pin. It routed without a violation, and the
 ``[frozen]`` table above passed with 0 cells added, removed, resized or moved
 and 4 nets rerouted.
 
+Release 1.5 is the first such ECO on a release layout. It takes a NAND2, an
+AO22 and a NOR3 of cluster 13, 26 to 30 um from the planner's read-enable
+gates, and reroutes 12 nets on M2 to M7 with 0 violations. The tie net's
+dont_touch is set again once the pins have moved. The new paths keep 117 ps of
+setup at SS, the ``[frozen]`` table passed with 0 cells changed, and the
+netlist was proved equal to the patched RTL (run r28). The spare check on the
+ECO's layout reads the stage's change list, so that the connected spares pass
+as used, and 33 of 34 of each kind taken are left, every cell within 38.7 um
+of one.
+
 Timing repair after the tree also moves cells off the supply rails that sag
 most, and in the release layout it took spare flops up to 30 um out of their
 clusters. The clock tree hook therefore holds every spare in place from the
