@@ -47,3 +47,27 @@ castro_cce_eco1,synth_cells,39906
 castro_cce_eco1,throughput_of_lane_rate,0.94
 castro_cce_eco1,timed_endpoints,49290
 castro_cce_eco1,wire_length_um,405470
+castro_cce_eco2,bench_cycles,18308
+castro_cce_eco2,bench_lanes,8
+castro_cce_eco2,bench_latency_cycles,30
+castro_cce_eco2,bench_spans_per_kcycle,940
+castro_cce_eco2,bench_steady_from_ns,3786
+castro_cce_eco2,bench_steady_to_ns,15154
+castro_cce_eco2,bench_steering_last_accept,185
+castro_cce_eco2,bench_steering_stalls,28
+castro_cce_eco2,bench_stress_spans_per_kcycle,953
+castro_cce_eco2,cell_area_um2,7995.19
+castro_cce_eco2,core_area_um2,36532.1
+castro_cce_eco2,die_area_um2,37550.4
+castro_cce_eco2,excepted_endpoints,833
+castro_cce_eco2,exceptions,19
+castro_cce_eco2,hold_slack_ns,0.010624
+castro_cce_eco2,latency_over_limit_cycles,-2
+castro_cce_eco2,max_delays_ns,16.305
+castro_cce_eco2,period_ns,0.87
+castro_cce_eco2,power_mw,62.7033
+castro_cce_eco2,setup_slack_ns,0.028161
+castro_cce_eco2,synth_cells,40157
+castro_cce_eco2,throughput_of_lane_rate,0.94
+castro_cce_eco2,timed_endpoints,49494
+castro_cce_eco2,wire_length_um,406573
