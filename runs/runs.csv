@@ -36,3 +36,4 @@ r27a,c06ce96,release run of release 1.4: make signoff --release from a clean che
 r27b,60029d2,release run of release 1.4: make signoff --release from a clean checkout; SIGNOFF PASS,8,47629,28.2,0.0,10.8,0,0,37550,46.01,r27_release_1_4.rst
 r28,352027a,metal-only ECO of the plan-state read enable on release 1.4's layout; sign-off of castro_cce_eco2 without a recorded row: SIGNOFF FAIL on record alone,8,47629,28.2,0.0,10.6,0,0,37550,46.01,r28_read_enable_eco.rst
 r29,39b2750,whole sign-off of both configurations with --record: SIGNOFF PASS castro_cce and castro_cce_eco2,8,47629,28.2,0.0,10.6,0,0,37550,46.01,r29_whole_signoff_1_5.rst
+r30,0126e1a,release run of release 1.5: make signoff --release from a clean checkout; SIGNOFF PASS castro_cce and castro_cce_eco2,8,47629,28.2,0.0,10.6,0,0,37550,46.01,r30_release_1_5.rst
