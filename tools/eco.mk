@@ -19,7 +19,7 @@ ECO_SETUP_MARGIN ?= 0
 # the stage.
 ECO_SETUP_AIM ?= 28
 ECO_REPAIR ?= 1
-ECO_SHIFT_SDC = $(abspath constraints/shift.sdc)
+ECO_SHIFT_SDC = $(abspath $(CONSTRAINTS_DIR)/shift.sdc)
 
 .PHONY: flow-eco eco-planted-test
 
@@ -28,7 +28,7 @@ ECO_SHIFT_SDC = $(abspath constraints/shift.sdc)
 # the tool change.
 $(ECO_RESULTS)/.inputs: FORCE
 	$(call content_stamp,$(ECO_INPUT) $(FLOW_RESULTS)/6_final.sdc tools/eco.tcl $(FLOW_CONFIG_FILE) $(FLOW_SETTINGS_MORE) $(FLOW_SDC) \
-	  constraints/func.sdc constraints/shift.sdc $(SIGNOFF_HELPER),$(shell $(LAYPNR) -version) \
+	  $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(SIGNOFF_HELPER),$(shell $(LAYPNR) -version) \
 	  hold=$(ECO_HOLD_MARGIN) aim=$(ECO_HOLD_AIM) setup=$(ECO_SETUP_MARGIN) setup_aim=$(ECO_SETUP_AIM) repair=$(ECO_REPAIR) threads=$(FLOW_THREADS))
 
 # The script writes no database when a miss is left after the repair.

@@ -30,7 +30,7 @@ eco2-synth: eco-sources
 # tool change.
 $(ECO2_RESULTS)/.inputs: FORCE
 	$(call content_stamp,$(ECO2_INPUT) $(ECO_RESULTS)/6_final.sdc eco/eco2.tcl flow/config.mk \
-	  $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc $(SIGNOFF_HELPER),$(shell $(LAYPNR) -version) \
+	  $(FLOW_SDC) $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc $(SIGNOFF_HELPER),$(shell $(LAYPNR) -version) \
 	  setup=$(ECO2_SETUP_MARGIN) hold=$(ECO2_HOLD_MARGIN) threads=$(FLOW_THREADS))
 
 # The script writes no database when a cell of the layout changed, a margin is

@@ -47,7 +47,7 @@ $(FLOW_RESULTS)/.netlist: FORCE | $(SYNTH_NETLIST)
 	$(call content_stamp,$(SYNTH_NETLIST),)
 
 $(FLOW_RESULTS)/.constraints: FORCE
-	$(call content_stamp,$(FLOW_SDC) constraints/func.sdc,)
+	$(call content_stamp,$(FLOW_SDC) $(CONSTRAINTS_DIR)/func.sdc,)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/.netlist
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[23]_*.odb
@@ -69,7 +69,7 @@ FLOW_SETTINGS_FILES = $(FLOW_CONFIG_FILE) $(FLOW_SETTINGS_MORE) $(FLOW_FLOORPLAN
 FLOW_PLACE_HOOKS = flow/global_place_hooks.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/scan_procs.tcl \
   flow/write_feeds.tcl
 FLOW_CTS_HOOKS = flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_procs.tcl flow/flow.sdc \
-  constraints/func.sdc
+  $(CONSTRAINTS_DIR)/func.sdc
 
 $(FLOW_RESULTS)/.settings.inputs: FORCE
 	$(call content_stamp,$(FLOW_SETTINGS_FILES),)

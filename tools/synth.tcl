@@ -14,7 +14,11 @@ foreach vt {LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+# A derivative with other macros names them in SYNTH_MACROS.
 set macros {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+    set macros $::env(SYNTH_MACROS)
+}
 foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }

@@ -28,14 +28,14 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl $(SIGNOFF_HELPER),$(shell gatesyn --version) LANES=$(LANES))
+	$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS_DIR)/func.sdc tools/synth.tcl $(SIGNOFF_HELPER),$(shell gatesyn --version) LANES=$(LANES) MACROS=$(MACROS))
 
 # A run builds in a fresh folder and replaces the last results only when it passes, so that a failed run
 # leaves the last good netlist in place for the layout. A constraint that synthesis can't apply is only a
 # warning of the tool, so the log is searched for it.
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp
 	rm -rf $(SYNTH_DIR)/next
-	LANES=$(LANES) gatesyn tools/synth.tcl $(SYNTH_DIR)/next constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	LANES=$(LANES) SYNTH_MACROS="$(MACROS)" gatesyn tools/synth.tcl $(SYNTH_DIR)/next $(CONSTRAINTS_DIR)/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@! grep -E '\[SDC-[0-9]+\] (constraints/|$(SIGNOFF_HELPER))' $(SYNTH_DIR)/synth.log \
 	    || { echo "synthesis did not apply every constraint" >&2; exit 1; }

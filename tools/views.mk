@@ -71,15 +71,15 @@ $(VIEW_SPEF): $(VIEWS_DEF) flow/views_parasitics.tcl scripts/read_layout.tcl | $
 # CONSTRAINTS
 # The mean register arrival of each clock, for each mode and corner, turns the port budgets into numbers.
 define view_arrival
-$(VIEWS_DIR)/arrival_$(1)_$(2).txt: $(VIEWS_ODB) $(VIEW_SPEF) constraints/$(1).sdc \
+$(VIEWS_DIR)/arrival_$(1)_$(2).txt: $(VIEWS_ODB) $(VIEW_SPEF) $(CONSTRAINTS_DIR)/$(1).sdc \
   tools/views_arrival.tcl flow/views_corner.tcl | $(VIEWS_LOGS)
-	CORNER=$(2) ODB_FILE=$(VIEWS_ODB) SPEF_FILE=$(VIEW_SPEF) SDC_FILE=constraints/$(1).sdc \
+	CORNER=$(2) ODB_FILE=$(VIEWS_ODB) SPEF_FILE=$(VIEW_SPEF) SDC_FILE=$(CONSTRAINTS_DIR)/$(1).sdc \
 	  ARRIVAL_FILE=$$@ $(VIEW_LAYPNR) tools/views_arrival.tcl > $(VIEWS_LOGS)/arrival_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOGS)/arrival_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_arrival,$(mode),$(corner)))))
 
-$(VIEWS_DIR)/castro_cce_%.sdc: constraints/%.sdc $(VIEWS_DIR)/arrival_%_SS.txt $(VIEWS_DIR)/arrival_%_FF.txt flow/views_sdc.tcl
+$(VIEWS_DIR)/castro_cce_%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(VIEWS_DIR)/arrival_%_SS.txt $(VIEWS_DIR)/arrival_%_FF.txt flow/views_sdc.tcl
 	tclsh flow/views_sdc.tcl $< $(VIEWS_DIR)/arrival_$*_SS.txt $(VIEWS_DIR)/arrival_$*_FF.txt $@
 
 # TIMING MODELS
@@ -118,14 +118,14 @@ views-check:
 	@rm -f $(VIEWS_CHECK_DIR)/*.txt
 	@for run in $(VIEW_CHECK_RUNS); do \
 	    IFS=: read -r mode corner model <<< "$$run"; \
-	    STYLE=flat CORNER=$$corner SDC_FILE=constraints/$$mode.sdc VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_CHECK_DIR) \
+	    STYLE=flat CORNER=$$corner SDC_FILE=$(CONSTRAINTS_DIR)/$$mode.sdc VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_CHECK_DIR) \
 	      RESULT_FILE=$(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.txt \
 	      $(VIEW_STA) scripts/check_views_timing.tcl > $(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.log 2>&1 \
 	      || { echo "VIEWS CHECK FAIL: the flat run in $$mode at $$corner stopped, see $(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.log"; exit 1; }; \
-	    STYLE=abstract CORNER=$$corner SDC_FILE=constraints/$$mode.sdc VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_CHECK_DIR) \
+	    STYLE=abstract CORNER=$$corner SDC_FILE=$(CONSTRAINTS_DIR)/$$mode.sdc VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(VIEWS_CHECK_DIR) \
 	      MODEL_FILE=$$model MEAN_FILE=$(VIEWS_CHECK_DIR)/flat_$${mode}_$$corner.txt \
 	      RESULT_FILE=$(VIEWS_CHECK_DIR)/abstract_$${mode}_$$corner.txt \
 	      $(VIEW_OPENROAD) scripts/check_views_timing.tcl > $(VIEWS_CHECK_DIR)/abstract_$${mode}_$$corner.log 2>&1 \
 	      || { echo "VIEWS CHECK FAIL: the abstract run in $$mode at $$corner stopped, see $(VIEWS_CHECK_DIR)/abstract_$${mode}_$$corner.log"; exit 1; }; \
 	done
-	tclsh scripts/check_views.tcl $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(VIEW_MODES:%=constraints/%.sdc)
+	tclsh scripts/check_views.tcl $(VIEWS_CHECK_DIR) $(VIEWS_DIR) $(VIEW_MODES:%=$(CONSTRAINTS_DIR)/%.sdc)
