@@ -1044,6 +1044,315 @@ because the lanes stand in a row 140 um wide instead of a column 156 um tall
 beside the packer. The packer's writes no longer cross a macro on M6.
 ``out_ready`` is the tightest port path, with about 160 ps to spare.
 
+Derivative with one macro per partial-buffer bank
+-------------------------------------------------
+
+``castro_cce_wb`` is release 1.5's function for a chip whose memory set has a
+256-bit-wide, 256-entry macro. Each bank of the partial-block buffer is one
+``fakeram7_256x256`` instead of two ``fakeram_256x128`` side by side, so the
+block has six SRAM macros: two 256x256, the two 64x256 of the output buffer
+and the two 64x64 register files. Its sources are release 1.5's patched
+sources with the wrapper ``cce_pbuf_ram`` alone replaced, and the new wrapper
+keeps the buffer's 64 blocks, its two banks, the bank choice, the conflict
+rule and the read timing. Each bank has one clock gate at its macro's clock
+pin instead of two. The die, the pins, the clocks, the port budgets, the modes,
+the layers and every target are castro_cce's, at 870 ps, so the block takes
+castro_cce's place in a top. The data flows from west to east as in
+castro_cce, and the floorplan below follows it.
+
+Outline
+~~~~~~~
+
+The die and core are castro_cce's (Floorplan above): 237.33 x 158.22 um, the
+core 234.09 x 156.06 um (36,532 um2). The six macros take 2 x 2,793 + 468 +
+3,112 = 9,166 um2, 32 um2 less than castro_cce's eight. Synthesis of the
+derivative's sources gives 39,959 cells in 6,334 um2, 17 um2 less than
+release 1.5's synthesis, because of the two fewer clock gates and small
+mapping differences (run r35). Release 1.4 filled the core to 46.01% after
+placement and repair (run r26), so we expect about 45.9%, with the four spare
+flops on ``reg_clk`` included. The floorplan check holds utilization to at
+most 46.5%.
+
+Pins
+~~~~
+
+castro_cce's pin script places every pin, so each keeps its edge, layer,
+place and shape. The abstract check compares them with release 1.4's
+abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 50 26
+
+   * - edge
+     - layer
+     - pins
+     - order
+     - span
+   * - west
+     - M4
+     - 291
+     - fragment input in bus order
+     - y = 9.5 to 148.7 um
+   * - east
+     - M4
+     - 290
+     - output stream in bus order
+     - y = 9.8 to 148.5 um
+   * - south
+     - M5
+     - 114
+     - register port, clocks, resets and scan, ``clk`` at x = 118.4 um
+     - x = 88.7 to 142.9 um
+   * - north
+     - \-
+     - 0
+     -
+     -
+
+Macros
+~~~~~~
+
+The 256x256 macro has castro_cce's pin order on one vertical edge on M4:
+256 read-data pins at the bottom (0 to 36.8 um), 256 write-data pins above
+them (39.7 to 76.5 um), then the address and the enables, and the clock pin
+at the top (83.7 um). Its obstructions cover M1 to M4. The two banks
+therefore stand as one facing pair around a single channel, bank 0 mirrored
+(MY) on the west, so that both pin edges face the channel and the pins of
+one bit of both banks lie on the same M4 track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 46 14
+
+   * - memory
+     - macros
+     - place (lower-left corner, um)
+     - channel
+   * - partial-block buffer
+     - 2 x 33.25 x 84.0
+     - one pair, bank 0 at x = 18.0 and bank 1 at x = 67.25, vertically centred (y = 37.1 to 121.1)
+     - 16 um
+   * - plan state, footprint map
+     - 2 x 8.36 x 28.0
+     - castro_cce's pair at x = 70, against the core's top
+     - 12 um
+   * - output buffer
+     - 2 x 33.25 x 46.8
+     - castro_cce's stack, 20 um in from the east edge, pins east
+     - \-
+
+* Ingest's 256-bit write data go to both banks. Write bit k is one net that
+  crosses the channel on the M4 track of both ``wd_in[k]`` pins and is fed
+  from above by one via. The data come from ingest in the west strip, over
+  bank 0's write band on M6, or into the channel's mouths.
+* Read bit k of both banks meets its bank mux in the channel, and the mux
+  feeds the scheduler's span register there. The register's outputs leave
+  east over bank 1's read band on M6, towards the scheduler and the lanes.
+* Each macro keeps castro_cce's 2 um halo, and the macro placer moves it onto
+  the track grid by at most one pitch.
+
+The register files and the output buffer keep castro_cce's places. Their
+data flow does not change: the plan state and the footprint map serve the
+planner and the footprint unit above the row and the scheduler's dispatch,
+and the output buffer lies between the packer and the output pins on the east
+edge. Keeping the output stack also keeps castro_cce's answer to its pin-edge
+crowding, the feed buffers in the east strip and one row of cuts in the macro
+grid's stacks, which routes without overflow (runs r24 and r25). The pair
+ends at x = 100.5 um instead of 108.9 um, so the register files (x = 70 to
+98.7 um) still stand above the buffer's east macro, and the centre gains 8.4
+um.
+
+Channel tracks
+~~~~~~~~~~~~~~
+
+The 256x256 macro puts 520 signal pins in 83.7 um of its edge, one every
+0.144 um, which is every third M4 track (0.048 um). The 256x128 put 264 pins
+on every sixth track, so each macro now has twice the pin density.
+
+* Horizontal. In the 83.7 um of the pin edges the channel has 1,744 M4
+  tracks. The pins of both banks share 520 of them, because the facing pins
+  of one bit lie on the same track, which leaves 1,224. M2 and M6 carry no pin
+  wires, and M6 has 1,308 tracks over the same height.
+* Vertical. Across the 16 um channel there are 444 M3, 333 M5 and 250 M7
+  tracks, 1,027 in all, less the core grid's via stacks under about two M9
+  straps of each net. Each M3 or M5 track serves several nets along its
+  length.
+* Demand. About 540 nets cross the channel's edge: the 256 write bits in, the
+  256 span register outputs out, and the 2 x 10 address and enable nets with
+  the two gated clocks. castro_cce's two 12 um channels took 528 pins each,
+  520 nets, so the one channel here carries about half of castro_cce's two
+  together, with a third more width than either.
+* Over the macros. Across bank 0's write band (36.8 um) M6 has 573 tracks for
+  the 256 write bits, and across bank 1's read band 573 for the 256 span
+  register outputs. The macro grid's M5 straps and its one-row stacks to M8
+  leave 3 to 5 of the 6 M6 tracks in the gcell beside each stack (run r25).
+
+The channel's rows (12 um by 84 um, inside the halos) hold the 256 bank muxes,
+the 256 span register flops, the two clock gates, the address selects and
+the hold buffers of the write data, which the macros' 50 ps of hold needs.
+With the growth from synthesis to repair of release 1.4 (1.20), these take
+about 230 um2 of the channel's 1,008 um2.
+
+Logic
+~~~~~
+
+The units are not fenced, and we expect castro_cce's arrangement:
+
+* Ingest fills the west strip and the bands above and below the partial
+  buffer. The tag table, the planner and the footprint unit sit above the
+  row, by the register files.
+* The scheduler sits east of the partial buffer, the lanes from north to south
+  in the centre, and the packer's assembly registers between the lanes and the
+  output buffer.
+* The register unit sits by its pins at the middle of the south edge.
+* The output unit fills the east strip and the bands above and below the
+  output stack.
+
+Estimated from the derivative's synthesis (run r35) with the growth of
+release 1.4 from synthesis to repair (1.20), at the placement density of 0.5,
+and with the free area counted outside the macros' halos:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - region
+     - cells
+     - area needed
+     - area free
+   * - west strip, and the bands above and below the partial buffer
+     - ingest, footprint, planner, registers
+     - 5,480 um2
+     - 7,150 um2
+   * - partial-buffer channel
+     - bank muxes, span register, clock gates
+     - 460 um2
+     - 1,008 um2
+   * - centre, between the partial buffer and the output buffer
+     - scheduler, lanes, packer
+     - 7,150 um2
+     - 12,170 um2
+   * - east strip, and the bands above and below the output buffer
+     - output
+     - 2,470 um2
+     - 4,930 um2
+
+Clock entry
+~~~~~~~~~~~
+
+``clk`` enters at x = 118.4 um on the south edge. The farthest sink lies at a
+north corner, 117 + 156 = 273 um away (Manhattan), as in castro_cce. The tree
+settings stay release 1.4's (BUFx12 buffers, clock wires estimated on M5, a
+skew bound of 40 ps). The tree has two fewer macro clock gates, and the two
+that remain stand side by side at the top of the channel, where both clock
+pins lie, and hang from one tap. We therefore expect release 1.5's insertion
+of 278.9 ps at SS and 165.1 ps at FF and its skew of 31.3 and 22.7 ps (run
+r30), against limits of 350 and 80 ps. ``reg_clk`` serves the register unit
+and chain 16 beside its own pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid is castro_cce's. The SRAM macro grid (M5 straps every 8.4 um and M8
+straps every 10 um, joined to the macro's M4 bars) now takes the 256x256
+macros as well, with four M5 straps of each net over each bank, as over the
+output buffer of the same width. Each bank draws 6 mW at full access rate,
+the two 256x128 macros that it replaces, over the same 2,793 um2, so the
+power density under the macro and the share that each M9 strap feeds are
+those of castro_cce. We expect release 1.5's 2.16% on the worse rail (run r30),
+against 3%.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are castro_cce's (Spare cells above): 35 tiles of 33.4 x 31.2 um
+and one cluster a tile where the tile has room. As in ``castro_cce_ns``, each
+cluster that is the nearest to some ``reg_clk`` flop also takes two SDFHx1
+on ``reg_clk``, stitched into chain 16. The register unit sits at the middle
+of the south edge, so we expect these in the two southern clusters beside it.
+The spare check fails a layout with fewer than four.
+
+Wire-bound paths
+~~~~~~~~~~~~~~~~
+
+We estimate wires as in the derivative floorplan in a 2:3 outline, a repeated
+wire at 1.0 ps per um at SS. The budgets are those of Clocking and timing
+budgets: 690 ps flop to flop, 520 ps from a macro output, 570 ps into a
+clock-gate enable, and 870 ps less the outside budget and 28 ps of
+uncertainty on a port path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 12 16 12
+
+   * - path
+     - from and to
+     - length
+     - wire
+     - budget
+   * - stall conditions
+     - ingest's write bank (west) and the output unit's ``obuf_full`` (east) to the farthest stall copy
+     - up to 230 um
+     - 230 ps
+     - 690 ps
+   * - stall copy to its gates
+     - one copy to at most about 64 enables of its unit
+     - up to 100 um
+     - 100 ps
+     - 570 ps
+   * - plan and base broadcast
+     - scheduler's window registers to the farthest lane
+     - about 150 um
+     - 150 ps
+     - 690 ps
+   * - span data
+     - span register in the channel to the farthest lane, over bank 1
+     - about 150 um
+     - 150 ps
+     - 690 ps
+   * - partial-buffer read
+     - macro output to the span register through the bank mux, in the channel
+     - under 20 um
+     - 20 ps
+     - 520 ps
+   * - partial-buffer write
+     - ingest's write register to the pins of both banks
+     - up to 70 um
+     - 70 ps
+     - 690 ps
+   * - packer assembly
+     - farthest lane to an assembly register bit
+     - about 160 um
+     - 160 ps
+     - 690 ps
+   * - packer write, with feeds
+     - assembly register to a feed in the east strip, across the output macro
+     - about 90 um
+     - 90 ps
+     - 690 ps
+   * - ``out_ready``
+     - pin to the output register's selects in the east strip, and a tree to about 1,300 loads
+     - about 80 um
+     - 80 ps and 100 ps of tree
+     - 372 ps
+   * - ``frag_ready``, fragment input
+     - flop to pin and pin to I0 flop, in the west strip
+     - under 20 um
+     - 20 ps
+     - 462 ps
+
+The bank muxes stand next to both macros' read pins, so the macro output
+path, which carries the macros' 240 ps, now has its whole wire inside the
+channel. In castro_cce the two banks' channels were 45 um apart and the span
+register had to be reached from both. The write data reach their farthest
+pin 22 um sooner than castro_cce's second channel. The packer writes keep
+castro_cce's feed buffers, because the output buffer keeps its place and its
+pin edge. Without them the direct bits would again crowd the M6 tracks at the
+pin edge (runs r16 and r24). The stall, the broadcast, the assembly and the
+port paths keep castro_cce's lengths, and castro_cce met 870 ps on them with
++28.2 ps of setup at sign-off (run r30).
+
 Clocking and timing budgets
 ---------------------------
 
