@@ -66,3 +66,28 @@ proc place_row {pins layer x y step_x step_y} {
     set y [expr {$y + $step_y}]
   }
 }
+
+# castro_cce's output buffer: stacked and vertically centred, 20 um in from the
+# east edge with the pins facing east. The lower macro is turned and the upper
+# mirrored, so that both read bands meet at the gap. The upper macro's lowest
+# pin lies on its bottom edge, so the two stand a few rows apart, or that pin's
+# wire comes too near the lower macro's metal.
+proc place_output_stack {halo_x halo_y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set core_right [ord::dbu_to_microns [$core xMax]]
+  set core_height [expr {[ord::dbu_to_microns [$core yMax]] - $core_bottom}]
+  set row_height 0.27
+  set obuf [instances_of fakeram7_64x256]
+  if {[llength $obuf] != 2} {
+    error "expected 2 fakeram7_64x256 instances, found [llength $obuf]"
+  }
+  lassign [master_size fakeram7_64x256] obuf_width obuf_height
+  set obuf_gap [expr {4 * $row_height}]
+  set obuf_x [expr {$core_right - 20.0 - $obuf_width}]
+  set obuf_y [expr {$core_bottom + $row_height * round(($core_height - 2 * $obuf_height - $obuf_gap) / 2 / $row_height)}]
+  foreach name $obuf orient {R180 MY} {
+    place_with_halo $name $obuf_x $obuf_y $orient $halo_x $halo_y
+    set obuf_y [expr {$obuf_y + $obuf_height + $obuf_gap}]
+  }
+}

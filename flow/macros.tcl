@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set core_height [expr {$core_top - $core_bottom}]
 set row_height 0.27
@@ -39,21 +38,5 @@ set rf_x 70.0
 place_facing_pair $plan_rf $map_rf $rf_x $rf_y $rf_width $rf_channel $halo_x $halo_y
 
 # OUTPUT BUFFER
-# Stacked and vertically centred, 20 um in from the east edge, with the pins
-# facing the strip that holds the output register. The lower macro is turned
-# and the upper mirrored, so that both read bands meet at the gap and the read
-# data no longer runs through the strip past the lower macro's write band. The
-# upper macro's lowest pin lies on its bottom edge, so the two stand a few rows
-# apart, or that pin's wire comes too near the lower macro's metal.
-set obuf [instances_of fakeram7_64x256]
-if {[llength $obuf] != 2} {
-  error "expected 2 fakeram7_64x256 instances, found [llength $obuf]"
-}
-lassign [master_size fakeram7_64x256] obuf_width obuf_height
-set obuf_gap [expr {4 * $row_height}]
-set obuf_x [expr {$core_right - 20.0 - $obuf_width}]
-set obuf_y [expr {$core_bottom + $row_height * round(($core_height - 2 * $obuf_height - $obuf_gap) / 2 / $row_height)}]
-foreach name $obuf orient {R180 MY} {
-  place_with_halo $name $obuf_x $obuf_y $orient $halo_x $halo_y
-  set obuf_y [expr {$obuf_y + $obuf_height + $obuf_gap}]
-}
+# The pins face the strip that holds the output register.
+place_output_stack $halo_x $halo_y

@@ -39,7 +39,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # their bars are stacked straight up to M9. No grid takes a halo: the rows
 # already stop 2 um short of each macro, and a halo here would strip the core
 # straps from the channels between macros.
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x256} \
+set sram_cells {}
+foreach cell {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell} {
+      lappend sram_cells $cell
+      break
+    }
+  }
+}
+define_pdn_grid -name srams -macro -cells $sram_cells \
   -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 3.984 -pitch 8.4 -offset 1.0
 add_pdn_stripe -grid srams -layer M8 -width 0.4 -spacing 4.6 -pitch 10.0 -offset 2.0

@@ -14,6 +14,6 @@ foreach vt {LVT SLVT} {
   read_liberty [file join $nldm asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz]
   read_liberty [file join $nldm asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeregfile_64x64 fakeram7_64x256} {
   read_liberty [file join $nldm $macro.lib]
 }

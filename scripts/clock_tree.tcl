@@ -22,7 +22,7 @@ foreach vt {LVT SLVT RVT} {
   read_liberty [file join $nldm asap7sc7p5t_SIMPLE_${vt}_${library_corner}_nldm_211120.lib.gz]
   read_liberty [file join $nldm asap7sc7p5t_SEQ_${vt}_${library_corner}_nldm_220123.lib]
 }
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeregfile_64x64 fakeram7_64x256} {
   read_liberty [file join $nldm $macro.lib]
 }
 
@@ -130,7 +130,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   }
 }
 set macro_count 0
-foreach master {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
+foreach master {fakeram_256x128 fakeram7_256x256 fakeregfile_64x64 fakeram7_64x256} {
   foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
     incr macro_count
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {

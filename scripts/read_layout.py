@@ -6,7 +6,7 @@ import odb
 LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 TECH_LEF = "asap7_tech_1x_201209"
 CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a" for vt in ("L", "SL", "R")]
-MACRO_LEFS = ["fakeram_256x128", "fakeregfile_64x64", "fakeram7_64x256"]
+MACRO_LEFS = ["fakeram_256x128", "fakeram7_256x256", "fakeregfile_64x64", "fakeram7_64x256"]
 
 
 def read_database(def_file):

@@ -3,7 +3,7 @@
 proc read_layout {args} {
   set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
   set macros {}
-  foreach macro {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256} {
+  foreach macro {fakeram_256x128 fakeram7_256x256 fakeregfile_64x64 fakeram7_64x256} {
     lappend macros [file join $lef_dir $macro.lef]
   }
   set options [dict create -def {} -macros $macros]

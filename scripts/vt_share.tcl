@@ -1,5 +1,5 @@
 set limit_pct 32.0
-set macros {fakeram_256x128 fakeregfile_64x64 fakeram7_64x256}
+set macros {fakeram_256x128 fakeram7_256x256 fakeregfile_64x64 fakeram7_64x256}
 
 if {$argc != 1} {
   puts stderr "usage: tclsh scripts/vt_share.tcl DEF"
