@@ -16,7 +16,9 @@ cases=(
   "cut_short did not reach BENCH PASS"
 )
 
-# The run cut short keeps the good binds and the good build.
+# The run cut short keeps the good binds and the good build. Every case edits binds.sv, which both
+# partial-buffer wrappers share, and each run takes ACCESS_DESIGN, ACCESS_LIMITS and ACCESS_RTL from the
+# caller, so the cases run on the design that the good run measured.
 make_binds() {
   case $1 in
     wrong_module)

@@ -1,6 +1,7 @@
 // Access monitors on the macro pins, and capture monitors on the registers that take the read data.
 
 // MACRO PINS
+// The partial buffer's monitor depends on its wrapper, so it is bound in binds_pbuf.sv or binds_pbuf_wb.sv.
 bind cce_map_rf access_monitor #(
   .WIDTH  (2),
   .FIELDS ("ren wen")
@@ -23,15 +24,6 @@ bind cce_obuf_ram access_monitor #(
 ) u_access_monitor (
   .clk    (clk),
   .sample ({u_macro_even.ce_in, u_macro_even.we_in, u_macro_odd.ce_in, u_macro_odd.we_in})
-);
-
-bind cce_pbuf_ram access_monitor #(
-  .WIDTH  (8),
-  .FIELDS ("bank0_low.ce bank0_low.we bank0_high.ce bank0_high.we bank1_low.ce bank1_low.we bank1_high.ce bank1_high.we")
-) u_access_monitor (
-  .clk    (clk),
-  .sample ({u_bank0_low.ce_in, u_bank0_low.we_in, u_bank0_high.ce_in, u_bank0_high.we_in,
-            u_bank1_low.ce_in, u_bank1_low.we_in, u_bank1_high.ce_in, u_bank1_high.we_in})
 );
 
 // READ DATA CAPTURE

@@ -9,7 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from register_activity import InputError, print_table, read_activity, read_instances  # noqa: E402
 
 # MACROS
-# Each macro with the monitor fields of its pins and of the register that takes its read data.
+# Each macro with the monitor fields of its pins and of the register that takes its read data. The partial
+# buffer's macros follow from its wrapper.
 MACROS = [
     {"name": "u_map_rf.u_macro", "cell": "fakeregfile_64x64", "monitor": "u_map_rf.u_access_monitor",
      "read": "ren", "write": "wen", "capture": ("u_scheduler.u_capture_monitor", "map_capture")},
@@ -22,31 +23,59 @@ MACROS = [
     {"name": "u_output.u_obuf.u_macro_odd", "cell": "fakeram7_64x256", "monitor": "u_output.u_obuf.u_access_monitor",
      "select": "odd.ce", "write": "odd.we", "capture": ("u_output.u_capture_monitor", "odd_capture")},
 ]
-for bank in ("bank0", "bank1"):
-    for half in ("low", "high"):
-        MACROS.append({"name": f"u_pbuf_ram.u_{bank}_{half}", "cell": "fakeram_256x128",
-                       "monitor": "u_pbuf_ram.u_access_monitor", "select": f"{bank}_{half}.ce",
-                       "write": f"{bank}_{half}.we", "capture": ("u_scheduler.u_capture_monitor", "pbuf_capture")})
+
+# PARTIAL BUFFER
+# The design's macro list picks the wrapper: the binds file of its monitor and the monitor field of each macro,
+# which starts with the macro's bank.
+PARTIAL_BUFFERS = {
+    "fakeram_256x128": {"binds": "tests/activity/binds_pbuf.sv",
+                        "fields": ["bank0_low", "bank0_high", "bank1_low", "bank1_high"]},
+    "fakeram7_256x256": {"binds": "tests/activity/binds_pbuf_wb.sv", "fields": ["bank0", "bank1"]},
+}
 
 # Pins of the view and the field that would enable a gate in front of each.
 CLOCK_PINS = {
     "fakeregfile_64x64": [("rclk", "ren_in", "read"), ("wclk", "wen_in", "write")],
     "fakeram7_64x256": [("clk", "ce_in", "access")],
     "fakeram_256x128": [("clk", "ce_in", "access")],
+    "fakeram7_256x256": [("clk", "ce_in", "access")],
 }
 ENABLE_PINS = {
     "fakeregfile_64x64": [("ren_in", "read"), ("wen_in", "write")],
     "fakeram7_64x256": [("ce_in", "access"), ("we_in", "write")],
     "fakeram_256x128": [("ce_in", "access"), ("we_in", "write")],
+    "fakeram7_256x256": [("ce_in", "access"), ("we_in", "write")],
 }
 
 # Share of a macro's clock power on the pin that a read clocks.
-CLOCK_PIN_MW_SHARE = {"fakeregfile_64x64": 0.5, "fakeram7_64x256": 1.0, "fakeram_256x128": 1.0}
+CLOCK_PIN_MW_SHARE = {"fakeregfile_64x64": 0.5, "fakeram7_64x256": 1.0, "fakeram_256x128": 1.0,
+                      "fakeram7_256x256": 1.0}
 
 DUTY_TOLERANCE = 0.002
 MACRO_FIGURE_TOLERANCE_MW = 0.01
 TOGGLE_TOLERANCE = 0.01
 CLOCK_SHARE_MIN = 0.98
+
+
+def partial_buffer(design_path):
+    design = json.loads(Path(design_path).read_text())
+    known = [cell for cell in design.get("macros", []) if cell in PARTIAL_BUFFERS]
+    if len(known) != 1:
+        raise InputError(f"{design_path} names no single partial-buffer macro of {', '.join(PARTIAL_BUFFERS)}")
+    unknown = set(design["macros"]) - set(CLOCK_PINS)
+    if unknown:
+        raise InputError(f"{design_path} names macros with no clock or enable pins here: {', '.join(sorted(unknown))}")
+    return known[0], PARTIAL_BUFFERS[known[0]]
+
+
+def macros_of(design_path):
+    cell, pbuf = partial_buffer(design_path)
+    macros = list(MACROS)
+    for field in pbuf["fields"]:
+        macros.append({"name": f"u_pbuf_ram.u_{field}", "cell": cell, "monitor": "u_pbuf_ram.u_access_monitor",
+                       "select": f"{field}.ce", "write": f"{field}.we",
+                       "capture": ("u_scheduler.u_capture_monitor", "pbuf_capture"), "bank": field.split("_")[0]})
+    return macros
 
 
 def read_trace(path):
@@ -159,14 +188,18 @@ def main():
     parser.add_argument("--report", required=True, type=Path)
     parser.add_argument("--run", default="")
     parser.add_argument("--summary", type=Path)
+    parser.add_argument("--design", default="design.json", type=Path)
     args = parser.parse_args()
+
+    macros = macros_of(args.design)
+    cells = list(dict.fromkeys(macro["cell"] for macro in macros))
 
     figures = read_log(args.log)
 
     # Traces, all sampled on the same edges
     traces = {}
     times = None
-    for monitor in sorted({macro["monitor"] for macro in MACROS} | {macro["capture"][0] for macro in MACROS}):
+    for monitor in sorted({macro["monitor"] for macro in macros} | {macro["capture"][0] for macro in macros}):
         trace_times, columns = read_trace(find_trace(args.trace, monitor))
         if times is None:
             times = trace_times
@@ -175,29 +208,30 @@ def main():
         traces[monitor] = columns
     if len(times) != figures["cycles"]:
         raise InputError(f"the traces hold {len(times)} clock edges and the bench counted {figures['cycles']}")
-    for macro in MACROS:
+    for macro in macros:
         for field in (macro.get("read"), macro.get("select"), macro["write"]):
             if field and field not in traces[macro["monitor"]]:
                 raise InputError(f"the trace of {macro['monitor']} has no field {field}")
         for field in [macro["capture"][1]] + [field for _, field in macro.get("causes", [])]:
             if field not in traces[macro["capture"][0]]:
                 raise InputError(f"the trace of {macro['capture'][0]} has no field {field}")
-    captures = {macro["capture"]: traces[macro["capture"][0]][macro["capture"][1]] for macro in MACROS}
-    causes = {field: traces[macro["capture"][0]][field] for macro in MACROS for _, field in macro.get("causes", [])}
+    captures = {macro["capture"]: traces[macro["capture"][0]][macro["capture"][1]] for macro in macros}
+    causes = {field: traces[macro["capture"][0]][field] for macro in macros for _, field in macro.get("causes", [])}
     period_ns = (times[-1] - times[0]) / (len(times) - 1)
 
     # One bank of the partial buffer is read at a time, so its capture belongs to that bank.
     pbuf = traces["u_pbuf_ram.u_access_monitor"]
+    pbuf_macros = [macro for macro in macros if "bank" in macro]
     for cycle in range(len(times)):
-        banks_read = sum(pbuf[f"bank{bank}_low.ce"][cycle] and not pbuf[f"bank{bank}_low.we"][cycle]
-                         for bank in (0, 1))
-        if banks_read > 1:
+        banks_read = {macro["bank"] for macro in pbuf_macros
+                      if pbuf[macro["select"]][cycle] and not pbuf[macro["write"]][cycle]}
+        if len(banks_read) > 1:
             raise InputError(f"both partial-buffer banks read at {times[cycle]} ns")
 
     whole = (0, len(times) - 1)
     steady = window_edges(times, figures["steady_from_ns"], figures["steady_to_ns"])
     counts = {}
-    for macro in MACROS:
+    for macro in macros:
         columns = traces[macro["monitor"]]
         counts[macro["name"]] = {
             "whole": count(macro, columns, captures, causes, *whole),
@@ -208,20 +242,20 @@ def main():
 
     # Sign-off's activity and power of the same workload
     wanted = set()
-    for macro in MACROS:
+    for macro in macros:
         for pin, _ in ENABLE_PINS[macro["cell"]]:
             wanted.add(f"{macro['name']}.{pin}")
         for pin, _, _ in CLOCK_PINS[macro["cell"]]:
             wanted.add(f"{macro['name']}.{pin}")
     activity = read_activity(args.activity)
     instances = read_instances(args.instances)
-    missing = (wanted - activity.keys()) | ({macro["name"] for macro in MACROS} - instances.keys())
+    missing = (wanted - activity.keys()) | ({macro["name"] for macro in macros} - instances.keys())
     if missing:
         raise InputError(f"sign-off's activity or power has nothing for {', '.join(sorted(missing))}")
-    energies = {cell: read_clock_energy(args.lib, cell) for cell in CLOCK_PINS}
+    energies = {cell: read_clock_energy(args.lib, cell) for cell in cells}
     limits = tomllib.loads(args.limits.read_text())
     spec_mw = limits.get("power", {}).get("macro_mw", {})
-    for cell in CLOCK_PINS:
+    for cell in cells:
         if cell not in spec_mw:
             raise InputError(f"{args.limits} states no power for {cell}")
     icg_watts = [values[4] for name, values in instances.items() if values[0].startswith("ICG")]
@@ -237,7 +271,7 @@ def main():
                           ("steady", f"steady window {figures['steady_from_ns']} to {figures['steady_to_ns']} ns, "
                                      f"{steady[1] - steady[0] + 1} cycles")):
         rows = []
-        for macro in MACROS:
+        for macro in macros:
             c = counts[macro["name"]][window]
             cycles = c["cycles"]
             rows.append([macro["name"], c["reads"], c["writes"], c["both"], c["idle"], c["unused"],
@@ -248,7 +282,7 @@ def main():
                      "idle/cyc", "unused/cyc"], rows)
 
     # Unused reads by cause
-    for macro in MACROS:
+    for macro in macros:
         if "causes" not in macro:
             continue
         names = [name for name, _ in macro["causes"]] + ["other"]
@@ -261,7 +295,7 @@ def main():
     # B. CROSS-CHECK OF THE ENABLES
     duration_ns = len(times) * period_ns
     rows = []
-    for macro in MACROS:
+    for macro in macros:
         columns = traces[macro["monitor"]]
         for pin, kind in ENABLE_PINS[macro["cell"]]:
             if kind == "access":
@@ -289,7 +323,7 @@ def main():
     rows = []
     pin_rows = []
     saved_total = 0.0
-    for macro in MACROS:
+    for macro in macros:
         cell = macro["cell"]
         name = macro["name"]
         internal_mw = 1e3 * instances[name][1]
@@ -333,11 +367,11 @@ def main():
                 ["macro", "spec full mW", "access rate", "spec x rate mW", "view mW", "view clock mW",
                  "gates save mW", "one gate mW", "view gated mW", "unused reads mW"], rows)
     print(f"Clock gates on every macro clock pin save {saved_total:.2f} mW of the views' power in the whole run, "
-          f"less {icg_mw * sum(len(CLOCK_PINS[m['cell']]) for m in MACROS):.3f} mW for the gates.")
+          f"less {icg_mw * sum(len(CLOCK_PINS[m['cell']]) for m in macros):.3f} mW for the gates.")
 
     # Sign-off's macro figure is the views' power plus the limits' stated power of each macro.
-    view_mw = 1e3 * sum(instances[macro["name"]][4] for macro in MACROS)
-    stated_mw = sum(spec_mw[macro["cell"]] for macro in MACROS)
+    view_mw = 1e3 * sum(instances[macro["name"]][4] for macro in macros)
+    stated_mw = sum(spec_mw[macro["cell"]] for macro in macros)
     report = json.loads(args.report.read_text())
     figure_mw = report.get("figures", {}).get("macro_power_mw")
     if figure_mw is None:
@@ -352,7 +386,7 @@ def main():
     if args.summary:
         with open(args.summary, "w") as summary:
             summary.write("macro\twindow\tcycles\treads\twrites\tboth\tidle\tunused\n")
-            for macro in MACROS:
+            for macro in macros:
                 for window in ("whole", "steady"):
                     c = counts[macro["name"]][window]
                     summary.write("\t".join(str(value) for value in [macro["name"], window, c["cycles"], c["reads"],

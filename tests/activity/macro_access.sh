@@ -7,25 +7,40 @@ signoff_dir=$2
 binds=${3:-tests/activity/binds.sv}
 shift 3 || shift $#
 threads=${THREADS:-4}
+design=${ACCESS_DESIGN:-design.json}
+limits=${ACCESS_LIMITS:-signoff/castro_cce.limits.toml}
 mkdir -p "$out"
 
 # FILE LIST
-# ACCESS_RTL names a copy of rtl/ to build instead, such as an ECO's patched copy. The bench stays the same.
-python3 - "$out" "$binds" "${ACCESS_RTL:-rtl}" <<'PYTHON'
+# ACCESS_RTL names a copy of the design's RTL folder to build instead, such as an ECO's patched copy. The bench
+# stays the same. The partial buffer's binds follow from the design's macros.
+python3 - "$out" "$binds" "${ACCESS_RTL:-}" "$design" <<'PYTHON'
 import json
+import os
 import sys
 
-out, binds, rtl = sys.argv[1:4]
-design = json.load(open("design.json"))
+sys.path.insert(0, "tests/activity")
+from macro_access import InputError, partial_buffer  # noqa: E402
+
+out, binds, rtl, design_path = sys.argv[1:5]
+design = json.load(open(design_path))
 bench = design["bench"]
-sources = [rtl + path[len("rtl"):] if path.startswith("rtl/") else path for path in design["files"]]
+folders = {os.path.dirname(path) for path in design["files"]}
+if len(folders) != 1:
+    sys.exit("%s lists its RTL from more than one folder" % design_path)
+folder = folders.pop()
+sources = [(rtl or folder) + path[len(folder):] for path in design["files"]]
+try:
+    pbuf_binds = partial_buffer(design_path)[1]["binds"]
+except InputError as error:
+    sys.exit(str(error))
 models = ["sim/macros/%s.sv" % macro for macro in design["macros"]] + ["sim/macros/ICGx1_ASAP7_75t_L.sv"]
-monitors = ["tests/activity/access_monitor.sv", binds]
+monitors = ["tests/activity/access_monitor.sv", binds, pbuf_binds]
 with open(out + "/files.f", "w") as files:
     files.write("\n".join(sources + models + bench["files"] + monitors) + "\n")
 workload = [words for words in bench["plusargs"] if words.split() == ["+test=workload"]]
 if len(workload) != 1:
-    sys.exit("design.json's bench has no single +test=workload run")
+    sys.exit("%s's bench has no single +test=workload run" % design_path)
 with open(out + "/run.txt", "w") as run:
     run.write("%s +period_ns=%s\n" % (workload[0], design["clocks"][0]["period_ns"]))
 with open(out + "/top.txt", "w") as top:
@@ -63,5 +78,5 @@ grep -E "^(FIGURE|BENCH|ACCESS)" "$out/run.log" || true
 # TABLES
 python3 tests/activity/macro_access.py --trace "$out/trace" --log "$out/run.log" \
   --activity "$signoff_dir/activity/activity.tcl" --instances "$signoff_dir/power/instances.tsv" \
-  --lib "$signoff_dir"/power/macro*.lib --limits signoff/castro_cce.limits.toml --report "$signoff_dir/report.json" \
-  --run "${ACCESS_RUN:-}" --summary "$out/summary.tsv"
+  --lib "$signoff_dir"/power/macro*.lib --limits "$limits" --report "$signoff_dir/report.json" \
+  --run "${ACCESS_RUN:-}" --summary "$out/summary.tsv" --design "$design"
