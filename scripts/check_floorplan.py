@@ -21,6 +21,7 @@ FRAGMENT_PINS = re.compile(r"^frag_")
 OUTPUT_PINS = re.compile(r"^out_")
 CONTROL_PINS = re.compile(r"^(reg_|scan_|clk$|rst_n$)")
 PARTIAL_BUFFER = "fakeram_256x128"
+WIDE_PARTIAL_BUFFER = "fakeram7_256x256"
 REGISTER_FILE = "fakeregfile_64x64"
 OUTPUT_BUFFER = "fakeram7_64x256"
 
@@ -58,6 +59,18 @@ PLANS = {
         macros={
             OUTPUT_BUFFER: MacroRule("output buffer", 2, faces="east"),
             PARTIAL_BUFFER: MacroRule("partial buffer", 4, pairs=2, channel=12.0),
+        },
+    ),
+    "one-macro-banks": Plan(
+        config="flow/wb/config.mk",
+        limits="signoff/castro_cce_wb.limits.toml",
+        aspect=1.5,
+        aspect_name="3:2",
+        sides=[(FRAGMENT_PINS, "west"), (OUTPUT_PINS, "east"), (CONTROL_PINS, "south")],
+        control_edge="south",
+        macros={
+            OUTPUT_BUFFER: MacroRule("output buffer", 2, faces="east"),
+            WIDE_PARTIAL_BUFFER: MacroRule("partial buffer", 2, pairs=1, channel=16.0),
         },
     ),
     "north-south": Plan(

@@ -1,0 +1,143 @@
+include = "signoff/castro_cce_wb.limits.toml"
+design = "wb/design.json"
+
+[files]
+synth = "build/wb/synth/castro_cce.v"
+def = "build/flow/results/asap7/castro_cce/wb_eco/6_final.def"
+gds = "build/flow/results/asap7/castro_cce/wb_eco/6_final.gds"
+
+# TIMING MARGINS
+# A top that times the block flat reads hold inside it 4 to 6 ps worse than the block alone, so the block
+# keeps 6 ps of hold, and 25 ps of setup at the slow corner.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+# SPEED GRADE
+# The derivative is closed at 1.15 GHz like castro_cce, so that it serves the 1.06 GHz grade too. A
+# constraint loosened past 870 ps fails here.
+[[goal]]
+figure = "period_ns"
+max = 0.870
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wb/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wb/shift.sdc"]
+
+# MACROS
+# The kit ships no usable simulation model for these three, so the project's own models stand in.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after placement, so the RTL has the scan ports but no chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "the core reset pin is asynchronous and is sampled as data by its own two-flop synchronizer, because the scan flops have no asynchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1", "u_regs.u_sync_reg_pin.stage1"]
+reason = "the register-port reset pin is asynchronous and is sampled as data by two-flop synchronizers, its own in reg_clk, because the scan flops have no asynchronous reset, and one in clk, through which the core sees the pin before a cut write's enable"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_reg_reset.stage2"]
+reason = "each domain's synchronized reset crosses to the other domain through a two-flop synchronizer, so that the register side reloads its references while either end is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.span_gray", "u_regs.block_gray", "u_regs.stall_gray"]
+reason = "the status counters cross from the core as Gray codes, of which one bit changes per core cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.flag_toggle", "u_regs.generation_delay[2]"]
+reason = "sticky flags and the echo of the control generation cross from the core as toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_idle_q"]
+reason = "the idle level crosses from the core and is only trusted once the echoed control generation matches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_enable", "u_regs.ctrl_generation"]
+reason = "the enable level and the control generation toggle cross from the register port into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.surf_base_reg", "u_regs.surf_pitch_reg"]
+to = ["u_regs.surf_base", "u_regs.surf_pitch"]
+reason = "SURF_BASE and SURF_PITCH are written only while the enable is low, and the core takes them through a clock gate at the rise of its synchronized enable"
+
+# HAND-OFF VIEWS
+# make wb-views writes them from the derivative's final layout; the committed copies in views/wb/ are what a
+# top reads.
+[[rebuilt]]
+committed = "views/wb/castro_cce.lef"
+built = "build/wb/views/castro_cce.lef"
+
+[[rebuilt]]
+committed = "views/wb/castro_cce_*.lib"
+built = "build/wb/views/castro_cce_*.lib"
+
+[[rebuilt]]
+committed = "views/wb/castro_cce_*.sdc"
+built = "build/wb/views/castro_cce_*.sdc"
+
+# One setup arc of the slow model moved by 50 ps must fail the check of the views against flat timing.
+[[fault]]
+name = "moved_model_arc"
+build = "tclsh tests/views_bad/move_arc.tcl build/wb/views/castro_cce_SS.lib"
+command = "make wb-views-check"
+says = "miss: func SS frag_data[0] setup"
+release = true
+needs = ["build/wb/views/castro_cce.v", "build/wb/views/castro_cce.spef"]
+
+# One late output delay of the functional view SDC moved by 20 ps must fail the check of the view SDCs' port
+# budgets against the flat run's mean clock arrivals.
+[[fault]]
+name = "moved_view_budget"
+build = "tclsh tests/views_bad/move_budget.tcl build/wb/views/castro_cce_func.sdc"
+command = "make wb-views-check"
+says = "miss: func set_output_delay -max frag_ready"
+release = true
+needs = ["build/wb/views/castro_cce.v", "build/wb/views/castro_cce.spef"]
+
+# The early clock-to-output arc of scan_out[0] in the fast shift model moved 20 ps earlier, which would hide a
+# hold miss of the shift path at the top, must fail the check of the shift models against flat timing.
+[[fault]]
+name = "moved_shift_arc"
+build = "tclsh tests/views_bad/move_shift_arc.tcl build/wb/views/castro_cce_shift_FF.lib"
+command = "make wb-views-check"
+says = "miss: shift FF scan_out[0] hold"
+release = true
+needs = ["build/wb/views/castro_cce.v", "build/wb/views/castro_cce.spef", "build/wb/views/castro_cce_shift_FF.lib"]
