@@ -1115,11 +1115,13 @@ Macros
 
 The 256x256 macro has castro_cce's pin order on one vertical edge on M4:
 256 read-data pins at the bottom (0 to 36.8 um), 256 write-data pins above
-them (39.7 to 76.5 um), then the address and the enables, and the clock pin
-at the top (83.7 um). Its obstructions cover M1 to M4. The two banks
+them (39.7 to 76.5 um), then the eight address pins, the two enables and the
+clock pin at the top (83.7 um), 523 signal pins in all. Its obstructions cover M1 to M4. The two banks
 therefore stand as one facing pair around a single channel, bank 0 mirrored
 (MY) on the west, so that both pin edges face the channel and the pins of
-one bit of both banks lie on the same M4 track.
+one bit of both banks lie on the same M4 track. Both macros are placed at one
+y, which the macro placer snaps to the same M4 track (37.104 um), and the
+floorplan check fails a pair whose bottoms differ.
 
 .. list-table::
    :header-rows: 1
@@ -1143,9 +1145,10 @@ one bit of both banks lie on the same M4 track.
      - \-
 
 * Ingest's 256-bit write data go to both banks. Write bit k is one net that
-  crosses the channel on the M4 track of both ``wd_in[k]`` pins and is fed
-  from above by one via. The data come from ingest in the west strip, over
-  bank 0's write band on M6, or into the channel's mouths.
+  crosses the channel on the M4 track of both ``wd_in[k]`` pins, driven by
+  its hold buffer or its register in the channel. The data come from ingest
+  in the west strip, over bank 0's write band on M6, or into the channel's
+  mouths.
 * Read bit k of both banks meets its bank mux in the channel, and the mux
   feeds the scheduler's span register there. The register's outputs leave
   east over bank 1's read band on M6, towards the scheduler and the lanes.
@@ -1166,25 +1169,32 @@ um.
 Channel tracks
 ~~~~~~~~~~~~~~
 
-The 256x256 macro puts 520 signal pins in 83.7 um of its edge, one every
-0.144 um, which is every third M4 track (0.048 um). The 256x128 put 264 pins
+The 256x256 macro puts 523 signal pins in 83.7 um of its edge, one every
+0.144 um, which is every third M4 track (0.048 um). The 256x128 put 267 pins
 on every sixth track, so each macro now has twice the pin density.
 
 * Horizontal. In the 83.7 um of the pin edges the channel has 1,744 M4
-  tracks. The pins of both banks share 520 of them, because the facing pins
-  of one bit lie on the same track, which leaves 1,224. M2 and M6 carry no pin
-  wires, and M6 has 1,308 tracks over the same height.
+  tracks. The pins of both banks share 523 of them, because the facing pins
+  of one bit lie on the same track, which leaves 1,221. M2 and M6 carry no pin
+  wires. M6 has 1,308 tracks over the same height, and M2 about 1,860 usable
+  ones (seven in each 0.27 um row, one under the rail), which the channel's
+  cells share for their pin access.
 * Vertical. Across the 16 um channel there are 444 M3, 333 M5 and 250 M7
   tracks, 1,027 in all, less the core grid's via stacks under about two M9
   straps of each net. Each M3 or M5 track serves several nets along its
   length.
-* Demand. About 540 nets cross the channel's edge: the 256 write bits in, the
-  256 span register outputs out, and the 2 x 10 address and enable nets with
-  the two gated clocks. castro_cce's two 12 um channels took 528 pins each,
-  520 nets, so the one channel here carries about half of castro_cce's two
-  together, with a third more width than either.
+* Demand. About 534 nets cross the channel's edge: the 256 write bits in,
+  the 256 span register outputs out, and the addresses, enables,
+  ``scan_en`` and the clock. castro_cce's two 12 um channels took 534 pins
+  each, so the one channel here carries about half of castro_cce's two
+  together at the edge, with a third more width than either. Inside the
+  channel about 1,800 short nets join the pins to the bank muxes, the muxes to
+  the span register, the hold buffers to the write tracks, and the read
+  select, clock, ``scan_en`` and scan chain to the 256 span flops. They stay
+  short only if each bit's mux and flop sit near that bit's pin track, which
+  the placement picture and the global route must show.
 * Over the macros. Across bank 0's write band (36.8 um) M6 has 573 tracks for
-  the 256 write bits, and across bank 1's read band 573 for the 256 span
+  the 256 write bits, and across bank 1's read band 574 for the 256 span
   register outputs. The macro grid's M5 straps and its one-row stacks to M8
   leave 3 to 5 of the 6 M6 tracks in the gcell beside each stack (run r25).
 
@@ -1192,7 +1202,10 @@ The channel's rows (12 um by 84 um, inside the halos) hold the 256 bank muxes,
 the 256 span register flops, the two clock gates, the address selects and
 the hold buffers of the write data, which the macros' 50 ps of hold needs.
 With the growth from synthesis to repair of release 1.4 (1.20), these take
-about 230 um2 of the channel's 1,008 um2.
+about 230 um2 of the channel's 1,008 um2. The area table below counts these
+cells both in the channel and in their units, and the channel's hold buffers
+come on top of synthesis, so its needed column sums to 360 um2 more than the
+synthesized area alone gives.
 
 Logic
 ~~~~~
@@ -1258,7 +1271,8 @@ The grid is castro_cce's. The SRAM macro grid (M5 straps every 8.4 um and M8
 straps every 10 um, joined to the macro's M4 bars) now takes the 256x256
 macros as well, with four M5 straps of each net over each bank, as over the
 output buffer of the same width. Each bank draws 6 mW at full access rate,
-the two 256x128 macros that it replaces, over the same 2,793 um2, so the
+the two 256x128 macros that it replaces (3 mW each in castro_cce's limits),
+over nearly the same area (2,793 um2 against 2,809 um2), so the
 power density under the macro and the share that each M9 strap feeds are
 those of castro_cce. We expect release 1.5's 2.16% on the worse rail (run r30),
 against 3%.
@@ -1267,11 +1281,14 @@ Spare cells
 ~~~~~~~~~~~
 
 The spares are castro_cce's (Spare cells above): 35 tiles of 33.4 x 31.2 um
-and one cluster a tile where the tile has room. As in ``castro_cce_ns``, each
+and one cluster a tile where the tile has room. The tile at x = 66.8 to 100.2
+um and y = 62.4 to 93.6 um of the core lies inside bank 1's halo, so the
+layout has at most 34 clusters, as castro_cce has (run r26). As in ``castro_cce_ns``, each
 cluster that is the nearest to some ``reg_clk`` flop also takes two SDFHx1
-on ``reg_clk``, stitched into chain 16. The register unit sits at the middle
-of the south edge, so we expect these in the two southern clusters beside it.
-The spare check fails a layout with fewer than four.
+on ``reg_clk``, stitched into chain 16. The register pins' centre lies 2.7 um
+from the middle of a tile column, so a compact register unit may be nearest to
+one cluster only, which would give two such flops. The spare check fails a
+layout with fewer than four, so the placement is judged on this too.
 
 Wire-bound paths
 ~~~~~~~~~~~~~~~~
@@ -1280,7 +1297,10 @@ We estimate wires as in the derivative floorplan in a 2:3 outline, a repeated
 wire at 1.0 ps per um at SS. The budgets are those of Clocking and timing
 budgets: 690 ps flop to flop, 520 ps from a macro output, 570 ps into a
 clock-gate enable, and 870 ps less the outside budget and 28 ps of
-uncertainty on a port path.
+uncertainty on a port path. The macro's only view is typical, with 218 ps
+from clock to read data and 50 ps of setup and hold, and the constraints
+derate it by 10% (Memories), so the 240 ps in the macro budget is an
+estimate, as is every macro figure here. The lengths are worst cases.
 
 .. list-table::
    :header-rows: 1
@@ -1293,8 +1313,8 @@ uncertainty on a port path.
      - budget
    * - stall conditions
      - ingest's write bank (west) and the output unit's ``obuf_full`` (east) to the farthest stall copy
-     - up to 230 um
-     - 230 ps
+     - up to 300 um
+     - 300 ps
      - 690 ps
    * - stall copy to its gates
      - one copy to at most about 64 enables of its unit
@@ -1308,8 +1328,8 @@ uncertainty on a port path.
      - 690 ps
    * - span data
      - span register in the channel to the farthest lane, over bank 1
-     - about 150 um
-     - 150 ps
+     - up to 240 um
+     - 240 ps
      - 690 ps
    * - partial-buffer read
      - macro output to the span register through the bank mux, in the channel
@@ -1323,8 +1343,8 @@ uncertainty on a port path.
      - 690 ps
    * - packer assembly
      - farthest lane to an assembly register bit
-     - about 160 um
-     - 160 ps
+     - up to 220 um
+     - 220 ps
      - 690 ps
    * - packer write, with feeds
      - assembly register to a feed in the east strip, across the output macro
@@ -1332,10 +1352,15 @@ uncertainty on a port path.
      - 90 ps
      - 690 ps
    * - ``out_ready``
-     - pin to the output register's selects in the east strip, and a tree to about 1,300 loads
-     - about 80 um
-     - 80 ps and 100 ps of tree
+     - pin (y = 10.2 um, the second of the bus) to the output register's selects in the east strip, and a tree to about 1,300 loads over 139 um
+     - up to 140 um
+     - 140 ps and 100 ps of tree
      - 372 ps
+   * - register port
+     - pins at the middle of the south edge to the register unit beside them
+     - under 30 um
+     - 30 ps
+     - 2,772 ps
    * - ``frag_ready``, fragment input
      - flop to pin and pin to I0 flop, in the west strip
      - under 20 um
@@ -1351,7 +1376,8 @@ castro_cce's feed buffers, because the output buffer keeps its place and its
 pin edge. Without them the direct bits would again crowd the M6 tracks at the
 pin edge (runs r16 and r24). The stall, the broadcast, the assembly and the
 port paths keep castro_cce's lengths, and castro_cce met 870 ps on them with
-+28.2 ps of setup at sign-off (run r30).
++28.2 ps of setup at sign-off (run r30). The worst of them, the stall, keeps
+390 ps of its budget for logic.
 
 Clocking and timing budgets
 ---------------------------

@@ -34,6 +34,7 @@ class MacroRule:
     channel: float = 0.0
     faces: str = None
     southern_third: bool = False
+    aligned: bool = False
 
 
 @dataclass
@@ -70,7 +71,7 @@ PLANS = {
         control_edge="south",
         macros={
             OUTPUT_BUFFER: MacroRule("output buffer", 2, faces="east"),
-            WIDE_PARTIAL_BUFFER: MacroRule("partial buffer", 2, pairs=1, channel=16.0),
+            WIDE_PARTIAL_BUFFER: MacroRule("partial buffer", 2, pairs=1, channel=16.0, aligned=True),
         },
     ),
     "north-south": Plan(
@@ -302,6 +303,12 @@ def check_macros(report, block, plan):
             text = f"{name} / {other} channel {channel:.2f} um"
             if channel < rule.channel - 0.01:
                 problems.append(f"{text}, under {rule.channel:.0f} um")
+            if rule.aligned:
+                if abs(boxes[name][1] - boxes[other][1]) > 0.001:
+                    problems.append(f"{text}, bottoms at {boxes[name][1]:.3f} and {boxes[other][1]:.3f} um, so the facing "
+                                    f"pins of one bit are on different tracks")
+                else:
+                    text += f", both at y = {boxes[name][1]:.3f} um"
             if rule.southern_third:
                 top = max(boxes[name][3], boxes[other][3])
                 if top > third + 0.01:
