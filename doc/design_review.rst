@@ -720,3 +720,139 @@ paths at 1.0 ps per um, the register port's 2,772 ps, the clock reach of
 274.5 um against ``castro_cce``'s 274 um, the drop of about 2.56% when release
 1.4's figure is scaled to 870 ps, and 34 spare clusters with every cell within
 36.8 um of one.
+
+Review of the derivative with one macro per partial-buffer bank
+---------------------------------------------------------------
+
+The specification's section "Derivative with one macro per partial-buffer
+bank" (``castro_cce_wb``) and its wrapper ``cce_pbuf_ram`` were reviewed
+before the first layout by a reviewer who had no part in either and had only
+the requirements, the section and the wrapper. The reviewer computed from the
+ASAP7 macro, technology and track files and the macro's Liberty, and ran no
+flow or simulation. The section was then corrected for J-5 to J-9 and J-11
+to J-14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 24 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J-1 read lost to a conflict, and reads in a stall
+     - In a conflict the write wins and the read is lost, while
+       ``rd_bank_q`` still loads. The wrapper holds neither the lost
+       address nor a flag. In a stall from ``obuf_full`` a frozen scheduler
+       would read its next address while the span register waits for the
+       held one.
+     - serious
+     - None to the wrapper. The Stall section gives the rule outside it: in
+       the stalled cycle every stage holds, ingest writes nothing and the
+       lost read is issued again, and a read whose data would land in a
+       stalled cycle is issued again when the data is still needed. The
+       wrapper's enables and read select are release 1.5's, which the unit
+       bench shows cycle by cycle.
+     - The locked bench's ``conflicts`` and ``backpressure`` runs on the
+       derivative's sources (sign-off's bench item), and the wrapper's unit
+       bench
+   * - J-2 enables, addresses, read select and scan
+     - Idle, write with a read of the other bank, conflict, read timing,
+       ``scan_en`` rising and falling, one gate per bank.
+     - none
+     - \-
+     - The wrapper's unit bench
+   * - J-3 reset with a write pending
+     - The wrapper has no reset. The pending write is done or dropped with
+       the source's reset, the gate's latch keeps the macro clock clean, and
+       the read select is unknown only until the first read.
+     - none
+     - \-
+     - \-
+   * - J-4 simulation model
+     - The kit's behavioural model ORs the write data into the old word and
+       gives unknown read data after any edge with the enable low.
+     - minor
+     - None. The project simulates its own model
+       (``sim/macros/fakeram7_256x256.sv``), which overwrites the word, as
+       the other macro models do.
+     - The wrapper's unit bench and the locked bench
+   * - J-5 pin and track counts
+     - The macro has 523 signal pins, not 520, and the 256x128 has 267. Free
+       M4 tracks are 1,221. The section gave no M2 count.
+     - minor
+     - Counts corrected, M2 added (about 1,860 usable).
+     - \-
+   * - J-6 facing pins on one track
+     - Bit k of both banks shares one M4 track only if both macros start
+       at one y.
+     - none
+     - Both are placed at one y, and the floorplan check fails a pair
+       whose bottoms differ.
+     - The floorplan check
+   * - J-7 channel demand
+     - The section counted only the 534 nets at the channel's edge, not
+       the about 1,800 short nets inside it, which stay short only if each
+       bit's cells sit near its pin track.
+     - minor
+     - The section counts them and names the placement picture and the
+       global route as the judge.
+     - The first placement and global route (run r35)
+   * - J-8 path lengths
+     - Worst cases are longer than the section gave: span data up to 241
+       um, the packer assembly 222 um, the stall 298 um. All fit 690 ps with
+       at least 392 ps left.
+     - minor
+     - The table gives the worst cases.
+     - Sign-off's setup slack on the derivative's layout
+   * - J-9 port paths
+     - 462, 372 and 2,772 ps. ``out_ready`` from the end of its bus fits
+       with a 139 um tree (285 ps).
+     - none
+     - The table gives ``out_ready``'s pin place and the register port.
+     - Sign-off's port and slack items
+   * - J-10 clock tree
+     - The farthest sink is 274 um from the entry, and the macro clock pins
+       lie 188 um from it.
+     - none
+     - \-
+     - The clock tree check at SS and FF
+   * - J-11 rails
+     - 8.57 mA a rail a bank at 0.7 V, against 21 mV for 3%. The grid gives
+       the same straps and stacks per mW as castro_cce.
+     - none
+     - The section says that 6 mW is the two replaced 256x128 macros' 3 mW
+       each.
+     - Sign-off's drop item
+   * - J-12 spares
+     - One tile lies inside bank 1's halo, so at most 34 clusters. A compact
+       register unit may be nearest to one cluster only and take two
+       ``reg_clk`` flops, which the spare check (four) fails.
+     - minor
+     - The section says 34 clusters and names the risk, which the placement
+       is judged on.
+     - The spare check on the placed and final layouts
+   * - J-13 area table
+     - The needed column is 358 um2 above the synthesized area at 1.20 and
+       0.5.
+     - none
+     - The section says that the channel's cells are counted twice and its
+       hold buffers come on top.
+     - \-
+   * - J-14 macro timing
+     - The only Liberty is typical, 218 ps from clock to read data and 50
+       ps of setup and hold. The section used 240 ps without its source.
+     - minor
+     - The section gives the 10% derate of the constraints as the source and
+       marks the macro figures as estimates.
+     - \-
+   * - J-15 scope
+     - The requirements ask for four 256x128 macros in two banks and eight
+       macros in all.
+     - serious
+     - None. castro_cce keeps the requirements' macros and stays as it is.
+       ``castro_cce_wb`` is a second configuration for a chip with another
+       memory set, with its own limits and sign-off configuration, and the
+       README lists it as release 1.7.
+     - castro_cce's own sign-off, unchanged
