@@ -153,7 +153,8 @@ WB_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(WB_RTL_FILES)" MACROS="$(WB_
     VIEWS_RESULTS=$(WB_ECO_RESULTS) VIEWS_DIR=$(WB_BUILD)/views VIEWS_COMMITTED_DIR=views/wb \
     EQUIVALENCE_DIR=$(WB_BUILD)/equivalence LAYOUT_PICTURE=doc/layout_wb_placed.png \
     LAYOUT_PICTURE_ROUTED=doc/layout_wb_routed.png FLOORPLAN_CHECK_ARGS="$(WB_FLOORPLAN_ARGS)" \
-    FLOORPLAN_PLAN=one-macro-banks SPARE_REG_CLK_MIN=4 LEF_CHECK_DIR=$(WB_BUILD)/lef_check CONSTRAINTS_DIR=constraints/wb
+    FLOORPLAN_PLAN=one-macro-banks SPARE_REG_CLK_MIN=4 LEF_CHECK_DIR=$(WB_BUILD)/lef_check CONSTRAINTS_DIR=constraints/wb \
+    CLOCK_TREE_MACROS="MACROS_WANTED='6 8'"
 WB_FLOORPLAN_ARGS = --plan one-macro-banks --limits signoff/$(TOP)_wb.limits.toml
 
 .PHONY: wb-sources wb-sources-check wb-sources-check-test wb-constraints wb-constraints-check
@@ -220,7 +221,7 @@ wb-pbuf-unit-test: eco-sources
 
 WB_TARGETS := synth flow-place flow-cts flow-grt flow-route flow-final flow-eco flow-report floorplan-check \
     floorplan-check-test placed-check spares-placed spares-placed-test project-checks views views-update views-check \
-    lef-check layout-picture layout-picture-routed
+    lef-check layout-picture layout-picture-routed clock-tree
 .PHONY: $(WB_TARGETS:%=wb-%) wb-equivalence wb-final-equivalence wb-early wb-checks
 
 $(WB_TARGETS:%=wb-%): wb-%: wb-sources
@@ -385,6 +386,8 @@ endif
 OWN_CHECKS_DEF ?= $(FINAL_DEF)
 OWN_CHECKS_DIR ?= $(BUILD)/own_checks
 CLOCK_TREE_SPEF ?= $(ECO_RESULTS)/6_final.spef
+# Macro and macro clock pin counts that a derivative with other macros expects on clk.
+CLOCK_TREE_MACROS ?=
 
 project-checks: $(FINAL_DEF)
 	mkdir -p $(PROJECT_CHECK_DIR)
@@ -408,7 +411,7 @@ clock-tree:
 	for corner in slow fast; do \
 	    spef='$(CLOCK_TREE_SPEF)'; \
 	    [[ $$corner == slow ]] && spef=$${spef//\{corner\}/SS} || spef=$${spef//\{corner\}/FF}; \
-	    CORNER=$$corner DEF_FILE=$(OWN_CHECKS_DEF) SDC_FILE=$(CONSTRAINTS_DIR)/func.sdc SPEF_FILE=$$spef \
+	    CORNER=$$corner DEF_FILE=$(OWN_CHECKS_DEF) SDC_FILE=$(CONSTRAINTS_DIR)/func.sdc SPEF_FILE=$$spef $(CLOCK_TREE_MACROS) \
 	        $(OPENROAD_SCRIPT) scripts/clock_tree.tcl > $(OWN_CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 	    tail -1 $(OWN_CHECKS_DIR)/clock_tree_$$corner.log; \
 	done; \
@@ -521,6 +524,23 @@ layout-picture-eco2: $(ECO2_RESULTS)/6_final.def
 	mkdir -p doc $(BUILD)/eco2
 	DEF_FILE=$< IMAGE_FILE=doc/layout_eco2.png HIGHLIGHT='spare_c13_*' HIGHLIGHT_NETS='$(ECO2_PICTURE_NETS)' \
 	  AREA='62 104 98 134' $(OPENROAD_SCRIPT) scripts/layout_picture.tcl > $(BUILD)/eco2/layout_picture.log 2>&1
+
+# SCAN HOPS OF THE DERIVATIVE IN THE 2:3 OUTLINE
+# The scan hops of release 1.4's and castro_cce_ns's routed and final layouts with their hold buffers, lengths and
+# fast-corner clock arrivals, and the tables of run r36 made from them.
+SCAN_HOP_LAYOUTS := base eco ns ns_eco
+SCAN_HOP_DIR := $(BUILD)/scan_hops
+
+.PHONY: scan-hop-trace
+scan-hop-trace:
+	mkdir -p $(SCAN_HOP_DIR)
+	for layout in $(SCAN_HOP_LAYOUTS); do \
+	    results=$(FLOW_WORK)/results/asap7/castro_cce/$$layout; \
+	    DEF_FILE=$$results/6_final.def SPEF_FILE=$$results/6_final.spef SDC_FILE=$$results/6_final.sdc \
+	        HOPS_FILE=$(SCAN_HOP_DIR)/hops_$$layout.tsv $(OPENROAD_SCRIPT) -threads 4 scripts/scan_hops.tcl \
+	        > $(SCAN_HOP_DIR)/hops_$$layout.log 2>&1 || { tail -5 $(SCAN_HOP_DIR)/hops_$$layout.log; exit 1; }; \
+	done
+	python3 scripts/scan_hops_table.py $(SCAN_HOP_DIR) | tee $(SCAN_HOP_DIR)/table.txt
 
 # PLACED CHECK
 # Legal cells and macros and connected supplies on the detailed placement; placed-check-test shows each

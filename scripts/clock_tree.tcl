@@ -150,9 +150,15 @@ if {[llength $unclocked] > 0} {
   puts "CLOCK TREE FAIL: [llength $unclocked] clk sinks have no clock arrival, such as [lrange $unclocked 0 2]"
   exit 1
 }
-# The register files have a read and a write clock, so the eight macros have ten clock pins.
-if {[llength $flops] == 0 || $macro_count != 8 || [llength $macros] != 10} {
-  puts "CLOCK TREE FAIL: found [llength $flops] flops, $macro_count of 8 macros and [llength $macros] of 10 macro clock pins on clk"
+# The register files have a read and a write clock, so castro_cce's eight macros have ten clock pins.
+# A derivative with other macros gives its own counts.
+set macros_wanted 8
+set macro_pins_wanted 10
+if {[info exists ::env(MACROS_WANTED)]} {
+  lassign $::env(MACROS_WANTED) macros_wanted macro_pins_wanted
+}
+if {[llength $flops] == 0 || $macro_count != $macros_wanted || [llength $macros] != $macro_pins_wanted} {
+  puts "CLOCK TREE FAIL: found [llength $flops] flops, $macro_count of $macros_wanted macros and [llength $macros] of $macro_pins_wanted macro clock pins on clk"
   exit 1
 }
 
