@@ -147,14 +147,14 @@ WB_RESULTS = $(FLOW_WORK)/results/asap7/castro_cce/wb
 WB_ECO_RESULTS = $(FLOW_WORK)/results/asap7/castro_cce/wb_eco
 WB_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(WB_RTL_FILES)" MACROS="$(WB_MACROS)" SYNTH_DIR=$(WB_SYNTH_DIR) \
     FLOW_VARIANT=wb FLOW_CONFIG_FILE=flow/wb/config.mk \
-    FLOW_SETTINGS_MORE=flow/config.mk FLOW_FLOORPLAN_HOOKS="flow/pins.tcl flow/wb/macros.tcl flow/pdn.tcl" \
+    FLOW_SETTINGS_MORE="flow/config.mk tools/keep_port_buffers.tcl tools/wb_cts_repair.tcl" FLOW_FLOORPLAN_HOOKS="flow/pins.tcl flow/wb/macros.tcl flow/pdn.tcl" \
     ECO_VARIANT=wb_eco \
     OWN_CHECKS_DIR=$(WB_BUILD)/own_checks PROJECT_CHECK_DIR=$(WB_BUILD)/project SPARE_FLAGS_DIR=$(WB_BUILD)/spare_flags \
     VIEWS_RESULTS=$(WB_ECO_RESULTS) VIEWS_DIR=$(WB_BUILD)/views VIEWS_COMMITTED_DIR=views/wb \
     EQUIVALENCE_DIR=$(WB_BUILD)/equivalence LAYOUT_PICTURE=doc/layout_wb_placed.png \
     LAYOUT_PICTURE_ROUTED=doc/layout_wb_routed.png FLOORPLAN_CHECK_ARGS="$(WB_FLOORPLAN_ARGS)" \
     FLOORPLAN_PLAN=one-macro-banks SPARE_REG_CLK_MIN=4 LEF_CHECK_DIR=$(WB_BUILD)/lef_check CONSTRAINTS_DIR=constraints/wb \
-    CLOCK_TREE_MACROS="MACROS_WANTED='6 8'"
+    CLOCK_TREE_MACROS=6 CLOCK_TREE_MACRO_PINS=8
 WB_FLOORPLAN_ARGS = --plan one-macro-banks --limits signoff/$(TOP)_wb.limits.toml
 
 .PHONY: wb-sources wb-sources-check wb-sources-check-test wb-constraints wb-constraints-check
@@ -388,6 +388,7 @@ OWN_CHECKS_DIR ?= $(BUILD)/own_checks
 CLOCK_TREE_SPEF ?= $(ECO_RESULTS)/6_final.spef
 # Macro and macro clock pin counts that a derivative with other macros expects on clk.
 CLOCK_TREE_MACROS ?=
+CLOCK_TREE_MACRO_PINS ?=
 
 project-checks: $(FINAL_DEF)
 	mkdir -p $(PROJECT_CHECK_DIR)
@@ -411,7 +412,8 @@ clock-tree:
 	for corner in slow fast; do \
 	    spef='$(CLOCK_TREE_SPEF)'; \
 	    [[ $$corner == slow ]] && spef=$${spef//\{corner\}/SS} || spef=$${spef//\{corner\}/FF}; \
-	    CORNER=$$corner DEF_FILE=$(OWN_CHECKS_DEF) SDC_FILE=$(CONSTRAINTS_DIR)/func.sdc SPEF_FILE=$$spef $(CLOCK_TREE_MACROS) \
+	    CORNER=$$corner DEF_FILE=$(OWN_CHECKS_DEF) SDC_FILE=$(CONSTRAINTS_DIR)/func.sdc SPEF_FILE=$$spef \
+	        MACROS_WANTED=$(CLOCK_TREE_MACROS) MACRO_PINS_WANTED=$(CLOCK_TREE_MACRO_PINS) \
 	        $(OPENROAD_SCRIPT) scripts/clock_tree.tcl > $(OWN_CHECKS_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 	    tail -1 $(OWN_CHECKS_DIR)/clock_tree_$$corner.log; \
 	done; \

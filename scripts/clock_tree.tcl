@@ -154,8 +154,9 @@ if {[llength $unclocked] > 0} {
 # A derivative with other macros gives its own counts.
 set macros_wanted 8
 set macro_pins_wanted 10
-if {[info exists ::env(MACROS_WANTED)]} {
-  lassign $::env(MACROS_WANTED) macros_wanted macro_pins_wanted
+if {[info exists ::env(MACROS_WANTED)] && $::env(MACROS_WANTED) ne ""} {
+  set macros_wanted $::env(MACROS_WANTED)
+  set macro_pins_wanted $::env(MACRO_PINS_WANTED)
 }
 if {[llength $flops] == 0 || $macro_count != $macros_wanted || [llength $macros] != $macro_pins_wanted} {
   puts "CLOCK TREE FAIL: found [llength $flops] flops, $macro_count of $macros_wanted macros and [llength $macros] of $macro_pins_wanted macro clock pins on clk"

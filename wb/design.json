@@ -38,7 +38,7 @@
   "model": "model/cce_model.py",
   "macros": ["fakeram7_256x256", "fakeregfile_64x64", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/wb/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/wb/config.mk", "sdc": ["constraints/wb/func.sdc"]},
   "goal": {"figure": "throughput_of_lane_rate", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
