@@ -292,9 +292,9 @@ early:
 # on the ECO's layout and each derivative's checks on its own. A failing step does not stop the others, but a
 # step whose layout could not be built is not run and counts as failed.
 SIGNOFF_DIR := $(BUILD)/signoff/full
-# The four sign-off runs read only finished layouts and write their own folders, so they run side by side,
-# each with half of THREADS and at least two.
-SIGNOFF_THREADS = $(shell echo $$(( $(THREADS) > 7 ? $(THREADS) / 2 : 2 )))
+# The sign-off runs read only finished layouts and write their own folders, so they run two at a time, each
+# with THREADS. Four at once took 45 of the machine's 48 GB (run r37).
+SIGNOFF_THREADS = $(THREADS)
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 ECO2_SIGNOFF_DIR := $(BUILD)/signoff/eco2
 NS_SIGNOFF_DIR := $(BUILD)/signoff/ns
@@ -340,6 +340,7 @@ signoff:
 	        if [[ $$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null) == 0 ]]; then passed+="$$name "; \
 	        else failed+=("$$name"); echo "signoff: $$name failed"; fi; \
 	    done; \
+	    background=(); \
 	}; \
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	step flow-final - $(MAKE) --no-print-directory flow-final; \
@@ -352,10 +353,11 @@ signoff:
 	step wb-flow eco-sources $(MAKE) --no-print-directory wb-flow-final wb-flow-eco; \
 	step wb-views wb-flow $(MAKE) --no-print-directory wb-views; \
 	start signoff flow-eco signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS); \
-	start signoff-eco2 flow-eco2,eco-sources signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) \
-	    --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_ARGS); \
 	start signoff-ns ns-flow,eco-sources signoff run $(NS_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(NS_SIGNOFF_DIR) \
 	    $(SIGNOFF_ARGS); \
+	finish; \
+	start signoff-eco2 flow-eco2,eco-sources signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) \
+	    --out $(ECO2_SIGNOFF_DIR) $(SIGNOFF_ARGS); \
 	start signoff-wb wb-flow,eco-sources signoff run $(WB_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(WB_SIGNOFF_DIR) \
 	    $(SIGNOFF_ARGS); \
 	finish; \

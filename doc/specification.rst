@@ -1511,14 +1511,17 @@ enable and holds every macro enable low. Shift runs at 100 MHz on both clocks.
 
 The chains are stitched twice. After global placement they are cut by place
 into 16 vertical strips, so that placement and CI see them. Once the clock tree
-is built they are stitched again by clock leaf: the 16 ``clk`` chains are cut
-from whole leaves in order of their x, and each chain runs from its latest leaf
-to its earliest in bins of 3 ps, nearest leaf and flop first. A hop then never
-launches from an earlier leaf into a later one by more than a bin, so scan hops
-need hold buffers only where a leaf's own wire spreads its flops. In run r09
-(commit cc36e1e) the ``clk`` chains hold 685 to 727 flops and chain 16 holds
-421, and 337 of the 2,989 hold buffers sit on scan hops, against 4,819 of 8,440
-when the chains were stitched by place alone (run r08, commit 402a197).
+is built they are stitched again along the tree. The flops are taken depth
+first from the clock pin, each subtree and each leaf in one piece, the subtrees
+of a net latest first and the flops of a leaf nearest first, and each leaf ends
+on its flop with the latest output. That order is cut into the 16 ``clk``
+chains of equal count, and the ``reg_clk`` flops form chain 16. A hop then
+crosses the tree mostly where it leaves a leaf, so scan hops need hold buffers
+mainly where the launching flop is fast. In run r09 (commit cc36e1e), with the
+chains then stitched by leaf in order of x, 337 of the 2,989 hold buffers sat on
+scan hops, against 4,819 of 8,440 when the chains were stitched by place alone
+(run r08, commit 402a197). Release 1.4 has 230 scan-hop buffers, and run r36
+traces them to launch flops that repair sized up.
 
 Resets
 ------

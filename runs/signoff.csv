@@ -95,3 +95,27 @@ castro_cce_ns,synth_cells,40157
 castro_cce_ns,throughput_of_lane_rate,0.94
 castro_cce_ns,timed_endpoints,49502
 castro_cce_ns,wire_length_um,379887
+castro_cce_wb,bench_cycles,18308
+castro_cce_wb,bench_lanes,8
+castro_cce_wb,bench_latency_cycles,30
+castro_cce_wb,bench_spans_per_kcycle,940
+castro_cce_wb,bench_steady_from_ns,3786
+castro_cce_wb,bench_steady_to_ns,15154
+castro_cce_wb,bench_steering_last_accept,185
+castro_cce_wb,bench_steering_stalls,28
+castro_cce_wb,bench_stress_spans_per_kcycle,953
+castro_cce_wb,cell_area_um2,7976.35
+castro_cce_wb,core_area_um2,36532.1
+castro_cce_wb,die_area_um2,37550.4
+castro_cce_wb,excepted_endpoints,833
+castro_cce_wb,exceptions,19
+castro_cce_wb,hold_slack_ns,0.012116
+castro_cce_wb,latency_over_limit_cycles,-2
+castro_cce_wb,max_delays_ns,16.305
+castro_cce_wb,period_ns,0.87
+castro_cce_wb,power_mw,56.5588
+castro_cce_wb,setup_slack_ns,0.073264
+castro_cce_wb,synth_cells,39959
+castro_cce_wb,throughput_of_lane_rate,0.94
+castro_cce_wb,timed_endpoints,49474
+castro_cce_wb,wire_length_um,380037
