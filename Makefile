@@ -258,7 +258,7 @@ bench-verilator:
 
 # Unit benches of ingest, footprint, planner and registers. regs-hold-test shows the register unit's bench
 # fail on a copy of the unit whose enable hold is one cycle short.
-.PHONY: unit-front regs-hold-test planner-reads planner-reads-test
+.PHONY: unit-front regs-hold-test planner-reads planner-reads-test regs-late regs-late-test
 
 unit-front:
 	FRONT_BUILD=$(BUILD)/rtl_front tb/unit/run_front.sh
@@ -274,6 +274,14 @@ planner-reads: eco-sources
 
 planner-reads-test:
 	tests/planner_reads_bad/run.sh $(BUILD)/planner_reads_bad
+
+# The register unit of the patched sources with synchronizers that resolve one edge late at random, and the
+# bench failing on a copy whose enable hold is one cycle short.
+regs-late: eco-sources
+	RTL=$(ECO2_SRC)/rtl LATE_BUILD=$(BUILD)/regs_late JOBS=$(THREADS) tb/unit/run_regs_late.sh
+
+regs-late-test: eco-sources
+	RTL=$(ECO2_SRC)/rtl tests/regs_late_bad/run.sh $(BUILD)/regs_late_bad
 
 # SIGN-OFF
 signoff-bench:
@@ -471,7 +479,7 @@ views-check-test:
 # The ECO's netlist proved equal to the patched RTL, and both of the project's simulator checks on the ECO's
 # layout. Each runs even when one before it fails.
 ECO_CHECK_TARGETS := eco2-equivalence eco2-scan-shift eco2-netlist-x eco2-spare-cells eco2-spare-cells-test \
-    planner-reads planner-reads-test eco2-macro-access
+    planner-reads planner-reads-test eco2-macro-access regs-late regs-late-test
 
 .PHONY: eco-checks
 eco-checks:
