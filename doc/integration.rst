@@ -594,6 +594,58 @@ What differs from ``castro_cce``:
 The port budgets, the resets, the register programming and the scan protocol
 are those of the sections above.
 
+Derivative with one macro per partial-buffer bank
+-------------------------------------------------
+
+``castro_cce_wb`` is release 1.5's function for a chip whose memory set has a
+256-bit-wide, 256-entry macro (Castro-CCE specification, Derivative with one
+macro per partial-buffer bank). Each bank of the partial-block buffer is one
+``fakeram7_256x256``, so the block holds six SRAM macros instead of eight. It
+keeps the module name ``castro_cce``, its ports, modes, port budgets and
+castro_cce's outline, so a chip takes it in castro_cce's place, and takes one
+of the two, not both. Its views are in ``views/wb/`` and are built into
+``build/wb/views/`` by ``make wb-views``. Its constraints are
+``constraints/wb/``, castro_cce's with the partial buffer's macro renamed,
+which ``make wb-constraints-check`` compares with their generator's output.
+The figures below come from run r38.
+
+What a top sees unchanged:
+
+* the die (237.33 x 158.22 um), the layers, the supply pins and every signal
+  pin's edge, layer, place and shape. ``make wb-lef-check`` finds the abstract's
+  outline, 697 pins, their order and shapes equal to release 1.4's. Its
+  obstructions are equal as well, because the abstract blocks the whole die
+  on every layer.
+* the port budgets, the resets, the register programming and the scan
+  protocol of the sections above, and the two modes' constraints.
+
+What differs:
+
+* the macro list. The GDS holds two ``fakeram7_256x256`` (33.25 x 84.0 um, at
+  x = 18.0 and 67.25 um, y = 37.008 um), the two ``fakeram7_64x256`` and the
+  two ``fakeregfile_64x64``, and no ``fakeram_256x128``. A top that merges the
+  macros' GDS or counts their power needs the 256x256 macro's views.
+* the timing models and the view constraints, which are written from the
+  derivative's own layout. Their arcs are the same, and their delays and port
+  budgets differ by the layout. The views check finds them within
+  0.64 ps of flat timing over 5,580 figures.
+* the clock tree. The project's clock-tree check measures an insertion of
+  284.4 ps and a skew of 30.7 ps at SS, and 167.3 ps and 19.5 ps at FF,
+  against 350 and 80 ps. The mean register arrival of ``clk`` is 238.3 ps at
+  SS and 142.2 ps at FF, and that of ``reg_clk`` 73.1 ps and 44.6 ps, from the
+  views' flat timing without the driving cell. The top should balance its
+  registers at the ports to those means, because the port budgets count from
+  them. The sign-off command holds the port registers within 12.5 ps of their
+  mean at SS (limit 43.5 ps).
+* two spare scan flops on ``reg_clk`` stand in each of two clusters beside the
+  register unit, as in ``castro_cce_ns``.
+* setup at SS is +73.3 ps and hold at FF +12.1 ps at sign-off, the static drop
+  1.66% on VDD and 2.16% on VSS, and the power at the workload 56.56 mW. The
+  256x256 macro's Liberty charges each access the energy of one 256x128, so
+  the buffer's two macros read 5.9 mW where castro_cce's four read 12.0 mW.
+  The drop takes 6 mW per bank from the limits. Each of these is an estimate
+  where it rests on the SRAM views.
+
 Known limits
 ------------
 
