@@ -1467,9 +1467,10 @@ The clock-domain crossings have these timing rules:
   old or the new count.
 * ``SURF_BASE`` and ``SURF_PITCH`` reach the core unsynchronized. The core
   takes them at the first edge where its synchronized enable is high and its
-  registered copy of the enable is still low. That is the eighth ``clk`` edge
-  after ``CTRL.enable`` is written (the ninth if a synchronizer resolves
-  late), and every edge of a core reset while the enable is set. Software
+  registered copy of the enable is still low. That is the eleventh ``clk``
+  edge after ``reg_clk`` edge n+1 of the write that sets ``CTRL.enable`` (the
+  twelfth if a synchronizer resolves late), the edge at which ``frag_ready``
+  rises, and every edge of a core reset while the enable is set. Software
   writes them only with the enable low, so they are stable whenever they are
   taken. Their paths have a maximum delay of one core
   period.

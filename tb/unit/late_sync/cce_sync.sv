@@ -62,8 +62,8 @@ module cce_sync #(
   // A late bit keeps its old value for one edge and takes d at the next,
   // so it is never late twice for one change and never shows a value that
   // d has already left. Pending bits are decided from the latest change back.
-  // Every other bit is on time with its latest change, a held one and one
-  // whose change was undone before this edge included.
+  // Every other bit, a held one included, counts as on time at its latest
+  // change, even where that change was undone before this edge.
   logic [WIDTH-1:0] stage1;
   logic [WIDTH-1:0] stage2;
   logic [WIDTH-1:0] held = '0;
