@@ -44,3 +44,4 @@ r34,13cc466,release run of release 1.6: make signoff --release from a clean chec
 r35,82fc60d,first layout of castro_cce_wb through the ECO stage and its first sign-off: SIGNOFF FAIL on electrical (a port without its buffer) and record; fixed by keeping port buffers through the repairs after the tree,8,47313,73.3,0.0,12.1,0,0,37550,45.81,r35_wb_first_layout.rst
 r36,94fcb48,trace of castro_cce_ns's scan-hop hold buffers on the layouts of releases 1.4 and 1.6 without a build,4,,,,,,,,,r36_ns_scan_hops.rst
 r37,82fc60d,whole sign-off of the four configurations with --record: SIGNOFF PASS castro_cce and castro_cce_eco2 and castro_cce_ns and castro_cce_wb,8,47313,73.3,0.0,12.1,0,0,37550,45.81,r37_whole_signoff_1_7.rst
+r38,86a7c62,release run of release 1.7: make signoff --release from a clean checkout; SIGNOFF PASS castro_cce and castro_cce_eco2 and castro_cce_ns and castro_cce_wb,8,47313,73.3,0.0,12.1,0,0,37550,45.81,r38_release_1_7.rst
