@@ -308,9 +308,8 @@ Both resets are asynchronous at their pins and synchronized inside, each in its
 own domain. As soon as a reset pin is low, the handshake outputs of its port
 fall (``frag_ready`` and ``out_valid`` with ``rst_n``, ``reg_ack`` and
 ``reg_rdata`` with ``reg_rst_n``), so no port completes a transfer while its
-logic is in reset. Each reset, alone or with the other, must be at least 20 ns
-long with both clocks running, which is 4 ``reg_clk`` and 23 ``clk`` cycles.
-What a reset of one domain alone does, and the cycle bounds seen at the ports
+logic is in reset. The minimum length of each reset, alone or with the other,
+what a reset of one domain alone does, and the cycle bounds seen at the ports
 after each edge of a reset, are given in the interface document (Castro-CCE
 interface, section Resets). The points that matter most to the top are these:
 
@@ -318,8 +317,16 @@ interface, section Resets). The points that matter most to the top are these:
   the third ``clk`` edge, without a register access.
 * After ``reg_rst_n`` rises, a request held high is sampled at the third
   ``reg_clk`` edge and acknowledged at the fourth.
-* A reset of the register port alone clears ``CTRL.enable``, so the core stops
-  taking spans and drains its complete blocks.
+* A reset of the core alone loses every block inside it. The render output
+  unit must be reset with the core, or send every block that it had open
+  again, all eight spans. A block whose remaining spans arrive alone never
+  completes and keeps its slot, and ``STATUS.idle`` stays 0 until the next
+  core reset.
+* A reset of the register port alone clears ``CTRL.enable`` and the surface
+  registers, so the core stops taking spans and drains its complete blocks.
+  Open blocks wait until software writes ``SURF_BASE`` and ``SURF_PITCH``
+  again, with the enable low and without waiting for ``STATUS.idle``, and sets
+  ``CTRL.enable``, or until a core reset.
 * A register transfer that ``reg_rst_n`` cuts is abandoned. The host
   captures ``reg_ack`` at the ``reg_clk`` edge after the one that raised it,
   as the port's output budget gives. A write of 1 to ``CTRL.enable`` or of

@@ -42,6 +42,7 @@ name             width  direction  clock      meaning
 A span is pixels (x, y) of its block with y = 2sr + i/4 and x = 4sc + i%4, each
 pixel R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24. Rate codes 0 to 6
 are 1x1, 1x2, 2x1, 2x2, 2x4, 4x2 and 4x4, and code 7 is reserved.
+``reg_clk`` must run whenever ``clk`` runs.
 
 Fragment input
 --------------
@@ -94,11 +95,12 @@ Each block leaves as beats 0, 1, 2 and 3. Beat k of the block at
 
 ``out_addr = SURF_BASE + block_row * SURF_PITCH + block_column * 128 + 32k``
 
-modulo 2^32, with ``SURF_BASE`` and ``SURF_PITCH`` as the core took them at its
-last enable rise. After the transfer of beat 0, 1 or 2, the next beat of the
-same block is offered in the next cycle, so the four beats leave in four
-consecutive cycles while ``out_ready`` stays high. Between blocks there may be
-idle cycles.
+modulo 2^32, with ``SURF_BASE`` and ``SURF_PITCH`` as the core took them at
+its last enable rise. A block that completed before an enable rise may leave
+with the surface of either side of it. After the transfer of beat 0, 1 or 2,
+the next beat of the same block is offered in the next cycle, so the four
+beats leave in four consecutive cycles while ``out_ready`` stays high. Between
+blocks there may be idle cycles.
 
 Blocks leave in the order in which their last span leaves the scheduler. Two
 blocks that share the scheduler's two-block window are read interleaved, so
@@ -136,7 +138,7 @@ the next transfer starts at the first edge after edge m that samples
 address  name         access   reset  content
 =======  ===========  =======  =====  ===============================================
 0x00     CTRL         RW       0      bit 0 enable, other bits read 0
-0x01     STATUS       RO, W1C  0      bit 0 idle (RO), bit 1 repeat, bit 2
+0x01     STATUS       RO, W1C  0      bit 0 idle (RO, live), bit 1 repeat, bit 2
                                       reserved_rate, bit 3 map_breach, bit 4
                                       slot_overflow, other bits read 0
 0x02     SURF_BASE    RW       0      byte address of the surface
@@ -161,20 +163,30 @@ beat 0 leaves.
 
 ``STATUS.idle`` is 1 when ``CTRL.enable`` is clear, no slot is busy, ingest,
 the pipeline and the output buffer are empty, and the core has seen the enable
-low. A ``CTRL`` write sends a request to the core, unless one is still out.
-A cleared enable travels with the request, so the answer to a write that
-clears the enable comes back only after the core has seen the enable low.
-Until the answer is back, and in the ``reg_clk`` cycle after, idle reads 0. When the write sent
-a request, every read acknowledged within 3 ``reg_clk`` cycles of the write's
-acknowledge reads idle as 0. The core's own idle flag is 0 while it still
-holds the enable high and in the cycle after each span transfer, so a read
-right after clearing the enable never sees an old idle, nor an idle before a
-span taken at the last edge has reached ingest.
+low. Once these hold, every read acknowledged 6 or more ``reg_clk`` cycles
+after the later of the last ``CTRL`` write's ``reg_ack``, the transfer of the
+last beat and the rise of either reset pin reads idle as 1. During a reset,
+idle reads 0: no read completes while ``reg_rst_n`` is low, and while
+``rst_n`` is low every read acknowledged at ``reg_clk`` edge 3 after ``clk``
+edge 3 or later reads 0 (edges counted as under Resets).
+
+A ``CTRL`` write sends a request to the core, unless one is still out. The
+answer is back at most 4 ``reg_clk`` cycles after the write's ``reg_ack``, so
+a ``CTRL`` write acknowledged later than that after the previous one always
+sends a request. A cleared enable travels with the request, so the answer to a
+write that clears the enable comes back only after the core has seen the
+enable low. Until the answer is back, and in the ``reg_clk`` cycle after, idle
+reads 0. When the write sent a request, every read acknowledged within 3
+``reg_clk`` cycles of the write's acknowledge reads idle as 0. The core's own
+idle flag is 0 while it still holds the enable high and in the cycle after
+each span transfer, so a read right after clearing the enable never sees an
+old idle, nor an idle before a span taken at the last edge has reached ingest.
 
 The counters live in the core and cross to ``reg_clk`` as Gray codes, two
-``clk`` cycles after the event that they count. ``SPAN_COUNT`` counts transfers
-on the fragment input, dropped spans included, ``BLOCK_COUNT`` transfers of
-beat 3 and ``STALL_COUNT`` stalled cycles. A read includes every event that the
+``clk`` cycles after the event that they count. ``SPAN_COUNT`` counts
+transfers on the fragment input, dropped spans included, ``BLOCK_COUNT``
+transfers of beat 3 and ``STALL_COUNT`` stalled cycles. A stalled cycle counts
+from the ``clk`` edge that begins it. A read includes every event that the
 core's Gray copy showed at least 4 ``reg_clk`` cycles before the rise of
 ``reg_ack``, and none that it showed less than 3 ``reg_clk`` cycles before.
 Once the core has been quiet for 4 ``reg_clk`` cycles and 2 ``clk`` cycles the
@@ -186,7 +198,8 @@ Surfaces
 Software runs a surface as follows:
 
 #. write ``SURF_BASE`` and ``SURF_PITCH`` with ``CTRL.enable`` low and
-   ``STATUS.idle`` set;
+   ``STATUS.idle`` set. After a register reset alone, write them with the
+   enable low without waiting for ``STATUS.idle``;
 #. set ``CTRL.enable``; the core takes ``SURF_BASE`` and ``SURF_PITCH`` when its
    synchronized enable rises;
 #. once the render output unit has sent every pixel of the surface, clear
@@ -258,12 +271,19 @@ reset                    outcome
                          Counters read 0 during the reset and restart from 0.
                          Sticky flags keep their values. If ``CTRL.enable``
                          is set, the core takes ``SURF_*`` again and
-                         ``frag_ready`` rises without a register access
+                         ``frag_ready`` rises without a register access.
+                         The render output unit must be reset with the core,
+                         or send every block that it had open again, all
+                         eight spans. A block whose remaining spans arrive
+                         alone never completes and keeps its slot, and
+                         ``STATUS.idle`` stays 0 until the next core reset
 ``reg_rst_n`` alone      a transfer in progress is abandoned (the host starts it
                          again). Registers and sticky flags return to 0, so the
                          enable falls: ``frag_ready`` falls, complete blocks
                          drain to the addresses taken at the last enable rise,
-                         open blocks wait. Core state and counters are kept,
+                         open blocks wait until software writes ``SURF_BASE``
+                         and ``SURF_PITCH`` again and sets ``CTRL.enable``, or
+                         resets the core. Core state and counters are kept,
                          and counters can be read throughout
 both                     everything returns to its reset state, and
                          ``frag_ready`` stays low until software sets
@@ -283,10 +303,12 @@ event                                seen at the ports
 ``rst_n`` rises, enable set          ``frag_ready`` high after ``clk`` edge 3,
                                      so the first span can transfer at edge
                                      4, once the core has taken up the enable
-``rst_n`` falls                      counters read 0 from ``reg_clk`` edge
-                                     2 after ``clk`` edge 2
-``rst_n`` rises                      counters read 0 until ``reg_clk`` edge 4
-                                     after ``clk`` edge 2, then count from 0
+``rst_n`` falls                      a counter read acknowledged at
+                                     ``reg_clk`` edge 3 after ``clk`` edge 2
+                                     or later reads 0
+``rst_n`` rises                      counter reads acknowledged up to
+                                     ``reg_clk`` edge 4 after ``clk`` edge 2
+                                     read 0, later ones count from 0
 ``reg_rst_n`` falls                  ``reg_ack`` low at once. The register
                                      side is cleared at ``reg_clk`` edge 3.
                                      ``frag_ready`` falls at ``clk`` edge 3
@@ -331,11 +353,11 @@ the host captured is complete, and the reset that follows acts as
 after edge n+1, the core never sees the enable and keeps the ``SURF_*`` that
 it took at its last enable rise, which software that follows Surfaces never
 sees. When the pin falls later, the core may take ``SURF_*`` and spans, and a
-block opened then waits, as after any ``reg_rst_n`` of an enabled core, until
-software sets ``CTRL.enable`` again or resets the core. ``STATUS.idle``
-returns in every case once the core has drained. When the pin falls just
-after edge n+1, ``reg_ack`` and ``reg_rdata`` show a pulse from the edge to
-the fall of the pin, which the host does not capture.
+block opened then waits as after any ``reg_rst_n`` of an enabled core (the
+table above). ``STATUS.idle`` returns once every open block has completed and
+drained, or after a core reset. When the pin falls just after edge n+1,
+``reg_ack`` and ``reg_rdata`` show a pulse from the edge to the fall of the
+pin, which the host does not capture.
 
 The rule needs the ``reg_clk`` period to be shorter than seven ``clk``
 periods less the pin's path into the core, which the constraints bound to
@@ -353,13 +375,13 @@ span after an enable rise by three ``clk`` cycles more than in release 1.3.
 This holds with either reset alone or both, because ``rst_n`` does not act on
 the hold, and ``frag_ready`` is low at the pin while ``rst_n`` is low.
 
-Each reset, alone or both together, must be at least 20 ns long with both
-clocks running, which is 4 ``reg_clk`` and 23 ``clk`` cycles. While either
-domain's reset is seen in ``reg_clk``, and for two ``reg_clk`` cycles after,
-no sticky flag is raised. A flag event whose toggle reaches the register side
-in that window is lost. That covers events in the core up to 8 ``reg_clk``
-cycles before the window opens, and a core reset also drops the events that
-the core had gathered and not yet sent.
+Each reset, alone or both together, must be at least 20 ns with both clocks
+running (4 ``reg_clk`` cycles, 23 ``clk`` cycles at 870 ps and 22 at 943 ps).
+While either domain's reset is seen in ``reg_clk``, and for two ``reg_clk``
+cycles after, no sticky flag is raised. A flag event whose toggle reaches the
+register side in that window is lost. That covers events in the core up to 8
+``reg_clk`` cycles before the window opens, and a core reset also drops the
+events that the core had gathered and not yet sent.
 
 A span offered in the first cycle after a reset ends waits, with
 ``frag_valid`` held, until ``frag_ready`` rises, and is then processed

@@ -419,11 +419,12 @@ counted the same stalls. That comparison of the random loads was run once and
 is not part of the repository. One directed load is compared by the testbench
 instead: the run ``test=conflicts`` begins with four rounds of one block in
 span order followed by the bank 1 spans and then the bank 0 spans of four more
-blocks, and checks each span's accept cycle and the rise of ``STALL_COUNT``
-(28) against the model's figures in ``tests/cases/steering.hex``. The load
-makes the scheduler read span 1 of a block into the bank that ingest writes,
-which a slip in the read mask turns into repeated reads and late accepts. In
-run r09 it passed on the RTL and in all eight netlist runs, with the last span
+blocks (block by block, each block's spans of the bank in increasing order),
+and checks each span's accept cycle and the rise of ``STALL_COUNT`` (28)
+against the model's figures in ``tests/cases/steering.hex``. The load makes
+the scheduler read span 1 of a block into the bank that ingest writes, which a
+slip in the read mask turns into repeated reads and late accepts. In run r09
+it passed on the RTL and in all eight netlist runs, with the last span
 accepted 185 cycles after the first.
 
 The model leaves out the following:
@@ -1470,9 +1471,12 @@ The clock-domain crossings have these timing rules:
   registered copy of the enable is still low. That is the eleventh ``clk``
   edge after ``reg_clk`` edge n+1 of the write that sets ``CTRL.enable`` (the
   twelfth if a synchronizer resolves late), the edge at which ``frag_ready``
-  rises, and every edge of a core reset while the enable is set. Software
-  writes them only with the enable low, so they are stable whenever they are
-  taken. Their paths have a maximum delay of one core
+  rises, and every edge of a core reset while the enable is set. Outside a
+  core reset the core's copy is clocked only at the rise of its enable, at
+  most 11.3 ns after the enabling write's ``reg_ack``, and the next write
+  takes effect at least three ``reg_clk`` cycles (15 ns) after that
+  ``reg_ack``. A write while the core is in reset with the enable set is
+  forbidden by the interface. Their paths have a maximum delay of one core
   period.
 
 Stall and enable fanout
@@ -1571,26 +1575,27 @@ reset                      effect
 ``reg_rst_n`` alone        registers and sticky flags return to 0, so the
                            enable falls, ``frag_ready`` falls, complete blocks
                            drain to the addresses taken at the last enable
-                           rise and open blocks wait. Core state and counters
-                           are kept
+                           rise and open blocks wait (Castro-CCE interface,
+                           section Resets). Core state and counters are kept
 both                       the whole block returns to its reset state
 =========================  ================================================
 
-The minimum length of each reset, alone or both together, is 20 ns with both
-clocks running, which is 4 ``reg_clk`` and 23 ``clk`` cycles. This covers the
-two synchronizer stages in the reset's own domain, two in the other domain,
-and margin. The cycle bounds seen at the ports after each reset are given in
-the interface document (Castro-CCE interface, section Resets).
+The minimum length of each reset, alone or both together, and the cycle
+bounds seen at the ports after each reset are given in the interface document
+(Castro-CCE interface, section Resets). The minimum covers the two
+synchronizer stages in the reset's own domain, two in the other domain, and
+margin.
 
 Sticky flags cross as toggles. The core gathers each flag's events and moves
-its toggle only on every 16th core cycle (three ``reg_clk`` cycles), so two
-events less than a ``reg_clk`` cycle apart cannot flip the line back before
-the register side sees it. Because the flags are sticky, merging loses
-nothing. The register side raises no flag while either domain's reset is seen
-in ``reg_clk`` and for two ``reg_clk`` cycles after, so a core reset, which
-clears the toggles, raises nothing. An event whose toggle arrives in that
-window is lost. Counters read 0 while the core's reset is seen in ``reg_clk``
-and for two cycles after. A register reset alone does not affect them.
+its toggle only on every 16th core cycle (13.9 ns at 870 ps, so at least two
+``reg_clk`` edges sample each level), so two events less than a ``reg_clk``
+cycle apart cannot flip the line back before the register side sees it.
+Because the flags are sticky, merging loses nothing. The register side raises
+no flag while either domain's reset is seen in ``reg_clk`` and for two
+``reg_clk`` cycles after, so a core reset, which clears the toggles, raises
+nothing. An event whose toggle arrives in that window is lost. Counters read 0
+while the core's reset is seen in ``reg_clk`` and for two cycles after. A
+register reset alone does not affect them.
 
 Model checks
 ------------
