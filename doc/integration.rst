@@ -352,10 +352,10 @@ Surfaces):
 
 The surface registers reach the core without a synchronizer. A write while the
 enable is set is stored and taken at the next enable rise, but it is not
-allowed while the core is in reset, because the core then takes them in each
-cycle (Castro-CCE interface, section Requests that meet). The register map and
-the four-phase handshake are in the interface document (Castro-CCE interface,
-section Register port).
+allowed while ``rst_n`` is low and for 1 ``reg_clk`` cycle after it rises,
+because the core then takes them in each cycle (Castro-CCE interface, section
+Requests that meet). The register map and the four-phase handshake are in the
+interface document (Castro-CCE interface, section Register port).
 
 Scan
 ----

@@ -171,16 +171,19 @@ idle reads 0: no read completes while ``reg_rst_n`` is low, and while
 edge 3 or later reads 0 (edges counted as under Resets).
 
 A ``CTRL`` write sends a request to the core, unless one is still out. The
-answer is back at most 4 ``reg_clk`` cycles after the write's ``reg_ack``, so
-a ``CTRL`` write acknowledged later than that after the previous one always
-sends a request. A cleared enable travels with the request, so the answer to a
-write that clears the enable comes back only after the core has seen the
-enable low. Until the answer is back, and in the ``reg_clk`` cycle after, idle
-reads 0. When the write sent a request, every read acknowledged within 3
-``reg_clk`` cycles of the write's acknowledge reads idle as 0. The core's own
-idle flag is 0 while it still holds the enable high and in the cycle after
-each span transfer, so a read right after clearing the enable never sees an
-old idle, nor an idle before a span taken at the last edge has reached ingest.
+answer is back at most 4 ``reg_clk`` cycles after the write's ``reg_ack``. A
+core reset clears the core's echo of the last request, so it can also leave a
+request out until 5 ``reg_clk`` cycles after ``rst_n`` rises. A ``CTRL`` write
+acknowledged later than 4 ``reg_clk`` cycles after the previous one and 5
+cycles after the rise of ``rst_n`` therefore always sends a request. A cleared
+enable travels with the request, so the answer to a write that clears the
+enable comes back only after the core has seen the enable low. Until the
+answer is back, and in the ``reg_clk`` cycle after, idle reads 0. When the
+write sent a request, every read acknowledged within 3 ``reg_clk`` cycles of
+the write's acknowledge reads idle as 0. The core's own idle flag is 0 while
+it still holds the enable high and in the cycle after each span transfer, so
+a read right after clearing the enable never sees an old idle, nor an idle
+before a span taken at the last edge has reached ingest.
 
 The counters live in the core and cross to ``reg_clk`` as Gray codes, two
 ``clk`` cycles after the event that they count. ``SPAN_COUNT`` counts
@@ -242,7 +245,7 @@ Requests that meet
    * - output buffer full
      - stall (``frag_ready`` low, ``STALL_COUNT`` counts), and the output side drains
    * - ``SURF_*`` written while enabled
-     - stored, and the core takes the value at the next enable rise. A write while enabled and while the core is in reset is not allowed, because the core then takes the registers in every cycle without a synchronizer, and its result is left open
+     - stored, and the core takes the value at the next enable rise. A write while enabled is not allowed while ``rst_n`` is low and for 1 ``reg_clk`` cycle after it rises, because the core then takes the registers in every cycle without a synchronizer, and its result is left open
    * - ``CTRL`` write
      - takes effect in the register at the rise of ``reg_ack``, and at ``frag_ready`` as given under Fragment input. Spans taken before ``frag_ready`` falls are processed
    * - register transfer cut by ``reg_rst_n``

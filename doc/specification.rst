@@ -1471,13 +1471,15 @@ The clock-domain crossings have these timing rules:
   registered copy of the enable is still low. That is the eleventh ``clk``
   edge after ``reg_clk`` edge n+1 of the write that sets ``CTRL.enable`` (the
   twelfth if a synchronizer resolves late), the edge at which ``frag_ready``
-  rises, and every edge of a core reset while the enable is set. Outside a
-  core reset the core's copy is clocked only at the rise of its enable, at
+  rises, and, while the enable is set, every edge of a core reset up to
+  ``clk`` edge 3 after ``rst_n`` rises (edge 4 if late, at most 4.7 ns after
+  the pin at 943 ps with the pin's path budget of one core period). Outside
+  that span the core's copy is clocked only at the rise of its enable, at
   most 11.3 ns after the enabling write's ``reg_ack``, and the next write
   takes effect at least three ``reg_clk`` cycles (15 ns) after that
-  ``reg_ack``. A write while the core is in reset with the enable set is
-  forbidden by the interface. Their paths have a maximum delay of one core
-  period.
+  ``reg_ack``. A write with the enable set while ``rst_n`` is low or within 1
+  ``reg_clk`` cycle (5 ns) after it rises is forbidden by the interface.
+  Their paths have a maximum delay of one core period.
 
 Stall and enable fanout
 -----------------------
