@@ -105,7 +105,7 @@ reason = "the enable level and the control generation toggle cross from the regi
 scheme = "qualified"
 from = ["u_regs.surf_base_reg", "u_regs.surf_pitch_reg"]
 to = ["u_regs.surf_base", "u_regs.surf_pitch"]
-reason = "the core's copy of SURF_BASE and SURF_PITCH is clocked, through a clock gate, only at the rise of its synchronized enable, at most 11.3 ns after the reg_ack of the write that set the enable, and the next write takes effect at least three reg_clk cycles (15 ns) after that reg_ack; the interface forbids writes while the core is in reset with the enable set"
+reason = "the core's copy of SURF_BASE and SURF_PITCH is clocked, through a clock gate, only at the rise of its synchronized enable, at most 11.3 ns after the reg_ack of the write that set the enable, and the next write takes effect at least three reg_clk cycles (15 ns) after that reg_ack; the core also clocks it at every edge of a core reset with the enable set, up to clk edge 4 after the rst_n pin rises (at most 4.7 ns after the pin at 943 ps), and the interface forbids writes with the enable set while rst_n is low and for one reg_clk cycle (5 ns) after it rises"
 
 # HAND-OFF VIEWS
 # make views writes them from the final layout; the committed copies are what a top reads.
